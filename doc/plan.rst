@@ -1,0 +1,538 @@
+..
+   ==========================================================================
+   plan.rst : specification, floorplan and clocking of the sorter
+   ==========================================================================
+
+==============================================
+Inveraray-PSRT Primitive Sorter Specification
+==============================================
+
+1. Design
+=========
+
+The primitive sorter (``psrt_top``) merges the replay streams of the eight
+geometry cores of the GPU, so that every bin reaches the raster front end in
+API order. At replay, each core sends 32-bit records (a 22-bit primitive ID
+and a 10-bit batch tag) for the two bins in flight, one bin per slot. Every
+batch belongs to exactly one core, and the distributor names that core
+before the batch is replayed. The merge is therefore a walk over the batch
+tags of a bin in order. For the current tag of a slot the top reads the
+owning core from the batch-owner table and takes that core's records of the
+tag. When the owner has no more records of the tag, the slot moves to the
+next batch that has records in the bin.
+
+The block consists of eight identical hardened partitions (``psrt_part``,
+instances ``u_part0`` to ``u_part7``) and a merge top. Partition k serves
+core k. It buffers the core's records in two slot queues, keeps a list of
+the batch runs in each queue, and presents a head window of each queue to
+the top. The top holds the owner table, a token per slot, the skip, the
+splice and the slot arbiter, and drives the replay link at four IDs a
+cycle.
+
+The interface definition gives the ports, the link protocols, the
+outcome of every case where requests meet and the partition ports, and it
+is the authority on them.
+
+2. Interfaces
+=============
+
+The block has five groups of ports, each named with its own prefix. The
+table below gives their pin counts and functional budgets, and the
+interface definition gives each port (section 1) and protocol (sections 3
+to 6).
+
+===================== ============ ===== ============================ ==============
+Interface             Prefix       Pins  Budget, base (in / out)      Budget, ECO
+===================== ============ ===== ============================ ==============
+Core link k (0 to 7)  ``core<k>_`` 8x71  500 / 500 ps                 560 / 500 ps
+Distributor link      ``dst_``     18    625 / 625 ps                 625 / 625 ps
+Replay link           ``rp_``      100   625 / 625 ps                 812 / 812 ps
+Scan                  ``scan_``    38    40% / 40% of the period      unchanged
+Clocks and reset                   3     none                         unchanged
+===================== ============ ===== ============================ ==============
+
+The block has 727 pins. Every input is driven by a
+``BUFx4_ASAP7_75t_R`` and every output carries 10 fF in the constraints.
+
+3. Partition
+============
+
+3.1 Units
+---------
+
+Each partition contains the units below, in the order of the data flow.
+
+================= ==========================================================
+Unit              Function
+================= ==========================================================
+Input stage       Registers every ``cl_`` input at the pin, with no logic
+                  ahead of the flip-flops, and drives the registered grant
+                  ``cl_ready`` of each slot.
+Steering          Writes the kept records of a beat to the queue of its
+                  slot. Appends each new run (tag, record count) and each
+                  bin end to the run list of that queue.
+Slot queue (2)    512 records in two interleaved ``fakeregfile_128x64``
+                  two-port macros (even words in bank 0, odd words in
+                  bank 1), written with the record write mask.
+Run list (2)      32 entries of runs and bin ends per queue. A run whose
+                  records have all been taken is removed at once.
+Head window (2)   The first ``HEAD_WINDOW`` 64-bit words of the queue in
+                  flip-flops (8 words, 16 records). Refilled by word pairs,
+                  one word from each bank, up to four records a cycle.
+Window export     Run status of both slots, and the first four IDs, their
+                  count, the head run length (capped at 7) and the next
+                  run length (capped at 3) of the slot that ``pop_slot``
+                  names.
+================= ==========================================================
+
+The 32 macros are used at their full 128 x 64 size. No macro is replaced by
+flip-flops and no queue is shortened.
+
+3.2 Run list and splice limit
+-----------------------------
+
+The next run length ``win_next_len`` lets the splice take a batch change
+of one core from one window without passing a batch of another core. The
+splice takes at most the head run plus the next run from one window.
+Because a head run always holds at least one record, at most three lanes
+of a four-lane beat can come from the next run, so a cap of 3 is enough.
+
+The grant is registered and applies to the next cycle. ``cl_ready[s]``
+high in cycle n grants one beat of slot s in cycle n+1, and that beat is
+always taken (interface definition, section 3.2). A core could not act on
+a grant of the same cycle, because the grant reaches it about 715 ps into
+the cycle while its beat must be at the port by 500 ps. A grant is
+withdrawn when the partition cannot take two more beats of that slot. A
+beat adds at most two records and three run-list entries (two runs and a
+bin end), so room of two records and three entries is kept for every beat
+that has been granted and not yet written.
+
+3.3 Window loop
+---------------
+
+The refill loop is three cycles. The pop count that the top returns in
+cycle n is registered at the partition pin, the read address follows in
+cycle n+1, and the refilled words are visible in cycle n+3. At four records
+a cycle, 12 records are taken while a refill is in flight. A head window of
+16 records therefore leaves one word pair of slack. That slack absorbs an
+odd pop count at a batch change and the three-word fetch that follows an
+odd read pointer, where only three records arrive in one cycle.
+
+4. Top
+======
+
+The top contains the units below. All of them lie in the spine, except the
+replay output stage at its east end.
+
+==================== =======================================================
+Unit                 Function
+==================== =======================================================
+Distributor receiver Registers the ``dst_`` inputs, decodes packets, and
+                     holds the oldest tag, the core masks and the pending
+                     CORE_EN of each slot.
+Owner table          256 entries of owner (3 bits), upper tag bits (2 bits)
+                     and valid, indexed by tag[7:0] and banked four ways by
+                     tag[1:0], so four consecutive tags are read in one
+                     cycle.
+Slot sequencer (2)   Token, bin number (modulo 32), bin state, the core mask
+                     latched when the bin starts, and the cores that have
+                     ended the bin. A new bin's token starts at the oldest
+                     tag. A core that is not live counts as ended.
+Skip (2)             Keeps the next non-empty batch and its owner registered
+                     one batch ahead of the splice. For the token's owner it
+                     reads the next run's tag. It steps over up to four
+                     empty batches a cycle, and jumps to the earliest head
+                     tag when every live core shows one.
+Splice               Takes the rest of the current batch from window A
+                     (owner of the token) and the start of the next batch
+                     from window B (owner of the next batch), or both from
+                     window A within its head and next runs. Emits four
+                     lanes and the pop counts in one cycle.
+Slot arbiter         Chooses the slot of the next cycle from registered
+                     status. It alternates while both slots can emit.
+Replay output        A two-entry skid buffer whose flip-flops drive the
+                     ``rp_`` pins. ``rp_ready`` drives only flip-flops.
+Clock and reset      Clock multiplexer and reset synchronizer, each behind
+                     a wrapper.
+==================== =======================================================
+
+RETIRE moves any token or registered next batch that is older than the new
+oldest tag up to that tag, in an open bin and in a bin that has just
+started. A BATCH whose relative tag is 256 or more is accepted and
+discarded, because the RETIRE that would make room travels behind it on
+the same link. CORE_EN names a slot and a bin number, and the slot latches
+the mask when that bin starts (interface definition, sections 4.3 to 4.5).
+
+5. Pipeline and Latency
+=======================
+
+The table below gives the stages of a record that arrives at an empty queue
+while its batch is the token of its slot and ``rp_ready`` is high. The
+token waits on its owner while the owner's queue is empty and the bin is
+open, so this start state is the normal one.
+
+==== ================================================================
+Edge Action
+==== ================================================================
+0    Beat transfers on the core link and is captured at the partition pin
+1    Record written to its SRAM bank, run appended to the run list
+2    Record read from the bank
+3    Record captured in the head window
+4    Splice output register in the spine centre
+5    Replay output register at the spine's east end
+6    Beat transfers on the replay link
+==== ================================================================
+
+The planned latency is 6 cycles, and 7 when the other slot holds the link
+in the splice cycle. The bound is 9 cycles under the conditions of section
+5.4 of the interface definition, so two cycles remain for registers that
+timing repair may add on the input or the output side. No register may be
+added between the head window and the splice, because the window loop of
+section 3.3 would then lose a cycle.
+
+With both slots loaded and every non-empty batch holding at least four
+records of the bin, a batch change costs no cycle and the link carries four
+IDs a cycle. Shorter batches and bin lengths that are not a multiple of
+four can leave lanes empty. Order is never traded for throughput.
+
+6. Sizes and Margins
+====================
+
+6.1 Cells
+---------
+
+The block implementation specification estimates 22,000 cells per
+partition and 16,000 in the top, 192,000 in all. The registers of a
+partition are estimated below, so that the first outline and the scan
+chains can be sized before synthesis.
+
+========================= ======================== ===============
+Register group            Size                     Flip-flops
+========================= ======================== ===============
+Head windows              2 x 8 words x 64 bits    1,024
+Run lists                 2 x 32 entries x 22 bits 1,408
+Input stage               71 bits                  71
+Pointers, counts, grants  estimate                 about 150
+Total                                              about 2,650
+========================= ======================== ===============
+
+At 0.36 um2 for a scan flip-flop (``SDFHx1``) and about 0.075 um2 for
+the other 19,400 cells, a partition holds about 2,400 um2 of cells. The
+top's registers are mostly the owner table (256 x 6 bits) and reach about
+2,200. A run-list entry holds a tag and the queue position where the run
+ends (10 bits each) and a few flags.
+
+6.2 Head window
+---------------
+
+``HEAD_WINDOW`` must hold the 12 records (6 words) taken during one refill
+loop plus one word pair, so 8 words is the smallest value that keeps four
+lanes after an odd split. The block implementation specification accepts 6
+to 12 words, and 6 or 7 words lose lanes at odd batch starts. The value is
+therefore chosen as the smallest even number of words from 8 to 12 at which
+the pipeline model and the workload run keep four IDs a cycle. It moves in
+word pairs because the refill reads one word from each bank. Every word
+pair adds 256 flip-flops to a partition.
+
+6.3 Queue and run list
+----------------------
+
+Each queue holds 2 x 128 words of two records, 512 records. The run list
+binds before the queue whenever the runs of a queue are shorter than 16
+records on average.
+
+The run list has 32 entries. Take a core that owns a long sequence of
+consecutive batches of four records (64 batches, 256 records). During its
+turn the merge takes four IDs a cycle from that core's queue, while the
+core adds at most two records a cycle. The queue must therefore hold at the
+start of the turn half the records that the turn takes. With 32 entries,
+the list holds 32 runs of four, 128 records, which covers a turn of 256
+records at four IDs a cycle. With 16 entries the queue holds only 64 records,
+so the first 32 cycles give 128 IDs and the remaining 128 records come at
+the core's rate in 64 cycles, 2.7 IDs a cycle over the turn. Note that the
+room kept for granted beats (section 3.2) stops the list a few entries
+short of 32 before the turn starts, so the turn that is covered at four IDs
+a cycle is somewhat shorter than 256 records.
+
+6.4 Window wires
+----------------
+
+The table below counts the wires between one partition and the spine,
+from the ports in section 8 of the interface definition.
+
+====================== ====== ===========================================
+Group                  Wires  Ports
+====================== ====== ===========================================
+Run status             48     ``win_head_tag``, ``win_next_tag`` and the
+                              four pairs of flags
+Exported window        96     ``win_id``, ``win_count``, ``win_head_len``,
+                              ``win_next_len``
+Pop                    6      ``pop_count``, ``pop_slot``, ``pop_bin_end``
+Total                  150
+====================== ====== ===========================================
+
+Eight partitions bring 1,200 wires to the spine, as the block
+implementation specification estimates. Only the run status of every
+partition and the two selected windows run along the spine, which is about
+400 wires in each half. The 24 um spine offers 500 M4 tracks and 375 M6
+tracks.
+
+7. Floorplan
+============
+
+7.1 Outline
+-----------
+
+The die holds two rows of four partitions around a horizontal spine. The
+lower row is the upper partition mirrored about the x axis (MX), so one
+partition layout serves both rows. The first outline is given below, and
+it is resized from the first synthesis to keep the partitions at 54%
+utilization.
+
+======================== ===================================================
+Item                     First value
+======================== ===================================================
+Partition                100.00 x 65.88 um (122 row pairs of 0.54 um)
+Macros per partition     4 x 8.36 x 33.60 um, 1,124 um2
+Partition utilization    (2,400 + 1,124) / 6,588 um2, 54%
+Channels                 8 um between partitions (at most 12 um)
+Spine                    24 um high, full die width
+Die                      432 x 164 um, with a 4 um margin at each edge
+Routing                  partitions M1 to M5, top M1 to M7, M6 and M7 over
+                         the partitions
+======================== ===================================================
+
+7.2 Pins
+--------
+
+Each interface enters on the side nearest to the logic that it serves, as
+listed below.
+
+======================== ===================================================
+Pins                     Place
+======================== ===================================================
+``core0_`` to ``core3_`` North edge, over the west half of partitions 0 to 3
+``core4_`` to ``core7_`` South edge, over the west half of partitions 4 to 7
+``dst_``, ``rst_n``,     West edge, at the spine
+``scan_``
+``rp_``                  East edge, at the spine (ECO: south edge, over
+                         the east half of partition 7)
+``gpu_clk``,             North edge, in the channel between partitions 1
+``scan_clk``             and 2, above the spine centre
+======================== ===================================================
+
+7.3 Partition
+-------------
+
+Inside a partition the input stage lies along the outer edge and the window
+export along the spine-facing edge. The ``win_`` and ``pop_`` pins are
+centred on the spine-facing edge. Every copy has the same pins, so
+centring keeps the farthest partition within about 170 um of the splice on
+either side.
+
+The four macros form a band across the middle of the partition, queue 0 in
+the west half and queue 1 in the east half. A macro's signal pins lie on
+one 33.6 um edge on M4, so each macro is placed R0 or MY with that edge
+facing its queue's logic. A channel is kept in front of every pin edge for
+the hold buffers that the macro inputs need. The macros block M1 to M4,
+and M5 crosses them.
+
+7.4 Spine
+---------
+
+The distributor receiver and the owner table lie at the west end of the
+spine, and the skip, the splice and the slot arbiter at its centre, between
+partitions 1, 2, 5 and 6. The replay output stage lies at the east end. The
+window selection for A and B is an AND-OR tree placed next to the ``win_``
+pins of each partition, so that only the two selected windows run along
+the spine.
+
+7.5 ECO readiness
+-----------------
+
+The ECO revision moves the replay pins to the east quarter of the south
+edge, tightens the replay budget to 812 ps and the core-link inputs to
+560 ps, and freezes the clock tree. The base design prepares for it as
+follows.
+
+- The replay output registers lie at the east end, within 150 um of the
+  base pins and of the ECO pins (about 120 um).
+- The south edge over the east half of partition 7 (x from 378 to 428 um)
+  is kept free of pins for the ECO's replay pins.
+- M7 tracks over the east half of partition 7 carry no top signal wire.
+- Spare cells are placed at the east end of the spine.
+- The partitions' core-link inputs are timed at 560 ps and the replay
+  outputs at 812 ps from the first run (section 10).
+
+8. Clocks and Modes
+===================
+
+The clocks and modes below apply at every level.
+
+============== ================ ==========================================
+Name           Kind             Value
+============== ================ ==========================================
+``gpu_clk``    clock, ``func``  1.25 ns (800 MHz) at SS, 0.63 V, 100 C
+``scan_clk``   clock, ``shift`` 10 ns (100 MHz)
+Uncertainty    every clock      setup 35 ps, hold 10 ps
+OCV            every corner     5% early and late on cells and nets
+============== ================ ==========================================
+
+The clock multiplexer selects ``scan_clk`` when ``scan_mode`` is 1. In mode
+``func`` both ``scan_mode`` and ``scan_en`` are 0, and in mode ``shift``
+both are 1. At the partition level both clocks are defined on the port
+``clk``. Clock gates are the kit's ICG cells, with the test enable driven
+by ``scan_en``.
+
+9. Reset
+========
+
+``rst_n`` is asynchronous at the pin. A two-flip-flop synchronizer in the
+top asserts the reset at once and releases it on ``gpu_clk``, and one
+register stage then distributes the synchronous reset to the top logic and
+to every partition. The reset clears the state listed in section 6 of the
+interface definition. Pipeline registers outside that list (input stage, SRAM read, head window data,
+splice output) need no reset. Each of them is cleared once its inputs have
+been held at their reset values for as many cycles as it lies deep, while
+the replay buffer stays in reset and lets nothing out. Every clock gate is
+enabled while the reset is active, so that the registers behind it take
+the reset.
+
+The minimum length of a pulse on ``rst_n`` is 16 ``gpu_clk`` cycles. The
+table below counts what the pulse must cover, from the fall of ``rst_n``.
+
+================================== ======= =================================
+Term                               Cycles  Reason
+================================== ======= =================================
+Capture                            1       ``rst_n`` can fall just before
+                                           an edge that then resolves
+                                           either way.
+Synchronizer                       2       Two flip-flops
+Distribution                       1       The reset register that drives
+                                           the top and the partitions
+Grant in flight                    1       A beat granted in the cycle
+                                           before the grant falls arrives
+                                           one cycle later.
+Record pipeline                    9       Flushed at the latency bound, so
+                                           registers added in timing repair
+                                           are cleared too
+Total                              14
+================================== ======= =================================
+
+The pulse of 16 cycles leaves 2 cycles of margin. The table counts the
+capture and the synchronizer on assertion too, so it also holds for a
+synchronizer built without an asynchronous set. The count is
+conservative, because the release of ``rst_n`` passes the synchronizer and
+the distribution register as well, so the internal reset lasts at least 15
+cycles of a 16-cycle pulse, against the 10 that the flush and the grant in
+flight need. The
+same holds from a random start state, where the reset takes hold only once
+the low level has passed the synchronizer and the distribution register.
+The refill loop (3 cycles), the distributor receiver and the window loop
+are shorter than the record pipeline and are cleared within it.
+
+10. Budgets
+===========
+
+10.1 Window loop
+----------------
+
+The window loop runs from a partition's window registers through the splice
+and back to the partition's pop register in one cycle. It is shared out
+between the levels as below.
+
+=============================================== ========= ========
+Segment                                         Ends at   Time
+=============================================== ========= ========
+Partition, clock to ``win_`` valid at its pin   300 ps    300 ps
+Gap between levels                              350 ps    50 ps
+Top, ``win_`` to ``pop_`` at the partition pin  900 ps    550 ps
+Gap between levels                              950 ps    50 ps
+Partition, ``pop_`` pin to its register         1,215 ps  265 ps
+Setup uncertainty                               1,250 ps  35 ps
+=============================================== ========= ========
+
+Each gap holds the 30 ps of skew between levels and about 15 ps of OCV on
+the two clock branches, 45 ps in all.
+
+10.2 Ports and clocks
+---------------------
+
+The remaining budgets are given below.
+
+=========================== ================================================
+Budget                      Plan
+=========================== ================================================
+Partition core-link inputs  560 ps at the partition pin from the first run,
+                            so the ECO needs no partition change
+Replay outputs              Flip-flops at the pins, timed against 812 ps in
+                            the base revision
+Clock insertion             At most 595 ps from ``gpu_clk`` to any
+                            register, latest derated arrival. Planned as
+                            230 ps to the partition pins and 330 ps inside
+                            a partition, 560 ps, leaving 35 ps.
+Skew                        At most 100 ps over all registers of all
+                            levels. Planned as 40 ps inside a partition and
+                            30 ps between levels, leaving 30 ps.
+SLVT                        At most 35% of all cells
+=========================== ================================================
+
+The project's own scripts measure flat timing, insertion and skew through
+the hierarchy, the SLVT share, utilization and the IR shares, because the
+``signoff`` command judges one level at a time.
+
+11. Scan
+========
+
+Every register is a scan flip-flop. The block has 18 chains. Chains 2k and
+2k+1 run through partition k, and chains 16 and 17 through the top. With
+about 2,650 registers in a partition, a partition chain is about 1,300
+long, and a top chain about 1,100. No chain ends on the first stage of the
+reset synchronizer.
+
+12. Power Grid
+==============
+
+The partition grid uses M1 and M2 rails and M5 straps, which are the
+partition's supply pins. The M5 straps cross the M4 supply stripes of every
+macro. The top adds M6 and M7 straps over the whole die and joins the
+partitions' M5 straps from M6. The block's supply pins are its M7 straps.
+
+The block implementation specification limits the static IR drop to 3% per
+rail, taking each SRAM at 4 mW. The drops of the two levels add, so the
+limit is shared as 1.5% inside a partition and 1.5% in the top grid.
+
+13. Verification
+================
+
+The ordering protocol is the main job of the block, so it is model-checked
+in Murphi before the top's RTL is written. The two models below run with
+``make model``.
+
+========================= =================================================
+Model                     Scope
+========================= =================================================
+``model/psrt_messages.m`` Core links with the per-slot grant, bin ends,
+                          BATCH, RETIRE and CORE_EN, the owner table and
+                          the tokens, at two cores, two slots and three
+                          batches. Checks order, ownership and deadlock.
+``model/psrt_pipeline.m`` Run list, head window, refill, pop and splice,
+                          cycle by cycle, with every split of a beat and
+                          odd tails. Checks that ``HEAD_WINDOW`` keeps
+                          four lanes.
+========================= =================================================
+
+A transaction-level reference model gives the expected order of every bin
+and serves as the scoreboard of the self-checking top-level testbench,
+which is written from the interface definition. Its runs are named by
+their plusargs: ``test=workload``, ``test=latency``,
+``test=short_batches``, ``test=same_core``, ``test=backpressure``,
+``test=full_queues``, ``test=bin_ends``, ``test=retire_coren``,
+``test=wrap`` and ``test=reset``. The workload run loads both slots with
+bins of at least 512 records, batches of 4 to 64 records with odd and even
+starts, consecutive batches of one core and up to three empty batches
+between non-empty ones, with ``rp_ready`` high. It prints ``FIGURE
+ids_per_cycle``, which must be at least 3.95. Every run that measures
+latency prints ``FIGURE latency_cycles`` with the other slot loaded, and
+the longest must be at most 9 cycles. The reset run applies resets of the
+minimum length in mid-traffic.
