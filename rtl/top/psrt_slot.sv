@@ -1,0 +1,361 @@
+// ============================================================================
+// psrt_slot.sv : slot sequencer and skip for one bin slot
+// ============================================================================
+
+module psrt_slot (
+  input  logic        clk,
+  input  logic        rst_n,
+
+  input  logic [9:0]  oldest,
+  input  logic        retire_hold,
+  input  logic        retire_apply,
+  input  logic [9:0]  retire_tag,
+  input  logic        enable_write,
+  input  logic [7:0]  enable_mask,
+  input  logic [4:0]  enable_bin,
+
+  input  logic [79:0] head_tag,
+  input  logic [79:0] next_tag,
+  input  logic [7:0]  head_valid,
+  input  logic [7:0]  next_valid,
+  input  logic [7:0]  head_end,
+  input  logic [7:0]  next_end,
+
+  output logic [9:0]  cursor,
+  input  logic [3:0]  lookup_hit,
+  input  logic [11:0] lookup_owner,
+
+  input  logic        splice_active,
+  input  logic        splice_end,
+  input  logic        splice_first,
+  input  logic        splice_follow_first,
+  input  logic        splice_bin_last,
+
+  output logic [7:0]  token_owner_d,
+  output logic        token_done,
+  output logic        token_first,
+  output logic        follow_valid,
+  output logic [7:0]  follow_owner_d,
+  output logic [7:0]  head_is_token,
+  output logic [7:0]  done,
+  output logic        lag_any,
+  output logic [7:0]  bin_end_pop,
+  output logic        can_emit
+);
+
+  logic [9:0] token;
+  logic [7:0] token_owner;
+  logic [9:0] follow_tag;
+  logic [7:0] follow_owner;
+  logic [4:0] bin_number;
+  logic [7:0] mask;
+  logic [7:0] lag;
+  logic       pending_valid;
+  logic [7:0] pending_mask;
+  logic [4:0] pending_bin;
+  logic [7:0] head_valid_q;
+  logic [7:0] head_end_q;
+
+  // --------------------------------------------------------------------------
+  // First tag that each core still holds after the cursor
+  // --------------------------------------------------------------------------
+
+  logic [9:0] first_tag  [8];
+  logic [9:0] first_dist [8];
+  logic [7:0] first_known;
+  logic [7:0] first_none;
+  logic [7:0] owner_run;
+
+  for (genvar core = 0; core < 8; core++) begin : gen_first
+    logic [9:0] core_head;
+    logic [9:0] core_next;
+    logic       core_some;
+    logic       core_end;
+
+    assign core_head = head_tag[10*core +: 10];
+    assign core_next = next_tag[10*core +: 10];
+
+    // A core that has retired the bin already shows the next bin, which can hold the same tag.
+    assign head_is_token[core] = head_valid[core] & ~done[core] & ~lag[core] & (core_head == token);
+    assign owner_run[core]     = token_owner[core] & ~token_done & head_is_token[core];
+
+    assign first_tag[core]  = owner_run[core] ? core_next : core_head;
+    assign core_some        = owner_run[core] ? next_valid[core] : head_valid[core];
+    assign core_end         = owner_run[core] ? next_end[core] : head_end[core];
+    assign first_dist[core] = first_tag[core] - cursor;
+
+    // A distance past the in-flight window is stale or broken, so the core counts as unknown.
+    assign first_none[core]  = done[core] | (~lag[core] & core_end);
+    assign first_known[core] = ~done[core] & ~lag[core] & core_some & (first_dist[core][9:8] == 2'b00);
+  end
+
+  // --------------------------------------------------------------------------
+  // Step over four tags through the owner table
+  // --------------------------------------------------------------------------
+
+  logic [7:0] step_owner [4];
+  logic [3:0] step_empty;
+  logic [3:0] step_found;
+
+  for (genvar step = 0; step < 4; step++) begin : gen_step
+    logic [7:0] above;
+    logic [7:0] equal;
+
+    assign step_owner[step] = lookup_hit[step] ? (8'd1 << lookup_owner[3*step +: 3]) : 8'd0;
+
+    for (genvar core = 0; core < 8; core++) begin : gen_core
+      assign above[core] = (first_dist[core] > 10'(step));
+      assign equal[core] = (first_dist[core] == 10'(step));
+    end
+
+    assign step_empty[step] = |(step_owner[step] & (first_none | (first_known & above)));
+    assign step_found[step] = |(step_owner[step] & first_known & equal);
+  end
+
+  logic       step_take;
+  logic [1:0] step_index;
+  logic [2:0] step_skip;
+  logic       step_blocked;
+
+  always_comb begin
+    step_take    = 1'b0;
+    step_index   = 2'd0;
+    step_skip    = 3'd0;
+    step_blocked = 1'b0;
+    for (int step = 0; step < 4; step++) begin
+      if (!step_take && !step_blocked) begin
+        if (step_found[step]) begin
+          step_take  = 1'b1;
+          step_index = 2'(step);
+        end else if (step_empty[step]) begin
+          step_skip = 3'(step + 1);
+        end else begin
+          step_blocked = 1'b1;
+        end
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Jump to the earliest first tag when every core is known
+  // --------------------------------------------------------------------------
+
+  logic [7:0] earliest;
+  logic       jump_take;
+  logic [9:0] jump_tag;
+
+  for (genvar core = 0; core < 8; core++) begin : gen_earliest
+    logic [7:0] beats;
+
+    for (genvar other = 0; other < 8; other++) begin : gen_other
+      if (other == core) begin : gen_self
+        assign beats[other] = 1'b1;
+      end else if (other < core) begin : gen_lower
+        assign beats[other] = ~first_known[other] | (first_dist[core][7:0] < first_dist[other][7:0]);
+      end else begin : gen_higher
+        assign beats[other] = ~first_known[other] | (first_dist[core][7:0] <= first_dist[other][7:0]);
+      end
+    end
+
+    assign earliest[core] = first_known[core] & (&beats);
+  end
+
+  assign jump_take = (&(first_none | first_known)) & (|first_known);
+
+  always_comb begin
+    jump_tag = 10'd0;
+    for (int core = 0; core < 8; core++) begin
+      jump_tag = jump_tag | ({10{earliest[core]}} & first_tag[core]);
+    end
+  end
+
+  // Skip result
+  logic       skip_run;
+  logic       found;
+  logic [9:0] found_tag;
+  logic [7:0] found_owner;
+  logic [9:0] cursor_step;
+
+  assign skip_run    = ~follow_valid & ~retire_hold;
+  assign found       = skip_run & (jump_take | step_take);
+  assign found_tag   = jump_take ? jump_tag : cursor + {8'd0, step_index};
+  assign found_owner = jump_take ? earliest : step_owner[step_index];
+  assign cursor_step = skip_run ? cursor + {7'd0, step_skip} : cursor;
+
+  // --------------------------------------------------------------------------
+  // Bin end retire per core
+  // --------------------------------------------------------------------------
+
+  logic [7:0] lag_d;
+  logic [7:0] done_d;
+  logic [4:0] bin_next;
+  logic [7:0] mask_next;
+  logic       pending_used;
+
+  // A lagging core still shows the bin that was already emitted, so its end is retired first.
+  assign bin_end_pop = head_end & (lag | ~done);
+  assign lag_any     = |lag;
+
+  assign bin_next     = bin_number + 5'd1;
+  assign pending_used = pending_valid & (pending_bin == bin_next);
+  assign mask_next    = pending_used ? pending_mask : mask;
+
+  always_comb begin
+    if (splice_active && splice_bin_last) begin
+      lag_d  = ~done & ~bin_end_pop;
+      done_d = ~mask_next;
+    end else begin
+      lag_d  = lag & ~bin_end_pop;
+      done_d = done | (bin_end_pop & ~lag);
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Token and following batch
+  // --------------------------------------------------------------------------
+
+  logic [9:0] token_d;
+  logic       token_done_d;
+  logic       token_first_d;
+  logic       follow_valid_d;
+  logic [9:0] follow_tag_d;
+  logic [9:0] cursor_d;
+  logic       splice_ends;
+  logic [9:0] relative_retire;
+  logic [9:0] relative_token;
+  logic [9:0] relative_follow;
+  logic [9:0] relative_cursor;
+
+  assign splice_ends = splice_active & splice_end;
+
+  assign relative_retire = retire_tag - oldest;
+  assign relative_token  = token - oldest;
+  assign relative_follow = follow_tag - oldest;
+  assign relative_cursor = cursor - oldest;
+
+  always_comb begin
+    token_d        = token;
+    token_owner_d  = token_owner;
+    token_done_d   = token_done;
+    token_first_d  = token_first;
+    follow_valid_d = follow_valid;
+    follow_tag_d   = follow_tag;
+    follow_owner_d = follow_owner;
+    cursor_d       = cursor_step;
+
+    if (retire_hold) begin
+      // RETIRE moves whatever is older than the new oldest tag up to it
+      if (retire_apply && (relative_token < relative_retire)) begin
+        token_done_d = 1'b1;
+      end
+      if (retire_apply && (relative_follow < relative_retire)) begin
+        follow_valid_d = 1'b0;
+      end
+      if (retire_apply && (relative_cursor < relative_retire)) begin
+        cursor_d = retire_tag;
+      end
+    end else if (splice_active && splice_bin_last) begin
+      // New bin
+      token_d        = oldest;
+      token_owner_d  = 8'd0;
+      token_done_d   = 1'b1;
+      token_first_d  = 1'b0;
+      follow_valid_d = 1'b0;
+      cursor_d       = oldest;
+    end else if (splice_ends && follow_valid) begin
+      // Batch change in the splice
+      token_d        = follow_tag;
+      token_owner_d  = follow_owner;
+      token_done_d   = 1'b0;
+      token_first_d  = splice_follow_first;
+      follow_valid_d = 1'b0;
+    end else if ((splice_ends || token_done) && found) begin
+      // Skip result taken straight as the token
+      token_d       = found_tag;
+      token_owner_d = found_owner;
+      token_done_d  = 1'b0;
+      token_first_d = 1'b0;
+      cursor_d      = found_tag + 10'd1;
+    end else begin
+      if (splice_ends) begin
+        token_done_d = 1'b1;
+      end
+      if (splice_active && splice_first) begin
+        token_first_d = 1'b1;
+      end
+      if (found) begin
+        follow_valid_d = 1'b1;
+        follow_tag_d   = found_tag;
+        follow_owner_d = found_owner;
+        cursor_d       = found_tag + 10'd1;
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // State registers
+  // --------------------------------------------------------------------------
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      token         <= 10'd0;
+      token_owner   <= 8'd0;
+      token_done    <= 1'b1;
+      token_first   <= 1'b0;
+      follow_valid  <= 1'b0;
+      cursor        <= 10'd0;
+      bin_number    <= 5'd0;
+      mask          <= 8'hFF;
+      done          <= 8'd0;
+      lag           <= 8'd0;
+      pending_valid <= 1'b0;
+      head_valid_q  <= 8'd0;
+      head_end_q    <= 8'd0;
+    end else begin
+      token         <= token_d;
+      token_owner   <= token_owner_d;
+      token_done    <= token_done_d;
+      token_first   <= token_first_d;
+      follow_valid  <= follow_valid_d;
+      cursor        <= cursor_d;
+      done          <= done_d;
+      lag           <= lag_d;
+      head_valid_q  <= head_valid;
+      head_end_q    <= head_end;
+      if (splice_active && splice_bin_last) begin
+        bin_number <= bin_next;
+        mask       <= mask_next;
+      end
+      if (enable_write) begin
+        pending_valid <= 1'b1;
+      end else if (splice_active && splice_bin_last && pending_used) begin
+        pending_valid <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    follow_tag   <= follow_tag_d;
+    follow_owner <= follow_owner_d;
+    if (enable_write) begin
+      pending_mask <= enable_mask;
+      pending_bin  <= enable_bin;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Emit status for the arbiter
+  // --------------------------------------------------------------------------
+
+  logic complete;
+  logic owner_records;
+  logic owner_over;
+
+  assign complete      = (&done) & ~lag_any;
+  assign owner_records = |(token_owner & head_valid_q & ~done);
+  assign owner_over    = |(token_owner & (head_end_q | done));
+  assign can_emit      = complete
+                       | (~token_done & owner_records)
+                       | ((token_done | owner_over) & follow_valid);
+
+endmodule

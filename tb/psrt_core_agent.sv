@@ -1,0 +1,87 @@
+// ============================================================================
+// psrt_core_agent.sv : core link driver and grant monitor
+// ============================================================================
+module psrt_core_agent #(
+  parameter int CORE = 0
+) (
+  input  logic        gpu_clk,
+  input  logic        rst_n,
+  input  logic [1:0]  ready,
+  output logic        valid,
+  output logic        slot,
+  output logic [1:0]  keep,
+  output logic        last,
+  output logic [63:0] data
+);
+  import psrt_ref_pkg::*;
+  import psrt_stim_pkg::*;
+
+  logic [1:0] granted;
+
+  initial begin
+    valid = 1'b0;
+    slot = 1'b0;
+    keep = 2'b00;
+    last = 1'b0;
+    data = 64'd0;
+    granted = 2'b00;
+  end
+
+  always @(negedge gpu_clk) begin
+    if (!rst_n) begin
+      valid <= 1'b0;
+      slot <= 1'b0;
+      keep <= 2'b00;
+      last <= 1'b0;
+      data <= 64'd0;
+      granted = 2'b00;
+      if (model.cycle - model.reset_cycle >= RESET_SETTLE && ready != 2'b00)
+        model.fail($sformatf("core %0d: ready %02b during reset", CORE, ready));
+    end else begin
+      automatic int choice = -1;
+      automatic bit urgent = 0;
+      automatic beat_t beat;
+
+      // Beat decided from the grant of the previous cycle
+      for (int s = 0; s < 2; s++)
+        if (granted[s] && model.beats[CORE][s].size() != 0 && model.gate_open(model.beats[CORE][s][0].gate)) begin
+          if (model.beats[CORE][s][0].urgent && !urgent) begin
+            urgent = 1;
+            choice = s;
+          end else if (!urgent && (choice < 0 || stim.chance(50))) begin
+            choice = s;
+          end
+        end
+      if (choice >= 0 && !urgent && stim.chance(stim.p_core_idle))
+        choice = -1;
+
+      if (choice >= 0) begin
+        beat = model.beats[CORE][choice].pop_front();
+        valid <= 1'b1;
+        slot <= 1'(choice);
+        keep <= beat.keep;
+        last <= beat.last;
+        data <= beat.data;
+        model.core_beat(CORE, choice, beat);
+      end else begin
+        valid <= 1'b0;
+        slot <= 1'(stim.range(0, 1));
+        keep <= 2'(stim.range(0, 3));
+        last <= 1'(stim.range(0, 1));
+        data <= {stim.next(), stim.next()};
+      end
+
+      // Grant held while the slot has room
+      if (model.epoch_cycle() >= CORE_READY_RISE)
+        for (int s = 0; s < 2; s++)
+          if (!ready[s]) begin
+            model.grant_low_cycles[CORE][s]++;
+            if (model.held_records[CORE][s] <= GRANT_RECORD_LIMIT && model.held_entries[CORE][s] <= GRANT_ENTRY_LIMIT)
+              model.fail($sformatf("core %0d slot %0d: grant low with %0d records and %0d runs or bin ends held",
+                                   CORE, s, model.held_records[CORE][s], model.held_entries[CORE][s]));
+          end
+      granted = ready;
+    end
+  end
+
+endmodule
