@@ -72,6 +72,7 @@ module psrt_core_agent #(
       end
 
       // Grant held while the slot has room
+      model.release_held();
       if (model.epoch_cycle() >= CORE_READY_RISE)
         for (int s = 0; s < 2; s++)
           if (!ready[s]) begin

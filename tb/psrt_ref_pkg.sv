@@ -9,6 +9,7 @@ package psrt_ref_pkg;
   localparam int CORE_READY_RISE = 13;
   localparam int GRANT_RECORD_LIMIT = 496;
   localparam int GRANT_ENTRY_LIMIT = 23;
+  localparam int RELEASE_LAG = 4;
   localparam int MAX_ERRORS = 10;
 
   // ==========================================================================
@@ -115,6 +116,8 @@ package psrt_ref_pkg;
 
     psrt_bin     bin_list [2][$];
     beat_t       beats [8][2][$];
+    // Four queues for three streams: Verilator 5.046 drops a push_back through a
+    // variable index into an array of queues whose size is not a power of two.
     packet_t     stream [4][$];
     int          packet_time [$];
     int          done_time [2][$];
@@ -125,6 +128,9 @@ package psrt_ref_pkg;
     int          held_records [8][2];
     int          held_entries [8][2];
     int          grant_low_cycles [8][2];
+    int          release_item [$];
+    int          release_key [$];
+    int          release_due [$];
 
     bit [9:0]    oldest;
     int          announce [1024];
@@ -165,6 +171,9 @@ package psrt_ref_pkg;
           held_entries[k][s] = 0;
         end
       end
+      release_item.delete();
+      release_key.delete();
+      release_due.delete();
       packet_time.delete();
       cumulative_ids.delete();
       ids_total = 0;
@@ -274,7 +283,23 @@ package psrt_ref_pkg;
       held_item[core][slot].push_back(item);
     endfunction
 
+    // Entries are released a few cycles after their records leave, because the
+    // block may free a run or a bin end after the replay beat that ends it.
     function void held_pop(int core, int slot, int item);
+      release_item.push_back(item);
+      release_key.push_back(core * 2 + slot);
+      release_due.push_back(cycle + RELEASE_LAG);
+    endfunction
+
+    function void release_held();
+      while (release_due.size() != 0 && release_due[0] <= cycle) begin
+        int key = release_key.pop_front();
+        void'(release_due.pop_front());
+        held_release(key / 2, key % 2, release_item.pop_front());
+      end
+    endfunction
+
+    function void held_release(int core, int slot, int item);
       int front;
       if (held_item[core][slot].size() == 0) begin
         fail($sformatf("core %0d slot %0d: nothing held to release", core, slot));
@@ -362,7 +387,7 @@ package psrt_ref_pkg;
       psrt_bin bin;
       int index;
       if (fill[core][slot] >= bin_list[slot].size()) begin
-        fail($sformatf("bench: core %0d slot %0d record %08h past its planned bin_list", core, slot, record));
+        fail($sformatf("bench: core %0d slot %0d record %08h past its planned bins", core, slot, record));
         return;
       end
       bin = bin_list[slot][fill[core][slot]];
@@ -512,7 +537,7 @@ package psrt_ref_pkg;
       if (keep == 0 && !last)
         fail($sformatf("slot %0d: beat with no lane and no rp_last", slot));
       if (replay[slot] >= bin_list[slot].size()) begin
-        fail($sformatf("slot %0d: beat keep %04b last %0b after every planned bin (%0d bin_list)",
+        fail($sformatf("slot %0d: beat keep %04b last %0b after every planned bin (%0d bins)",
                        slot, keep, last, bin_list[slot].size()));
         return;
       end
@@ -591,7 +616,7 @@ package psrt_ref_pkg;
                      bin.expected[bin.emitted.size()][21:0], tag_of(bin.expected[bin.emitted.size()]),
                      bin.expected_core[bin.emitted.size()]);
         end else begin
-          $display("  slot %0d: all %0d bin_list out", s, bin_list[s].size());
+          $display("  slot %0d: all %0d bins out", s, bin_list[s].size());
         end
         $display("  slot %0d: %0d CORE_EN packets waiting", s, stream[s + 1].size());
         for (int k = 0; k < 8; k++)

@@ -202,8 +202,9 @@ module psrt_tb;
       end
       if (stop_cycle >= 0 && model.epoch_cycle() >= stop_cycle && model.last_progress == model.cycle - 1)
         return;
-      if (test == "full" && model.epoch_cycle() == 900 && model.done_time[1].size() < 3)
-        model.fail($sformatf("slot 1 completed %0d bin_list while slot 0 was blocked, expected 3", model.done_time[1].size()));
+      if (model.epoch_cycle() == stim.flow_check_cycle && model.done_time[1].size() < stim.flow_check_bins)
+        model.fail($sformatf("slot 1 completed %0d bins while slot 0 was blocked, expected %0d",
+                             model.done_time[1].size(), stim.flow_check_bins));
       if (model.cycle - model.last_progress > 2000 || model.epoch_cycle() > 40000) begin
         model.fail($sformatf("watchdog: no progress since cycle %0d", model.last_progress));
         model.dump();
