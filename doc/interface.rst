@@ -189,7 +189,9 @@ CORE_EN whose bin has already started waits until that bin number comes
 round again, 32 bins later.
 
 The distributor sends CORE_EN for bin b before any core whose state changes
-sends a beat of bin b. A core that is disabled from bin b sends nothing for
+sends a beat of bin b, and before the final ``last`` beat of bin b-1 of that
+slot reaches the block, because the slot can start bin b as soon as bin b-1
+has ended on every live core. A core that is disabled from bin b sends nothing for
 bin b and later bins, and a core that is enabled from bin b sends every
 bin from b onwards.
 
@@ -250,6 +252,8 @@ apart from partial beats at the end of a bin.
 A record is *current on arrival* when all of the following hold in the
 cycle in which its core beat transfers:
 
+- the previous bin of its slot has left on the replay link, with its
+  ``rp_last`` beat,
 - every record that precedes it in the API order of its bin has left on the
   replay link,
 - every tag from the oldest tag up to its own tag was announced by BATCH at
@@ -273,7 +277,9 @@ to ``gpu_clk``. The whole block is one reset domain. The internal reset
 ends at most 4 ``gpu_clk`` cycles after ``rst_n`` rises. The minimum
 length of a reset pulse on ``rst_n`` is 16 ``gpu_clk`` cycles.
 
-During reset ``core<k>_ready``, ``dst_ready`` and ``rp_valid`` are low. The
+``core<k>_ready``, ``dst_ready`` and ``rp_valid`` are low from at most 4
+cycles after ``rst_n`` falls until the internal reset ends. ``dst_ready``
+rises in the first cycle after the internal reset ends. The
 reset clears the pointers, run lists, owner table valid bits, tokens, bin
 numbers, pending CORE_EN and the replay buffer. The oldest tag becomes 0
 and the core masks ``8'hFF``. The SRAM contents are not cleared. Records,
