@@ -177,7 +177,8 @@ oldest tag to t. A RETIRE whose tag lies 256 or more tags ahead of the
 current oldest tag is discarded. A slot whose token or next batch is older
 than t moves it to t, in an open bin and in a bin that has just started.
 The distributor must not retire a batch while any bin still holds records
-of it.
+of it, and sends RETIRE(t) only after the BATCH of every tag older than t,
+so that no owner-table entry outlives its tag.
 
 4.5 CORE_EN
 -----------
