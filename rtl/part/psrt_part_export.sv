@@ -39,8 +39,8 @@ module psrt_part_export (
   // Pop capture
   // ==========================================================================
 
-  // The pop arrives late, so only a one-hot decode sits ahead of these flops.
-  // Every win_ output is then an AND-OR of state flops and these selects.
+  // Window and run state stay one pop behind, with the status for each pop count
+  // registered. The late pop only feeds a one-hot decode ahead of these flops.
   logic            export_q;
   logic [1:0][4:0] pop_select_d;
   logic [1:0][4:0] export_select_d;
@@ -49,30 +49,32 @@ module psrt_part_export (
   logic [1:0][4:0] id_select_q;
   logic [4:0]      count_onehot;
 
-  always_comb begin
+  always_comb
     for (int k = 0; k < 5; k++)
       count_onehot[k] = pop_count == 3'(k);
 
-    for (int s = 0; s < 2; s++) begin
-      logic popped;
-      logic exported;
-      logic same;
+  for (genvar s = 0; s < 2; s++) begin : g_select
+    logic popped;
+    logic exported;
+    logic same;
 
-      popped   = export_q == 1'(s);
-      exported = pop_slot == 1'(s);
-      same     = pop_slot == export_q;
+    assign popped   = export_q == 1'(s);
+    assign exported = pop_slot == 1'(s);
+    assign same     = pop_slot == export_q;
 
-      pop_select_d[s][0] = !pop_bin_end[s] && (!popped || count_onehot[0]);
-      pop_select_d[s][1] = pop_bin_end[s] || (popped && count_onehot[1]);
-      for (int k = 2; k < 5; k++)
-        pop_select_d[s][k] = popped && count_onehot[k];
+    assign pop_select_d[s][0] = !pop_bin_end[s] && (!popped || count_onehot[0]);
+    assign pop_select_d[s][1] = pop_bin_end[s] || (popped && count_onehot[1]);
+    assign id_select_d[s][0]  = exported && (!same || count_onehot[0]);
 
-      export_select_d[s] = exported ? pop_select_d[s] : 5'd0;
-
-      id_select_d[s][0] = exported && (!same || count_onehot[0]);
-      for (int k = 1; k < 5; k++)
-        id_select_d[s][k] = exported && same && count_onehot[k];
+    for (genvar k = 2; k < 5; k++) begin : g_count
+      assign pop_select_d[s][k] = popped && count_onehot[k];
     end
+
+    for (genvar k = 1; k < 5; k++) begin : g_shift
+      assign id_select_d[s][k] = exported && same && count_onehot[k];
+    end
+
+    assign export_select_d[s] = exported ? pop_select_d[s] : 5'd0;
   end
 
   always_ff @(posedge clk)
@@ -89,26 +91,50 @@ module psrt_part_export (
     end
 
   // ==========================================================================
+  // Output terms
+  // ==========================================================================
+
+  // One AND term per slot and pop count
+  localparam int TERMS = 10;
+
+  logic [9:0]  head_tag_term [TERMS];
+  logic [9:0]  next_tag_term [TERMS];
+  logic [3:0]  flag_term     [TERMS];
+  logic [7:0]  length_term   [TERMS];
+  logic [87:0] id_term       [TERMS];
+
+  for (genvar s = 0; s < 2; s++) begin : g_slot
+    for (genvar k = 0; k < 5; k++) begin : g_term
+      assign head_tag_term[5*s+k] = pop_select[s][k] ? head_tag[s][k] : 10'd0;
+      assign next_tag_term[5*s+k] = pop_select[s][k] ? next_tag[s][k] : 10'd0;
+      assign flag_term[5*s+k]     = pop_select[s][k] ? {next_end[s][k], head_end[s][k], next_valid[s][k], head_valid[s][k]} : 4'd0;
+      assign length_term[5*s+k]   = export_select_q[s][k] ? {window_records[s][k], head_length[s][k], next_length[s][k]} : 8'd0;
+      assign id_term[5*s+k]       = id_select_q[s][k] ? {head_id[s][k+3], head_id[s][k+2], head_id[s][k+1], head_id[s][k]} : 88'd0;
+    end
+  end
+
+  // ==========================================================================
   // Run status of both slots
   // ==========================================================================
 
-  always_comb
-    for (int s = 0; s < 2; s++) begin
-      win_head_tag[10*s +: 10] = '0;
-      win_next_tag[10*s +: 10] = '0;
-      win_head_valid[s]        = 1'b0;
-      win_next_valid[s]        = 1'b0;
-      win_head_end[s]          = 1'b0;
-      win_next_end[s]          = 1'b0;
-      for (int k = 0; k < 5; k++) begin
-        win_head_tag[10*s +: 10] |= pop_select[s][k] ? head_tag[s][k] : 10'd0;
-        win_next_tag[10*s +: 10] |= pop_select[s][k] ? next_tag[s][k] : 10'd0;
-        win_head_valid[s]        |= pop_select[s][k] && head_valid[s][k];
-        win_next_valid[s]        |= pop_select[s][k] && next_valid[s][k];
-        win_head_end[s]          |= pop_select[s][k] && head_end[s][k];
-        win_next_end[s]          |= pop_select[s][k] && next_end[s][k];
-      end
+  always_comb begin
+    win_head_tag   = '0;
+    win_next_tag   = '0;
+    win_head_valid = '0;
+    win_next_valid = '0;
+    win_head_end   = '0;
+    win_next_end   = '0;
+    for (int t = 0; t < 5; t++) begin
+      win_head_tag[9:0]   |= head_tag_term[t];
+      win_next_tag[9:0]   |= next_tag_term[t];
+      win_head_tag[19:10] |= head_tag_term[t+5];
+      win_next_tag[19:10] |= next_tag_term[t+5];
+      win_head_valid      |= {flag_term[t+5][0], flag_term[t][0]};
+      win_next_valid      |= {flag_term[t+5][1], flag_term[t][1]};
+      win_head_end        |= {flag_term[t+5][2], flag_term[t][2]};
+      win_next_end        |= {flag_term[t+5][3], flag_term[t][3]};
     end
+  end
 
   // ==========================================================================
   // Exported slot
@@ -119,14 +145,12 @@ module psrt_part_export (
     win_head_len = '0;
     win_next_len = '0;
     win_id       = '0;
-    for (int s = 0; s < 2; s++)
-      for (int k = 0; k < 5; k++) begin
-        win_count    |= export_select_q[s][k] ? window_records[s][k] : 3'd0;
-        win_head_len |= export_select_q[s][k] ? head_length[s][k] : 3'd0;
-        win_next_len |= export_select_q[s][k] ? next_length[s][k] : 2'd0;
-        for (int i = 0; i < 4; i++)
-          win_id[22*i +: 22] |= id_select_q[s][k] ? head_id[s][i+k] : 22'd0;
-      end
+    for (int t = 0; t < TERMS; t++) begin
+      win_count    |= length_term[t][7:5];
+      win_head_len |= length_term[t][4:2];
+      win_next_len |= length_term[t][1:0];
+      win_id       |= id_term[t];
+    end
   end
 
 endmodule

@@ -63,16 +63,16 @@ module psrt_part_input (
 
   logic [1:0] ready_d;
 
-  always_comb
-    for (int s = 0; s < 2; s++) begin
-      logic [1:0]  beats;
-      logic [9:0]  record_room;
+  for (genvar s = 0; s < 2; s++) begin : g_grant
+    logic [1:0] beats;
+    logic [9:0] record_room;
 
-      beats          = 2'd1 + {1'b0, ready_q[s]} + {1'b0, granted_q[s]};
-      record_room    = 10'(QUEUE_RECORDS) - record_count_next[s];
-      // A beat can add two runs and a bin end
-      ready_d[s]     = (record_room >= 10'(2 * beats)) && !entry_valid_next[s][32 - 3 * beats];
-    end
+    assign beats       = 2'd1 + {1'b0, ready_q[s]} + {1'b0, granted_q[s]};
+    assign record_room = 10'(QUEUE_RECORDS) - record_count_next[s];
+
+    // A beat can add two runs and a bin end
+    assign ready_d[s]  = (record_room >= {7'd0, beats, 1'b0}) && !entry_valid_next[s][32 - 3 * beats];
+  end
 
   always_ff @(posedge clk)
     if (!rst_n) begin

@@ -90,7 +90,6 @@ module psrt_part_queue #(
   logic       collision;
   logic [9:0] unread;
   logic [9:0] available;
-  logic [5:0] space;
   logic [2:0] limit;
   logic [2:0] fetch;
   logic       first_read;
@@ -102,16 +101,35 @@ module psrt_part_queue #(
   assign collision = beat_valid && beat_keep[0] && write_pointer_q[0];
   assign unread    = write_pointer_q - fetch_pointer_q;
   assign available = unread - {9'd0, collision && (unread != 10'd0)};
-  assign space     = 6'(RECORDS) - {1'b0, window_end} + {3'd0, taken};
   assign limit     = fetch_pointer_q[0] ? 3'd3 : 3'd4;
 
+  // Fetch count for every pending pop, then select by the pop
+  logic [2:0] fetch_any;
+  logic [5:0] room [5];
+
+  always_comb
+    for (int t = 0; t < 5; t++)
+      room[t] = 6'(RECORDS + t) - {1'b0, window_end};
+
   always_comb begin
-    fetch = limit;
-    if (available < {7'd0, fetch})
-      fetch = available[2:0];
-    if (space < {3'd0, fetch})
-      fetch = space[2:0];
+    fetch_any = limit;
+    if (available < {7'd0, fetch_any})
+      fetch_any = available[2:0];
+
+    fetch = fetch_any;
+    for (int t = 0; t < 5; t++)
+      if (taken == 3'(t) && room[t] < {3'd0, fetch_any})
+        fetch = room[t][2:0];
   end
+
+  // Carry select, so only three bits of the pointer wait for the fetch count
+  logic [3:0] fetch_low;
+  logic [6:0] fetch_high_next;
+  logic [9:0] fetch_pointer_next;
+
+  assign fetch_low          = {1'b0, fetch_pointer_q[2:0]} + {1'b0, fetch};
+  assign fetch_high_next    = fetch_pointer_q[9:3] + 7'd1;
+  assign fetch_pointer_next = {fetch_low[3] ? fetch_high_next : fetch_pointer_q[9:3], fetch_low[2:0]};
 
   assign first_read     = fetch != 3'd0;
   assign second_read    = fetch > (fetch_pointer_q[0] ? 3'd1 : 3'd2);
@@ -162,7 +180,7 @@ module psrt_part_queue #(
     end else begin
       write_pointer_q <= write_pointer_next;
       pop_pointer_q   <= pop_pointer_next;
-      fetch_pointer_q <= fetch_pointer_q + {7'd0, fetch};
+      fetch_pointer_q <= fetch_pointer_next;
       arrive_count_q  <= fetch;
       arrive_odd_q    <= fetch_pointer_q[0];
       arrive_bank_q   <= fetch_pointer_q[1];
@@ -198,7 +216,9 @@ module psrt_part_queue #(
     .beat_tag0         (beat_data[31:22]),
     .beat_tag1         (beat_data[63:54]),
     .write_pointer     (write_pointer_q),
+    .write_pointer_next (write_pointer_next),
     .pop_pointer       (pop_pointer_q),
+    .pop_pointer_next  (pop_pointer_next),
     .window_end        (window_end),
     .entry_valid_next  (entry_valid_next),
     .head_valid        (head_valid),

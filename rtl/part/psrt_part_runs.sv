@@ -15,7 +15,9 @@ module psrt_part_runs (
   input  logic [9:0]      beat_tag0,
   input  logic [9:0]      beat_tag1,
   input  logic [9:0]      write_pointer,
+  input  logic [9:0]      write_pointer_next,
   input  logic [9:0]      pop_pointer,
+  input  logic [9:0]      pop_pointer_next,
   input  logic [4:0]      window_end,
 
   output logic [31:0]     entry_valid_next,
@@ -72,7 +74,15 @@ module psrt_part_runs (
   end
 
   // A pop at a bin-end marker takes no record
+  logic [4:0] taken_onehot;
+
   assign taken = head_marker_q ? 3'd0 : pop_index;
+
+  always_comb begin
+    taken_onehot[0] = pop_select[0] || head_marker_q;
+    for (int t = 1; t < 5; t++)
+      taken_onehot[t] = pop_select[t] && !head_marker_q;
+  end
 
   always_comb
     for (int j = 0; j < ENTRIES; j++) begin
@@ -248,28 +258,76 @@ module psrt_part_runs (
   // Head entries, offsets from the current pop pointer
   // ==========================================================================
 
-  // Offsets are kept as thermometer codes (bit z set when the offset exceeds z),
-  // so the pending pop and each candidate count become shifts, not subtractions.
+  // Offsets from the pop pointer are thermometer codes (bit z set when the
+  // offset exceeds z), so the pending pop and each count become shifts.
   localparam int LEVELS = 15;
   localparam int REACH  = 11;
+  localparam int WIDE   = LEVELS + 4;
 
-  function automatic logic [LEVELS-1:0] thermometer(input logic [9:0] value);
-    logic [LEVELS-1:0] code;
-    for (int z = 0; z < LEVELS; z++)
+  function automatic logic [WIDE-1:0] thermometer(input logic [9:0] value);
+    logic [WIDE-1:0] code;
+    for (int z = 0; z < WIDE; z++)
       code[z] = value > 10'(z);
     return code;
   endfunction
 
-  logic [LEVELS-1:0] source_offset [SOURCES];
-  logic [LEVELS-1:0] new_offset    [3];
-  logic [LEVELS-1:0] first_offset;
+  // Offsets of the first entries and of the write pointer are registered, so
+  // no subtraction lies between the pending pop and the run status.
+  logic [LEVELS-1:0] offset_q      [SOURCES];
+  logic [LEVELS-1:0] offset_d      [SOURCES];
+  logic [WIDE-1:0]   used_offset_q;
+  logic [WIDE-1:0]   source_offset [SOURCES+2];
+  logic [WIDE-1:0]   entry_offset  [SOURCES];
+  logic [WIDE-1:0]   new_offset    [3];
+  logic [WIDE-1:0]   first_offset;
+
+  function automatic logic [WIDE-1:0] advance(input logic [WIDE-1:0] code, input logic [1:0] step);
+    logic [WIDE-1:0] moved;
+    moved = code;
+    if (step == 2'd1)
+      moved = {code[WIDE-2:0], 1'b1};
+    if (step == 2'd2)
+      moved = {code[WIDE-3:0], 2'b11};
+    return moved;
+  endfunction
 
   always_comb begin
-    for (int i = 0; i < SOURCES; i++)
+    for (int i = 0; i < SOURCES + 2; i++)
       source_offset[i] = thermometer(end_q[i] - pop_pointer);
-    first_offset = thermometer(first_end - pop_pointer);
-    for (int a = 0; a < 3; a++)
-      new_offset[a] = thermometer(new_end[a] - pop_pointer);
+    first_offset  = advance(used_offset_q, first_length);
+    new_offset[0] = new_first ? first_offset : new_second ? advance(used_offset_q, 2'd2) : advance(used_offset_q, records);
+    new_offset[1] = (new_first && new_second) ? advance(used_offset_q, 2'd2) : advance(used_offset_q, records);
+    new_offset[2] = advance(used_offset_q, records);
+  end
+
+  // Next offsets, shifted by the pending pop
+  always_comb
+    for (int j = 0; j < SOURCES; j++) begin
+      entry_offset[j] = source_offset[j];
+      if (removed[0])
+        entry_offset[j] = source_offset[j+1];
+      if (removed[1])
+        entry_offset[j] = source_offset[j+2];
+      if (tail[j] && extend)
+        entry_offset[j] = first_offset;
+      for (int a = 0; a < 3; a++)
+        if (j >= a && first_free[(j+ENTRIES-a) % ENTRIES])
+          entry_offset[j] = new_offset[a];
+
+      for (int z = 0; z < LEVELS; z++) begin
+        offset_d[j][z] = 1'b0;
+        for (int t = 0; t < 5; t++)
+          offset_d[j][z] = offset_d[j][z] || (taken_onehot[t] && entry_offset[j][z+t]);
+      end
+    end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < SOURCES; i++)
+      offset_q[i] <= offset_d[i];
+    if (!rst_n)
+      used_offset_q <= '0;
+    else
+      used_offset_q <= thermometer(write_pointer_next - pop_pointer_next);
   end
 
   logic [VIEW-1:0]   view_valid;
@@ -280,16 +338,19 @@ module psrt_part_runs (
 
   always_comb
     for (int j = 0; j < VIEW; j++) begin
-      view_offset[j] = source_offset[j];
-      if (removed[0])
-        view_offset[j] = source_offset[j+1];
-      if (removed[1])
-        view_offset[j] = source_offset[j+2];
+      // Exclusive sources, so the select is a flat AND-OR
+      view_offset[j] = '0;
+      if (!removed[0] && !removed[1] && kept[j] && !(tail[j] && extend))
+        view_offset[j] = view_offset[j] | offset_q[j];
+      if (removed[0] && kept[j] && !(tail[j] && extend))
+        view_offset[j] = view_offset[j] | offset_q[j+1];
+      if (removed[1] && kept[j] && !(tail[j] && extend))
+        view_offset[j] = view_offset[j] | offset_q[j+2];
       if (tail[j] && extend)
-        view_offset[j] = first_offset;
+        view_offset[j] = view_offset[j] | first_offset[LEVELS-1:0];
       for (int a = 0; a < 3; a++)
         if (j >= a && first_free[(j+ENTRIES-a) % ENTRIES])
-          view_offset[j] = new_offset[a];
+          view_offset[j] = view_offset[j] | new_offset[a][LEVELS-1:0];
 
       view_valid[j]  = valid_d[j];
       view_marker[j] = marker_d[j];
@@ -298,15 +359,10 @@ module psrt_part_runs (
     end
 
   // Offsets and window end after the pending pop
-  logic [4:0]        taken_onehot;
   logic [REACH-1:0]  beyond     [VIEW];
   logic [7:0]        in_window;
 
   always_comb begin
-    taken_onehot[0] = pop_select[0] || head_marker_q;
-    for (int t = 1; t < 5; t++)
-      taken_onehot[t] = pop_select[t] && !head_marker_q;
-
     for (int j = 0; j < VIEW; j++)
       for (int x = 0; x < REACH; x++) begin
         beyond[j][x] = 1'b0;
@@ -339,70 +395,80 @@ module psrt_part_runs (
 
   assign head_marker_d = view_valid[0] && view_marker[0];
 
+  // Lengths and lanes for every head position and both bases are formed in
+  // parallel; the head position then only drives the final select.
+  function automatic logic [2:0] ones7(input logic [6:0] code);
+    return code[6] ? 3'd7 : code[5] ? 3'd6 : code[4] ? 3'd5 : code[3] ? 3'd4 :
+           code[2] ? 3'd3 : code[1] ? 3'd2 : code[0] ? 3'd1 : 3'd0;
+  endfunction
+
+  function automatic logic [2:0] ones4(input logic [3:0] code);
+    return code[3] ? 3'd4 : code[2] ? 3'd3 : code[1] ? 3'd2 : code[0] ? 3'd1 : 3'd0;
+  endfunction
+
   always_comb
     for (int k = 0; k < 5; k++) begin
-      int         base;
-      logic [2:0] head;
-      logic [6:0] remaining;
-      logic [3:0] lanes;
+      logic [2:0]      head;
+      logic [2:0][2:0] length_at;
+      logic [2:0][2:0] records_at;
+      logic            run_at  [4];
+      logic            end_at  [4];
+
+      for (int h = 0; h < 4; h++) begin
+        run_at[h] = view_valid[h] && !view_marker[h];
+        end_at[h] = view_valid[h] && view_marker[h];
+      end
+
+      for (int h = 0; h < 3; h++) begin
+        logic [6:0] remaining;
+        logic [3:0] lanes;
+        int         base;
+
+        base = (head_marker_d || k == 0) ? 0 : k;
+        for (int y = 0; y < 7; y++)
+          remaining[y] = beyond[h][base+y];
+        for (int i = 0; i < 4; i++) begin
+          lanes[i] = in_window[base+i];
+          for (int q = 1; q <= 3; q++)
+            if (view_valid[h+q] && view_marker[h+q] && !beyond[h+q][base+i])
+              lanes[i] = 1'b0;
+        end
+        length_at[h]  = ones7(remaining);
+        records_at[h] = ones4(lanes);
+      end
 
       // Head entry after the pop; at a marker, any nonzero count retires the bin
       head = 3'b001;
-      base = k;
       if (head_marker_d) begin
-        base = 0;
         if (k >= 1)
           head = 3'b010;
       end else if (view_valid[0] && !beyond[0][k]) begin
         head = 3'b010;
-        if (view_valid[1] && !view_marker[1] && !beyond[1][k])
+        if (run_at[1] && !beyond[1][k])
           head = 3'b100;
       end
 
-      head_valid_d[k]  = 1'b0;
-      head_end_d[k]    = 1'b0;
-      next_valid_d[k]  = 1'b0;
-      next_end_d[k]    = 1'b0;
-      head_tag_d[k]    = '0;
-      next_tag_d[k]    = '0;
-      next_length_d[k] = '0;
-      remaining        = '0;
-      for (int i = 0; i < 4; i++)
-        lanes[i] = in_window[base+i];
-
+      head_valid_d[k]     = 1'b0;
+      head_end_d[k]       = 1'b0;
+      next_valid_d[k]     = 1'b0;
+      next_end_d[k]       = 1'b0;
+      head_tag_d[k]       = '0;
+      next_tag_d[k]       = '0;
+      head_length_d[k]    = '0;
+      next_length_d[k]    = '0;
+      window_records_d[k] = '0;
       for (int h = 0; h < 3; h++)
         if (head[h]) begin
-          head_valid_d[k]  = view_valid[h] && !view_marker[h];
-          head_end_d[k]    = view_valid[h] && view_marker[h];
-          next_valid_d[k]  = view_valid[h] && !view_marker[h] && view_valid[h+1] && !view_marker[h+1];
-          next_end_d[k]    = view_valid[h] && !view_marker[h] && view_valid[h+1] && view_marker[h+1];
-          head_tag_d[k]    = view_tag[h];
-          next_tag_d[k]    = view_tag[h+1];
-          next_length_d[k] = view_length[h+1];
-          for (int y = 0; y < 7; y++)
-            remaining[y] = beyond[h][base+y];
-
-          // Lanes stop at the first bin-end marker
-          for (int q = h + 1; q <= h + 3; q++)
-            if (view_valid[q] && view_marker[q])
-              for (int i = 0; i < 4; i++)
-                lanes[i] = lanes[i] && beyond[q][base+i];
+          head_valid_d[k]     = run_at[h];
+          head_end_d[k]       = end_at[h];
+          next_valid_d[k]     = run_at[h] && run_at[h+1];
+          next_end_d[k]       = run_at[h] && end_at[h+1];
+          head_tag_d[k]       = run_at[h] ? view_tag[h] : 10'd0;
+          next_tag_d[k]       = (run_at[h] && run_at[h+1]) ? view_tag[h+1] : 10'd0;
+          head_length_d[k]    = run_at[h] ? length_at[h] : 3'd0;
+          next_length_d[k]    = (run_at[h] && run_at[h+1]) ? view_length[h+1] : 2'd0;
+          window_records_d[k] = run_at[h] ? records_at[h] : 3'd0;
         end
-
-      if (!head_valid_d[k]) begin
-        head_tag_d[k]       = '0;
-        head_length_d[k]    = '0;
-        window_records_d[k] = '0;
-      end else begin
-        head_length_d[k]    = remaining[6] ? 3'd7 : remaining[5] ? 3'd6 : remaining[4] ? 3'd5 :
-                              remaining[3] ? 3'd4 : remaining[2] ? 3'd3 : remaining[1] ? 3'd2 :
-                              remaining[0] ? 3'd1 : 3'd0;
-        window_records_d[k] = lanes[3] ? 3'd4 : lanes[2] ? 3'd3 : lanes[1] ? 3'd2 : lanes[0] ? 3'd1 : 3'd0;
-      end
-      if (!next_valid_d[k]) begin
-        next_tag_d[k]    = '0;
-        next_length_d[k] = '0;
-      end
       removed_d[k] = head[2:1];
     end
 
