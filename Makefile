@@ -99,7 +99,7 @@ $(PART_LEF): $(PART_BUILD)/psrt_part_SS.lib
 
 runs/psrt_part_placed.png: $(PART_BUILD)/3_2_dplace.odb $(PART_SCRIPTS)/image.tcl
 	QT_QPA_PLATFORM=offscreen PART_BUILD=$(PART_BUILD) FLOW_HOME=$(FLOW_HOME) \
-	$(OPENROAD) -gui -no_init -log $(PART_BUILD)/logs/image.log $(PART_SCRIPTS)/image.tcl
+	$(OPENROAD) -exit -no_init -log $(PART_BUILD)/logs/image.log $(PART_SCRIPTS)/image.tcl
 
 floorplan-part: $(PART_BUILD)/2_5_scan.odb
 place-part:     $(PART_BUILD)/3_1_gplace.odb
@@ -183,3 +183,41 @@ runs/psrt_top_placed.png: $(TOP_BUILD)/6_place.odb $(TOP_SCRIPTS)/image.tcl
 
 early-top: $(TOP_BUILD)/6_place.odb
 	signoff run signoff/psrt_top.toml --early $(TOP_BUILD)/placed.odb
+
+# -----------------------------------------------------------------------------
+# Continuous integration
+# -----------------------------------------------------------------------------
+
+CI_OUT := build/signoff
+
+# The function checks run beside the flow steps, so .ci/run starts them first
+CI_PARALLEL := ci-function
+CI_STEPS    := xcheck ci-place-part ci-check-part ci-early-part ci-synth-top ci-early-top
+
+.PHONY: xcheck ci-steps ci-parallel ci-function ci-place-part ci-check-part ci-early-part ci-synth-top ci-early-top
+
+# Four-state reset simulation (Icarus)
+xcheck:
+	scripts/xcheck.sh
+
+ci-parallel:
+	@echo $(CI_PARALLEL)
+
+ci-steps:
+	@echo $(CI_STEPS)
+
+ci-function:
+	signoff run signoff/psrt_part.toml --only lock,design,bench --out $(CI_OUT)/ci_part_function
+	signoff run signoff/psrt_top.toml --only lock,design,bench,coverage,mutants -j 8 --out $(CI_OUT)/ci_top_function
+
+ci-place-part: place-part
+
+ci-check-part: check-part
+
+ci-early-part: $(PART_BUILD)/3_1_gplace.odb
+	signoff run signoff/psrt_part.toml --early $(PART_BUILD)/3_1_gplace.odb --out $(CI_OUT)/ci_part_early
+
+ci-synth-top: synth-top
+
+ci-early-top: $(TOP_BUILD)/synth.v
+	signoff run signoff/psrt_top.toml --early $(TOP_BUILD)/synth.v --out $(CI_OUT)/ci_top_early

@@ -28,6 +28,7 @@
       "rtl/top/psrt_clock_mux.sv",
       "rtl/top/psrt_dst_rx.sv",
       "rtl/top/psrt_owner_table.sv",
+      "rtl/top/psrt_pop_count.sv",
       "rtl/top/psrt_replay_out.sv",
       "rtl/top/psrt_reset_sync.sv",
       "rtl/top/psrt_slot.sv",

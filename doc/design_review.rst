@@ -55,7 +55,7 @@ the run, not in this table.
        for the token's owner, and a change within one core is taken from
        one window.
      - ``model/psrt_messages.m`` with consecutive and empty batches of one
-       core. ``test=same_core`` with long runs.
+       core. ``test=consecutive`` with long runs.
    * - R3
      - Oldest-bin arbitration breaks the latency bound. While slot 0 fills
        four lanes for 150 cycles, a current slot 1 record waits about 155
@@ -73,7 +73,7 @@ the run, not in this table.
        moves that tag, and no distributor packet waits on a queue or a
        slot.
      - ``model/psrt_messages.m`` deadlock check with a core that runs
-       ahead. ``test=retire_coren`` with records sent before the first
+       ahead. ``test=retire`` with records sent before the first
        BATCH and RETIRE in mid-traffic.
    * - R5
      - CORE_EN takes effect in mid-bin. Core 3 is disabled while 40 of its
@@ -82,7 +82,7 @@ the run, not in this table.
      - serious
      - Each slot latches the core mask when a bin starts (made exact by
        S4).
-     - ``test=retire_coren`` with CORE_EN in mid-traffic in both
+     - ``test=retire`` with CORE_EN in mid-traffic in both
        directions
    * - R6
      - One partition layout cannot face both halves of the spine. With the
@@ -132,8 +132,8 @@ the run, not in this table.
      - The partition exports the next run's length, capped at 3
        (``win_next_len``). The splice takes at most the head run and the
        next run from one window.
-     - ``model/psrt_pipeline.m`` from this state. ``test=short_batches``
-       and ``test=same_core`` with short runs of one core around another
+     - ``model/psrt_pipeline.m`` from this state. ``test=short``
+       and ``test=consecutive`` with short runs of one core around another
        core's batch.
    * - S2
      - Per-slot ready cannot be obeyed within the link budgets. Ready
@@ -146,7 +146,7 @@ the run, not in this table.
        n+1, which is always taken. Room for the beats in flight is
        reserved.
      - ``model/psrt_messages.m`` deadlock check with the grant rule.
-       ``test=backpressure`` and ``test=full_queues`` with grants that
+       ``test=backpressure`` and ``test=full`` with grants that
        fall while beats are in flight.
    * - S3
      - RETIRE can leave a token behind the oldest tag. A pass uses tags 0
@@ -157,7 +157,7 @@ the run, not in this table.
      - RETIRE moves any token or registered next batch that is older than
        the new oldest tag up to it.
      - ``model/psrt_messages.m`` with RETIRE at a bin start.
-       ``test=retire_coren`` with RETIRE passing a token.
+       ``test=retire`` with RETIRE passing a token.
    * - S4
      - CORE_EN has no defined first bin. Core 3's list for bin 6 is already
        queued when CORE_EN disables it, or an enabled core joins a bin
@@ -167,7 +167,7 @@ the run, not in this table.
        latches the mask when that bin starts, and CORE_EN must arrive
        before any affected core sends that bin.
      - ``model/psrt_messages.m`` with CORE_EN in both directions.
-       ``test=retire_coren`` with CORE_EN ahead of queued bins.
+       ``test=retire`` with CORE_EN ahead of queued bins.
    * - S5
      - A BATCH 256 or more tags ahead holds ``dst_ready`` low, and the
        RETIRE that would make room waits behind it on the same link.
@@ -183,5 +183,5 @@ the run, not in this table.
      - serious
      - The run list has 32 entries per queue, and a run whose records have
        all been taken is removed at once.
-     - ``test=same_core`` with 64 consecutive batches of four records of
-       one core. ``test=full_queues`` with full run lists.
+     - ``test=consecutive`` with 64 consecutive batches of four records of
+       one core. ``test=full`` with full run lists.

@@ -526,8 +526,8 @@ A transaction-level reference model gives the expected order of every bin
 and serves as the scoreboard of the self-checking top-level testbench,
 which is written from the interface definition. Its runs are named by
 their plusargs: ``test=workload``, ``test=latency``,
-``test=short_batches``, ``test=same_core``, ``test=backpressure``,
-``test=full_queues``, ``test=bin_ends``, ``test=retire_coren``,
+``test=short``, ``test=consecutive``, ``test=backpressure``,
+``test=full``, ``test=empty``, ``test=retire``,
 ``test=wrap`` and ``test=reset``. The workload run loads both slots with
 bins of at least 512 records, batches of 4 to 64 records with odd and even
 starts, consecutive batches of one core and up to three empty batches

@@ -1,0 +1,96 @@
+# Inveraray-PSRT primitive sorter
+
+The primitive sorter is the binned-replay merge of an eight-core tile-based
+GPU. Each geometry core streams its binned primitive records for the two bins
+in flight, and the block merges the eight streams so that every bin reaches
+the raster front end in API order, at four primitive IDs a cycle. It is built
+on ASAP7 at 800 MHz as eight identical hardened partitions (`psrt_part`, one
+per core, each with four `fakeregfile_128x64` macros) and a merge top
+(`psrt_top`) that holds the batch-owner table, the slot tokens, the skip, the
+splice and the replay link.
+
+![Placed partition](runs/psrt_part_placed.png)
+
+*The placed partition (run P1): the two queues' register files in the middle
+band, the core link on the north edge and the window pins centred on the
+south edge.*
+
+The design is **not signed off**. The RTL, the testbench, the protocol models
+and the flow through placement of both levels are in place. The clock trees,
+routing, GDS and the sign-off runs of every level are still to come.
+
+## Targets and results
+
+The table compares each target of the block implementation specification
+with the latest measured figure. Every figure names its run and the commit it
+came from.
+
+| Target | Limit | Measured | Run, commit | State |
+|---|---|---|---|---|
+| Replay throughput | at least 3.95 IDs a cycle | 3.99 | `signoff --only bench`, workload run, 0df0833 | met |
+| Latency, current record | at most 9 cycles | 6 | `signoff --only bench`, latency run, 0df0833 | met |
+| Testbench runs | 12 runs pass | 12 of 12 | `signoff --only bench`, 0df0833 | met |
+| RTL coverage | 90% lines and branches | passed | `signoff --only coverage`, ea99ef6 | met |
+| Mutants caught | 26 of 30, 14 of 20 control | 17 of 30, 13 of 20 | `signoff --only mutants`, ea99ef6 | open |
+| Partition cells | estimate 22,000, ceiling 44,000 | 37,960 synthesized | run P1, 0df0833 | within ceiling |
+| Partition placed WNS | within 5% of 1.25 ns (-62 ps) | -11.2 ps, TNS -22.4 ps | run P1, 0df0833 | met |
+| Top placed WNS | within 5% of 1.25 ns (-62 ps) | -211 ps (stand-in views) | run T1, ea99ef6 | open |
+| Partition utilization at start | 54% | 53.9% (99.8 x 96.1 um) | run P1, 0df0833 | met |
+| SLVT share | at most 35% | 37.1% in the partition | run P1, 0df0833 | open |
+| Clock insertion, skew | 595 ps, 100 ps | no clock tree yet | none | open |
+| Setup and hold, both modes, SS and FF | no negative slack | not run | none | open |
+| Static IR drop | 1.5% a level | not run | none | open |
+| DRC, LVS, antennas | clean | not run | none | open |
+
+Figures marked as estimates rest on stand-in partition views (run T1) or on
+the register files' typical-only timing model.
+
+## What is closed and what is open
+
+Closed, as measured above: the interface definition, the plan and the review
+table, the full-size RTL of both levels, the self-checking testbench with its
+transaction-level reference model, the two Murphi models (`make model`), the
+constraints of both levels in both modes, and the partition flow through
+detailed placement and abstract.
+
+Open, each with its figure in `signoff/pending`:
+
+- Mutant score of the testbench (17 of 30, 13 of 20 in control logic).
+- Top window-loop timing: the splice path is 15 logic levels deep, and the
+  RTL is being restructured (run T1).
+- SLVT share of the partition (37.1%).
+- Clock trees, routing, GDS, parasitics, IR drop, DRC and LVS of both levels,
+  and the `signoff` runs that judge them.
+- The scan shift simulation, the four-state reset simulation, the flat timing
+  across the hierarchy and the insertion and skew script.
+- The ECO revision and the hand-off views.
+
+## Building
+
+The project needs the machine's installed tools: the `signoff` command (the
+project's sign-off), OpenROAD with OpenROAD-flow-scripts in `$FLOW_HOME`,
+Yosys with `read_slang`, Verilator, and Rumur (Debian package `rumur`, for
+`make model` only).
+
+| Command | Result |
+|---|---|
+| `.ci/run` | The test command: sign-off of function, partition flow to global placement, floorplan check, early sign-off of both levels |
+| `make model` | Both Murphi models (about 3.5 minutes) |
+| `make synth-part place-part dplace-part abstract-part` | Partition flow, one database a stage in `build/psrt_part/` |
+| `make check-part` | Floorplan, pin, macro, layer and chain targets of the placed partition |
+| `make synth-top place-top` | Top flow with the partition abstract |
+| `signoff run signoff/psrt_top.toml --only lock,design,bench` | Testbench on the RTL |
+
+`build/` may be a link to a folder outside the checkout. Every result is
+rebuilt from committed files.
+
+## Documents
+
+| Document | Contents |
+|---|---|
+| `doc/plan.rst` | The plan: specification, floorplan, clocking, budgets |
+| `doc/interface.rst` | The interface definition: ports, link rules, registers |
+| `doc/design_review.rst` | Review findings and the test or run that covers each |
+| `doc/models.rst` | The Murphi models, their scope and their findings |
+| `doc/integration.rst` | Integration notes |
+| `runs/runs.rst` | Table of flow runs and their records |
