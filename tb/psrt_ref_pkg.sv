@@ -11,6 +11,9 @@ package psrt_ref_pkg;
   localparam int GRANT_ENTRY_LIMIT = 23;
   localparam int RELEASE_LAG = 4;
   localparam int MAX_ERRORS = 10;
+  localparam int LOAD_LAG = 12;
+  localparam int BIN_END_GAP = 3;
+  localparam int RETIRE_GAP = 8;
 
   // ==========================================================================
   // Plan types
@@ -79,6 +82,8 @@ package psrt_ref_pkg;
     int          beats_seen;
     int          beat_changes;
     int          checked;
+    int          loaded_cycle;
+    bit          short_batch;
 
     function new(int slot_number, int number, bit [7:0] core_mask);
       slot = slot_number;
@@ -89,6 +94,8 @@ package psrt_ref_pkg;
       beats_seen = 0;
       beat_changes = 0;
       checked = 0;
+      loaded_cycle = -1;
+      short_batch = 0;
       for (int k = 0; k < 8; k++) begin
         ended[k] = 0;
         end_cycle[k] = 0;
@@ -141,6 +148,13 @@ package psrt_ref_pkg;
     int          cumulative_ids [$];
     int          max_latency;
     int          latency_count;
+    bit          check_flow;
+    int          flow_cycles;
+    int          flow_idle;
+    int          flow_full_cycles;
+    int          flow_partial;
+    int          last_bin_end;
+    int          last_retire;
 
     function new();
       errors = 0;
@@ -180,6 +194,13 @@ package psrt_ref_pkg;
       max_latency = 0;
       latency_count = 0;
       measure_latency = 0;
+      check_flow = 0;
+      flow_cycles = 0;
+      flow_idle = 0;
+      flow_full_cycles = 0;
+      flow_partial = 0;
+      last_bin_end = cycle;
+      last_retire = cycle;
       oldest = 0;
       for (int t = 0; t < 1024; t++) begin
         announce[t] = -1;
@@ -334,6 +355,7 @@ package psrt_ref_pkg;
         end
         2'b01: begin
           int distance = relative(tag);
+          last_retire = cycle;
           if (distance < 256) begin
             for (int r = 0; r < distance; r++)
               announce[(int'(oldest) + r) & 1023] = -1;
@@ -416,7 +438,17 @@ package psrt_ref_pkg;
         if (bin.mask[k] && !bin.ended[k])
           all_ended = 0;
       if (all_ended) begin
+        int count [1024];
         bin.complete = 1;
+        for (int t = 0; t < 1024; t++)
+          count[t] = 0;
+        for (int k = 0; k < 8; k++)
+          foreach (bin.got[k][i])
+            count[tag_of(bin.got[k][i])]++;
+        for (int t = 0; t < 1024; t++)
+          if (count[t] != 0 && count[t] < 4)
+            bin.short_batch = 1;
+        bin.loaded_cycle = cycle;
         if (bin.emitted.size() != 0)
           order_bin(bin);
       end
@@ -560,6 +592,7 @@ package psrt_ref_pkg;
     endfunction
 
     function void end_replay_bin(psrt_bin bin);
+      last_bin_end = cycle;
       if (!bin.complete) begin
         fail($sformatf("slot %0d bin %0d: rp_last before every live core ended the bin (%0d IDs out)",
                        bin.slot, bin.seq, bin.emitted.size()));
@@ -596,6 +629,67 @@ package psrt_ref_pkg;
         latency_count++;
         if (bin.leave[i] - arrival > max_latency)
           max_latency = bin.leave[i] - arrival;
+      end
+    endfunction
+
+    // ------------------------------------------------------------------------
+    // Flow of loaded slots
+    // ------------------------------------------------------------------------
+    // A slot is loaded when its current bin has ended on every live core and
+    // the owner of every tag up to its last record is known, all at least
+    // LOAD_LAG cycles ago.
+    function bit slot_loaded(int slot);
+      psrt_bin bin;
+      int last = 0;
+      if (replay[slot] >= bin_list[slot].size())
+        return 0;
+      bin = bin_list[slot][replay[slot]];
+      if (!bin.complete || bin.loaded_cycle > cycle - LOAD_LAG)
+        return 0;
+      for (int k = 0; k < 8; k++)
+        foreach (bin.got[k][i])
+          if (relative(tag_of(bin.got[k][i])) > last)
+            last = relative(tag_of(bin.got[k][i]));
+      for (int r = 0; r <= last; r++) begin
+        int tag = (int'(oldest) + r) & 1023;
+        if (announce[tag] < 0 || announce[tag] > cycle - LOAD_LAG)
+          return 0;
+      end
+      return 1;
+    endfunction
+
+    // With both slots loaded, rp_ready high and no batch under four records, a
+    // beat leaves in every cycle with four IDs, unless it holds the last
+    // records of its bin. A few cycles after a bin end or a RETIRE are left out
+    // of the cycle check, since a new bin or a moved token starts its skip
+    // there. With one slot loaded the link is counted idle when no beat is
+    // offered.
+    function void flow_cycle(bit valid, bit slot, bit last, bit [3:0] keep);
+      bit loaded [2];
+      if (last_rp_low > cycle - 4)
+        return;
+      loaded[0] = slot_loaded(0);
+      loaded[1] = slot_loaded(1);
+      if (loaded[0] || loaded[1]) begin
+        flow_cycles++;
+        if (!valid)
+          flow_idle++;
+      end
+      if (loaded[0] && loaded[1]) begin
+        psrt_bin first = bin_list[0][replay[0]];
+        psrt_bin second = bin_list[1][replay[1]];
+        psrt_bin bin = bin_list[slot][replay[slot]];
+        int left = bin.planned_records() - bin.emitted.size();
+        if (!first.short_batch && !second.short_batch) begin
+          flow_full_cycles++;
+          if (!valid && cycle - last_bin_end > BIN_END_GAP && cycle - last_retire > RETIRE_GAP)
+            fail($sformatf("no beat with both slots loaded, %0d cycles after a bin end", cycle - last_bin_end));
+          if (valid && !last && keep != 4'b1111 && $countones(keep) < left) begin
+            flow_partial++;
+            fail($sformatf("slot %0d bin %0d: beat of keep %04b with both slots loaded and %0d records left",
+                           slot, bin.seq, keep, left));
+          end
+        end
       end
     endfunction
 

@@ -42,6 +42,8 @@ module psrt_rp_agent (
       rp_ready <= ready_now;
       if (!ready_now)
         model.last_rp_low = model.cycle;
+      if (ready_now)
+        model.flow_cycle(rp_valid, rp_slot, rp_last, rp_keep);
       if (rp_valid && ready_now)
         model.replay_beat(rp_slot, rp_last, rp_keep, rp_first, rp_id);
 

@@ -12,6 +12,8 @@ package psrt_stim_pkg;
     int          owner_abs [4096];
     int          change_packet [2][int];
     gate_t       hold [int];
+    gate_t       hold_later [int];
+    int          hold_beat [int];
     bit          urgent_slot [2];
 
     // Link behaviour
@@ -46,6 +48,10 @@ package psrt_stim_pkg;
     int          p_empty_bin;
     int          p_mask_change;
     int          p_reserved;
+    int          p_hold;
+    int          hold_min;
+    int          hold_max;
+    int          dense_pass;
 
     // Coverage demanded by a run
     bit          need_grant_low;
@@ -92,6 +98,10 @@ package psrt_stim_pkg;
       p_empty_bin = 0;
       p_mask_change = 0;
       p_reserved = 0;
+      p_hold = 0;
+      hold_min = 100;
+      hold_max = 300;
+      dense_pass = -1;
       need_grant_low = 0;
       flow_check_cycle = -1;
       flow_check_bins = 0;
@@ -117,6 +127,13 @@ package psrt_stim_pkg;
 
     function bit chance(int percent);
       return int'(next() % 100) < percent;
+    endfunction
+
+    // IDs reach every bit of the field and stay unique: an odd multiplier and a
+    // shift-XOR are both one-to-one modulo 2^22.
+    function bit [21:0] spread_id(int unsigned count);
+      bit [21:0] value = 22'(count * 32'h002c_9277);
+      return value ^ (value >> 11);
     endfunction
 
     // ------------------------------------------------------------------------
@@ -197,6 +214,13 @@ package psrt_stim_pkg;
         hold[key] = gate;
     endfunction
 
+    // Holds one core's beat of a bin by its index, so the core stops mid-list
+    function void hold_core_beat(int slot, int seq, int core, int beat, gate_t gate);
+      int key = hold_key(slot, seq, core);
+      hold_later[key] = gate;
+      hold_beat[key] = beat;
+    endfunction
+
     // ------------------------------------------------------------------------
     // Distributor packets
     // ------------------------------------------------------------------------
@@ -256,7 +280,7 @@ package psrt_stim_pkg;
         if (!mask[core] || absent[core])
           continue;
         for (int c = 0; c < counts[i]; c++) begin
-          bin.plan[core].push_back({10'(tag), 22'(next_id)});
+          bin.plan[core].push_back({10'(tag), spread_id(next_id)});
           next_id++;
         end
       end
@@ -293,11 +317,12 @@ package psrt_stim_pkg;
     endfunction
 
     function void core_beats(int core, int slot, int unsigned records [$], gate_t first_gate,
-                             gate_t end_gate, bit urgent);
+                             gate_t end_gate, bit urgent, int later_beat, gate_t later_gate);
       int i = 0;
       int count = records.size();
       bit separate = count == 0 || chance(p_separate_last) || end_gate.packet >= 0;
       bit first = 1;
+      int index = 0;
       beat_t beat;
       while (i < count) begin
         int take = (count - i >= 2 && !chance(p_single)) ? 2 : 1;
@@ -309,8 +334,11 @@ package psrt_stim_pkg;
         beat.gate = first ? first_gate : open_gate();
         if (beat.last)
           beat.gate = merge(beat.gate, end_gate);
+        if (index == later_beat)
+          beat.gate = merge(beat.gate, later_gate);
         model.beats[core][slot].push_back(beat);
         first = 0;
+        index++;
       end
       if (separate) begin
         beat.keep = 2'b00;
@@ -318,6 +346,8 @@ package psrt_stim_pkg;
         beat.urgent = urgent;
         beat.data = 64'd0;
         beat.gate = first ? merge(first_gate, end_gate) : end_gate;
+        if (index == later_beat)
+          beat.gate = merge(beat.gate, later_gate);
         model.beats[core][slot].push_back(beat);
       end
     endfunction
@@ -338,7 +368,10 @@ package psrt_stim_pkg;
               end_gate = after_packet(change_packet[s][j + 1], 3);
             if (hold.exists(key))
               first_gate = merge(first_gate, hold[key]);
-            core_beats(k, s, bin.plan[k], first_gate, end_gate, urgent_slot[s]);
+            if (hold_later.exists(key))
+              core_beats(k, s, bin.plan[k], first_gate, end_gate, urgent_slot[s], hold_beat[key], hold_later[key]);
+            else
+              core_beats(k, s, bin.plan[k], first_gate, end_gate, urgent_slot[s], -1, open_gate());
           end
         end
     endfunction
@@ -380,8 +413,20 @@ package psrt_stim_pkg;
       last_change[0] = 0;
       last_change[1] = 0;
       for (int p = 0; p < passes; p++) begin
-        int new_length = range(pass_len_min, pass_len_max);
-        int new_base = new_pass(new_length, same_core_pct);
+        int new_length;
+        int new_base;
+        // Dense pass: every tag holds one to three records, mostly in chains
+        // of one core, so run lists fill and pops cross runs.
+        if (p == dense_pass) begin
+          size_min = 1;
+          size_max = 3;
+          p_empty = 0;
+          target_min = 1000;
+          target_max = 1000;
+          same_core_pct = 60;
+        end
+        new_length = range(pass_len_min, pass_len_max);
+        new_base = new_pass(new_length, same_core_pct);
         if (p == 0) begin
           announce(new_base, new_length, at_cycle(dst_start));
         end else if (new_base + new_length - 1 - oldest_abs >= 256 || chance(50)) begin
@@ -404,7 +449,20 @@ package psrt_stim_pkg;
         end
       end
       refill_masks();
+      plan_holds();
       emit_beats();
+    endfunction
+
+    // One core holds its list of a bin until some time after the previous bin
+    // has left, so the other cores fill their queues and run lists meanwhile.
+    function void plan_holds();
+      for (int s = 0; s < 2; s++)
+        foreach (model.bin_list[s][j])
+          if (j > 0 && chance(p_hold)) begin
+            int core = range(0, 7);
+            int delay = range(hold_min, hold_max);
+            hold_core(s, j, core, after_bins(s == 0 ? j : 0, s == 1 ? j : 0, delay));
+          end
     endfunction
 
     // Records of cores that a later mask change left out are dropped from the plan.
@@ -451,6 +509,7 @@ package psrt_stim_pkg;
       target_min = 512;
       target_max = 640;
       same_core_pct = 20;
+      model.check_flow = 1;
       build_random();
     endfunction
 
@@ -469,6 +528,9 @@ package psrt_stim_pkg;
       target_max = 80;
       same_core_pct = 20;
       p_core_absent = 10;
+      p_hold = 30;
+      passes = 3;
+      need_grant_low = 1;
       build_random();
     endfunction
 
@@ -482,7 +544,8 @@ package psrt_stim_pkg;
       rp_on_max = 120;
       rp_off_min = 40;
       rp_off_max = 250;
-      passes = 2;
+      passes = 4;
+      dense_pass = 2;
       pass_len_min = 80;
       pass_len_max = 120;
       bins_min = 3;
@@ -529,7 +592,7 @@ package psrt_stim_pkg;
       p_dst_idle = 20;
       rp_mode = 1;
       p_rp_ready = 85;
-      passes = 3;
+      passes = 6;
       pass_len_min = 50;
       pass_len_max = 110;
       bins_min = 2;
@@ -550,7 +613,8 @@ package psrt_stim_pkg;
       p_core_idle = 20;
       rp_mode = 2;
       p_rp_ready = 90;
-      passes = 2;
+      passes = 5;
+      dense_pass = 2;
       pass_len_min = 60;
       pass_len_max = 90;
       bins_min = 3;
@@ -655,10 +719,12 @@ package psrt_stim_pkg;
     endfunction
 
     // Core 0 runs far ahead on slot 0 while slot 0 waits on core 1, and core 2
-    // fills its run list on slot 1 with single-record batches.
+    // fills its run list on slot 1 with single-record batches. Slot 1 then
+    // waits on core 3 in the middle of a batch while slot 0 streams.
     function void build_full();
       int counts [$];
       int base;
+      int long_base;
       int release_cycle = 900;
       base = new_pass(120, 0);
       owner_abs[0] = 1;
@@ -685,18 +751,32 @@ package psrt_stim_pkg;
       end
       counts.delete();
       for (int i = 0; i < 120; i++)
-        counts.push_back(i >= 60 ? 1 : 0);
+        counts.push_back(i > 60 ? 1 : (i == 60 ? 6 : 0));
       void'(add_bin(1, 8'hff, base, counts, 8'h00));
-      hold_core(1, 3, 3, at_cycle(release_cycle + 200));
+      hold_core_beat(1, 3, 3, 1, at_cycle(release_cycle + 200));
       for (int b = 0; b < 3; b++) begin
         counts.delete();
         for (int i = 0; i < 9; i++)
           counts.push_back(range(30, 60));
         void'(add_bin(1, 8'hff, base, counts, 8'h00));
       end
+
+      // Every core then queues a batch of about 300 records on each slot, so
+      // run ends lie more than 256 records past the pop pointer.
+      long_base = new_pass(8, 0);
+      for (int i = 0; i < 8; i++)
+        owner_abs[long_base + i] = i;
+      announce(long_base, 8, open_gate());
+      for (int s = 0; s < 2; s++) begin
+        counts.delete();
+        for (int i = 0; i < 8; i++)
+          counts.push_back(range(260, 320));
+        void'(add_bin(s, 8'hff, long_base, counts, 8'h00));
+      end
       need_grant_low = 1;
       flow_check_cycle = release_cycle;
       flow_check_bins = 3;
+      model.check_flow = 1;
       emit_beats();
     endfunction
 
@@ -708,6 +788,8 @@ package psrt_stim_pkg;
       int second_pass;
       int third_pass;
       int retire_first;
+      int replaced;
+      int replacing;
       int owners [6] = '{1, 2, 3, 4, 6, 5};
       p_single = 20;
       p_core_idle = 5;
@@ -757,6 +839,12 @@ package psrt_stim_pkg;
       void'(core_enable(0, 7, 8'hff, after_bins(5, 0, 2)));
       void'(core_enable(1, 2, 8'hfe, open_gate()));
       void'(core_enable(1, 5, 8'hff, after_bins(0, 3, 2)));
+
+      // A CORE_EN for bin 6 of slot 1 is replaced while bin 5 is open, so bin 6
+      // keeps the mask of bin 5.
+      replaced = core_enable(1, 6, 8'h0f, after_bins(0, 5, 2));
+      replacing = core_enable(1, 7, 8'hff, after_packet(replaced, 6));
+      change_packet[1][6] = replacing;
       for (int j = 2; j < 8; j++) begin
         model.bin_list[0][j].mask = j < 4 ? 8'hb7 : (j < 7 ? 8'hbf : 8'hff);
         model.bin_list[1][j].mask = j < 5 ? 8'hfe : 8'hff;

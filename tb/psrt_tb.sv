@@ -11,10 +11,18 @@ module psrt_tb;
   // ==========================================================================
   // Clocks, reset and ports
   // ==========================================================================
+  localparam real SCAN_PERIOD_NS = 10.0;
+  localparam int  LATENCY_BOUND = 9;
+
   logic        gpu_clk = 1'b0;
   logic        scan_clk = 1'b0;
+  logic        scan_mode = 1'b0;
+  logic        link_clk;
   logic        rst_n = 1'b0;
+  real         gpu_half_period = 0.625;
   real         half_period = 0.625;
+  bit          scan_running = 0;
+  bit          pulse_enable = 1;
 
   logic        core_valid [8];
   logic [1:0]  core_ready [8];
@@ -39,6 +47,7 @@ module psrt_tb;
 
   string       test;
   int          seed;
+  int          scan_epoch;
   int          failures_at_start;
 
   // ==========================================================================
@@ -107,7 +116,7 @@ module psrt_tb;
     .rp_first    (rp_first),
     .rp_id       (rp_id),
     .scan_en     (1'b0),
-    .scan_mode   (1'b0),
+    .scan_mode   (scan_mode),
     .scan_in     (18'd0),
     .scan_out    (scan_out)
   );
@@ -115,9 +124,12 @@ module psrt_tb;
   // ==========================================================================
   // Link agents
   // ==========================================================================
+  // The agents follow whichever clock scan_mode selects
+  assign link_clk = scan_mode ? scan_clk : gpu_clk;
+
   for (genvar k = 0; k < 8; k++) begin : g_core
     psrt_core_agent #(.CORE(k)) u_core (
-      .gpu_clk (gpu_clk),
+      .gpu_clk (link_clk),
       .rst_n   (rst_n),
       .ready   (core_ready[k]),
       .valid   (core_valid[k]),
@@ -129,7 +141,7 @@ module psrt_tb;
   end
 
   psrt_dst_agent u_dst (
-    .gpu_clk   (gpu_clk),
+    .gpu_clk   (link_clk),
     .rst_n     (rst_n),
     .dst_ready (dst_ready),
     .dst_valid (dst_valid),
@@ -137,7 +149,7 @@ module psrt_tb;
   );
 
   psrt_rp_agent u_rp (
-    .gpu_clk  (gpu_clk),
+    .gpu_clk  (link_clk),
     .rst_n    (rst_n),
     .rp_valid (rp_valid),
     .rp_ready (rp_ready),
@@ -149,24 +161,57 @@ module psrt_tb;
   );
 
   // ==========================================================================
-  // Clock and cycle count
+  // Clocks and cycle count
   // ==========================================================================
   initial begin
     real period_ns;
     if (!$value$plusargs("period_ns=%f", period_ns))
       period_ns = 1.25;
-    half_period = period_ns / 2.0;
-    forever #(half_period) gpu_clk = ~gpu_clk;
+    gpu_half_period = period_ns / 2.0;
+    half_period = gpu_half_period;
+    forever #(gpu_half_period) gpu_clk = ~gpu_clk;
   end
 
-  always @(posedge gpu_clk)
+  initial begin
+    wait (scan_running);
+    forever #(SCAN_PERIOD_NS / 2.0) scan_clk = ~scan_clk;
+  end
+
+  always @(posedge link_clk)
     model.cycle++;
 
   // Inputs change a quarter period after the rising edge, and the agents act
   // on the falling edge, so no input moves at a sampling edge.
   task automatic next_cycle();
-    @(posedge gpu_clk);
+    @(posedge link_clk);
     #(half_period / 2.0);
+  endtask
+
+  // A scan_mode pulse inside the low phase of gpu_clk, with scan_clk held low,
+  // selects a low clock and must leave the block untouched.
+  initial begin
+    forever begin
+      repeat (97) @(posedge gpu_clk);
+      @(negedge gpu_clk);
+      if (!pulse_enable)
+        break;
+      #(gpu_half_period / 4.0);
+      scan_mode = 1'b1;
+      #(gpu_half_period / 2.0);
+      scan_mode = 1'b0;
+    end
+  end
+
+  // Scan mode with scan_en low runs the logic on scan_clk. The select moves
+  // while both clocks are low, so the block sees no short pulse, and gpu_clk
+  // keeps running to show that it is no longer selected.
+  task automatic select_scan_clock();
+    pulse_enable = 0;
+    @(posedge gpu_clk);
+    @(negedge gpu_clk);
+    scan_mode = 1'b1;
+    half_period = SCAN_PERIOD_NS / 2.0;
+    scan_running = 1;
   endtask
 
   // ==========================================================================
@@ -178,9 +223,11 @@ module psrt_tb;
     stim.build(test, epoch);
   endtask
 
-  task automatic assert_reset(int cycles);
+  task automatic assert_reset(int cycles, bit to_scan);
     rst_n = 1'b0;
     model.reset_cycle = model.cycle;
+    if (to_scan)
+      select_scan_clock();
     repeat (cycles - 1)
       next_cycle();
   endtask
@@ -233,6 +280,17 @@ module psrt_tb;
       if (model.latency_count == 0)
         model.fail("no record was current on arrival, latency not measured");
       $display("FIGURE latency_cycles %0d", model.max_latency);
+      if (model.max_latency > LATENCY_BOUND)
+        model.fail($sformatf("latency %0d cycles, over the bound of %0d", model.max_latency, LATENCY_BOUND));
+    end
+    if (model.check_flow) begin
+      $display("%0d cycles with a loaded slot, %0d idle; %0d cycles with both loaded",
+               model.flow_cycles, model.flow_idle, model.flow_full_cycles);
+      // Skips over empty batches may leave a few cycles idle
+      if (model.flow_cycles < 200)
+        model.fail($sformatf("only %0d cycles with a loaded slot", model.flow_cycles));
+      if (model.flow_idle * 20 > model.flow_cycles)
+        model.fail($sformatf("link idle in %0d of %0d cycles with a loaded slot", model.flow_idle, model.flow_cycles));
     end
     if (stim.need_grant_low) begin
       int low = 0;
@@ -261,9 +319,11 @@ module psrt_tb;
       test = "workload";
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
+    if (!$value$plusargs("scan_mode=%d", scan_epoch))
+      scan_epoch = 0;
     $display("psrt_tb: test %s seed %0d", test, seed);
 
-    epochs = test == "reset" ? 3 : 1;
+    epochs = test == "reset" ? 6 : 1;
     model.reset_cycle = 0;
     begin_epoch(1);
     repeat (20)
@@ -271,11 +331,14 @@ module psrt_tb;
     release_reset();
 
     for (int epoch = 1; epoch <= epochs; epoch++) begin
-      automatic int stop_cycle = epoch < epochs ? stim.range(100, 300) : -1;
+      automatic int stop_cycle = epoch < epochs ? stim.range(epoch == 3 ? 2 : 100, 300) : -1;
       run_epoch(stop_cycle, done);
       if (epoch < epochs && !done && model.errors == 0) begin
         $display("reset at cycle %0d, %0d cycles into epoch %0d", model.cycle, model.epoch_cycle(), epoch);
-        assert_reset(16);
+        // With +scan_mode=1 the last epoch is clocked by scan_clk
+        assert_reset(16, scan_epoch != 0 && epoch + 1 == epochs);
+        if (scan_mode)
+          $display("scan_mode set, scan_clk at %0.1f ns", SCAN_PERIOD_NS);
         begin_epoch(epoch + 1);
         release_reset();
       end else if (epoch < epochs) begin

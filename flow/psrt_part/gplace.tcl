@@ -96,6 +96,10 @@ foreach net [lsort -unique $old_nets] {
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -sequence "unbuffer,sizeup,swap,buffer,vt_swap,clone,split" -skip_last_gasp
+
+# Synthesis picks SLVT freely and left 37% of the cells in it (run P1),
+# over the specification's 35%, so cells with slack move back to slower Vt
+repair_timing -recover_power 100
 estimate_parasitics -placement
 
 # Repair buffers join the supplies here

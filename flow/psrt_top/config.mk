@@ -35,4 +35,8 @@ export SYNTH_ARGS     = -noabc
 # ABC maps for the window loop, which leaves the top 515 ps of the period
 # (win_ at 350 ps, pop_ by 900 ps, 35 ps uncertainty)
 export ABC_CLOCK_PERIOD_IN_PS = 515
+
+# The window loop has its own module, kept apart from the rest so that ABC
+# maps it for delay and does not trade it for area against longer paths
+export SYNTH_KEEP_MODULES = psrt_pop_count$$psrt_top.u_pop_count
 export NUM_CORES     ?= 4

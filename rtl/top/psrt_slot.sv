@@ -31,19 +31,20 @@ module psrt_slot (
   input  logic        splice_follow_first,
   input  logic        splice_bin_last,
 
+  output logic [9:0]  token,
   output logic [7:0]  token_owner_d,
   output logic        token_done,
   output logic        token_first,
   output logic        follow_valid,
   output logic [7:0]  follow_owner_d,
   output logic [7:0]  head_is_token,
+  output logic [7:0]  core_open,
   output logic [7:0]  done,
   output logic        lag_any,
   output logic [7:0]  bin_end_pop,
   output logic        can_emit
 );
 
-  logic [9:0] token;
   logic [7:0] token_owner;
   logic [9:0] follow_tag;
   logic [7:0] follow_owner;
@@ -76,7 +77,8 @@ module psrt_slot (
     assign core_next = next_tag[10*core +: 10];
 
     // A core that has retired the bin already shows the next bin, which can hold the same tag.
-    assign head_is_token[core] = head_valid[core] & ~done[core] & ~lag[core] & (core_head == token);
+    assign core_open[core]     = ~done[core] & ~lag[core];
+    assign head_is_token[core] = head_valid[core] & core_open[core] & (core_head == token);
     assign owner_run[core]     = token_owner[core] & ~token_done & head_is_token[core];
 
     assign first_tag[core]  = owner_run[core] ? core_next : core_head;

@@ -33,8 +33,6 @@ module psrt_splice (
   output logic [3:0]   beat_first,
   output logic [87:0]  beat_id,
 
-  output logic [2:0]   pop_a,
-  output logic [2:0]   pop_b,
   output logic         token_end,
   output logic         lanes_a_some,
   output logic         lanes_b_some,
@@ -120,8 +118,6 @@ module psrt_splice (
   logic [2:0] room;
   logic [2:0] same_left;
   logic [2:0] same_lanes;
-  logic [2:0] same_total;
-  logic [3:0] same_reach;
   logic [2:0] other_lanes;
   logic [2:0] other_limit;
   logic [2:0] lanes_b;
@@ -134,17 +130,12 @@ module psrt_splice (
   assign same_left   = a_count - a_head_len;
 
   assign same_lanes  = (same_left < {1'b0, a_next_len}) ? same_left : {1'b0, a_next_len};
-  assign same_reach  = {1'b0, a_head_len} + {2'b00, a_next_len};
-  assign same_total  = (same_reach < {1'b0, a_count}) ? same_reach[2:0] : a_count;
   assign other_limit = (b_count < b_head_len) ? b_count : b_head_len;
   assign other_lanes = (room < other_limit) ? room : other_limit;
 
   assign lanes_b = ~take_b ? 3'd0
                  : same_core ? same_lanes
                  : other_lanes;
-
-  assign pop_a = {3{active}} & ((take_b & same_core) ? same_total : lanes_a);
-  assign pop_b = {3{active & take_b & ~same_core}} & other_lanes;
 
   assign lanes_a_some = (lanes_a != 3'd0);
   assign lanes_b_some = (lanes_b != 3'd0);

@@ -387,12 +387,14 @@ module psrt_top (
   logic        lanes_b_some;
   logic        bin_last;
   logic [1:0]  splice_active;
+  logic [19:0] token;
   logic [7:0]  token_owner_d  [2];
   logic [1:0]  token_done;
   logic [1:0]  token_first;
   logic [1:0]  follow_valid;
   logic [7:0]  follow_owner_d [2];
   logic [7:0]  head_is_token  [2];
+  logic [7:0]  core_open      [2];
   logic [7:0]  done           [2];
   logic [1:0]  lag_any;
   logic [7:0]  bin_end_pop    [2];
@@ -444,12 +446,14 @@ module psrt_top (
       .splice_first        (lanes_a_some),
       .splice_follow_first (lanes_b_some),
       .splice_bin_last     (bin_last),
+      .token               (token[10*slot +: 10]),
       .token_owner_d       (token_owner_d[slot]),
       .token_done          (token_done[slot]),
       .token_first         (token_first[slot]),
       .follow_valid        (follow_valid[slot]),
       .follow_owner_d      (follow_owner_d[slot]),
       .head_is_token       (head_is_token[slot]),
+      .core_open           (core_open[slot]),
       .done                (done[slot]),
       .lag_any             (lag_any[slot]),
       .bin_end_pop         (bin_end_pop[slot]),
@@ -503,8 +507,6 @@ module psrt_top (
   logic [23:0]  gated_b_count;
   logic [23:0]  gated_b_head_len;
   logic [7:0]   gated_b_next_end;
-  logic [2:0]   pop_a;
-  logic [2:0]   pop_b;
 
   for (genvar part = 0; part < 8; part++) begin : gen_gate
     psrt_win_gate u_win_gate (
@@ -533,10 +535,7 @@ module psrt_top (
       .b_id            (gated_b_id[88*part +: 88]),
       .b_count         (gated_b_count[3*part +: 3]),
       .b_head_len      (gated_b_head_len[3*part +: 3]),
-      .b_next_end      (gated_b_next_end[part]),
-      .pop_a           (pop_a),
-      .pop_b           (pop_b),
-      .pop_count       (pop_count[part])
+      .b_next_end      (gated_b_next_end[part])
     );
   end
 
@@ -583,12 +582,63 @@ module psrt_top (
     .beat_keep             (beat_keep),
     .beat_first            (beat_first),
     .beat_id               (beat_id),
-    .pop_a                 (pop_a),
-    .pop_b                 (pop_b),
     .token_end             (splice_end),
     .lanes_a_some          (lanes_a_some),
     .lanes_b_some          (lanes_b_some),
     .bin_last              (bin_last)
+  );
+
+  // --------------------------------------------------------------------------
+  // Pop counts
+  // --------------------------------------------------------------------------
+
+  logic [159:0] loop_head_tag;
+  logic [15:0]  loop_head_valid;
+  logic [15:0]  loop_head_end;
+  logic [15:0]  loop_next_valid;
+  logic [15:0]  loop_next_end;
+  logic [23:0]  loop_count;
+  logic [23:0]  loop_head_len;
+  logic [15:0]  loop_next_len;
+  logic [15:0]  loop_core_open;
+  logic [23:0]  loop_pop_count;
+  logic         select_same;
+
+  assign select_same = |(select_a & select_b);
+
+  for (genvar part = 0; part < 8; part++) begin : gen_loop
+    assign loop_head_tag[20*part +: 20]  = win_head_tag[part];
+    assign loop_head_valid[2*part +: 2]  = win_head_valid[part];
+    assign loop_head_end[2*part +: 2]    = win_head_end[part];
+    assign loop_next_valid[2*part +: 2]  = win_next_valid[part];
+    assign loop_next_end[2*part +: 2]    = win_next_end[part];
+    assign loop_count[3*part +: 3]       = win_count[part];
+    assign loop_head_len[3*part +: 3]    = win_head_len[part];
+    assign loop_next_len[2*part +: 2]    = win_next_len[part];
+    assign loop_core_open[2*part +: 2]   = {core_open[1][part], core_open[0][part]};
+    assign pop_count[part]               = loop_pop_count[3*part +: 3];
+  end
+
+  psrt_pop_count u_pop_count (
+    .head_tag      (loop_head_tag),
+    .head_valid    (loop_head_valid),
+    .head_end      (loop_head_end),
+    .next_valid    (loop_next_valid),
+    .next_end      (loop_next_end),
+    .count         (loop_count),
+    .head_len      (loop_head_len),
+    .next_len      (loop_next_len),
+    .token         (token),
+    .core_open     (loop_core_open),
+    .token_done    (token_done[splice_slot]),
+    .follow_valid  (follow_valid[splice_slot]),
+    .done          (done[splice_slot]),
+    .active        (splice_run),
+    .select_a      (select_a),
+    .select_a_slot (select_a_slot),
+    .select_b      (select_b),
+    .select_same   (select_same),
+    .pop_count     (loop_pop_count)
   );
 
   // --------------------------------------------------------------------------

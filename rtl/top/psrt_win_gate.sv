@@ -31,11 +31,7 @@ module psrt_win_gate (
   output logic [87:0] b_id,
   output logic [2:0]  b_count,
   output logic [2:0]  b_head_len,
-  output logic        b_next_end,
-
-  input  logic [2:0]  pop_a,
-  input  logic [2:0]  pop_b,
-  output logic [2:0]  pop_count
+  output logic        b_next_end
 );
 
   // Token owner window
@@ -54,8 +50,5 @@ module psrt_win_gate (
   assign b_count    = win_count & {3{select_b}};
   assign b_head_len = win_head_len & {3{select_b}};
   assign b_next_end = |(win_next_end & select_b_slot);
-
-  // Pop count back to the partition
-  assign pop_count = (pop_a & {3{select_a}}) | (pop_b & {3{select_b}});
 
 endmodule
