@@ -18,10 +18,12 @@ it was run, else the placer's routing congestion estimate. The commit is
 that of the RTL and scripts that the run used.
 
 ======= ============= ========= ======== ========= ======== ========== ===== ============ ===========
-Run     Level         Stage     WNS (ps) TNS (ps)  Hold     Overflow   DRC   Cell area    Commit
+Run     Level         Stage     WNS (ps) TNS (ps)  Hold     Overflow   DRC   Design area  Commit
 ======= ============= ========= ======== ========= ======== ========== ===== ============ ===========
-P1      ``psrt_part`` dplace    -11.2    -22.4     -9.6     not run    n/a   5,227 um2    0df0833
-T1      ``psrt_top``  place     -211.1   -28,900   not read not run    n/a   3,837 um2    ea99ef6
+P1      ``psrt_part`` dplace    -11.2    -22.4     -9.6     not run    n/a   5,869 um2    0df0833
+P2      ``psrt_part`` dplace    -13.0    -103.9    -9.6     not run    n/a   5,861 um2    e8fd471
+T1      ``psrt_top``  place     -211.1   -28,900   not read not run    n/a   see record   ea99ef6
+T2      ``psrt_top``  place     -152.3   -17,229   not read not run    n/a   81,130 um2   e8fd471
 ======= ============= ========= ======== ========= ======== ========== ===== ============ ===========
 
 T1 used stand-in partition views (a port-accurate abstract from a scratch
@@ -40,4 +42,7 @@ Record                     Decision
                            placed timing within 5% of the period
 ``top_place_t1.rst``       The window loop misses in the top's splice logic,
                            not in the flow
+``part_place_p2.rst``      Power recovery after repair brings SLVT under 35%
+``top_place_t2.rst``       With the real views the skip and the wire of the
+                           window loop set the top's slack
 ========================== ===================================================

@@ -29,9 +29,9 @@ model = ["rtl/sram/fakeregfile_128x64.sv"]
 
 [[macro]]
 name = "psrt_part"
-lef  = "build/psrt_part/abstract/psrt_part.lef"
+lef  = "build/psrt_part/psrt_part.lef"
 gds  = "build/psrt_part/final.gds"
-lib  = { slow = "build/psrt_part/abstract/psrt_part_slow.lib", fast = "build/psrt_part/abstract/psrt_part_fast.lib", typical = "build/psrt_part/abstract/psrt_part_typical.lib" }
+lib  = { slow = "build/psrt_part/psrt_part_SS.lib", fast = "build/psrt_part/psrt_part_FF.lib", typical = "build/psrt_part/psrt_part_TT.lib" }
 
 # Reset and scan
 

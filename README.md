@@ -9,11 +9,12 @@ per core, each with four `fakeregfile_128x64` macros) and a merge top
 (`psrt_top`) that holds the batch-owner table, the slot tokens, the skip, the
 splice and the replay link.
 
-![Placed partition](runs/psrt_part_placed.png)
+![Placed top](runs/psrt_top_placed.png)
 
-*The placed partition (run P1): the two queues' register files in the middle
-band, the core link on the north edge and the window pins centred on the
-south edge.*
+*The placed top (run T2): two rows of four partitions, the lower row
+mirrored, around the spine. The shaded east half of partition 7 is kept free
+of top signal wires on M7 for the ECO's replay pins. The placed partition is
+in `runs/psrt_part_placed.png`.*
 
 The design is **not signed off**. The RTL, the testbench, the protocol models
 and the flow through placement of both levels are in place. The clock trees,
@@ -27,23 +28,26 @@ came from.
 
 | Target | Limit | Measured | Run, commit | State |
 |---|---|---|---|---|
-| Replay throughput | at least 3.95 IDs a cycle | 3.99 | `signoff --only bench`, workload run, 0df0833 | met |
-| Latency, current record | at most 9 cycles | 6 | `signoff --only bench`, latency run, 0df0833 | met |
-| Testbench runs | 12 runs pass | 12 of 12 | `signoff --only bench`, 0df0833 | met |
+| Replay throughput | at least 3.95 IDs a cycle | 3.99 | `signoff --only bench`, workload run, e8fd471 | met |
+| Latency, current record | at most 9 cycles | 6 | `signoff --only bench`, latency run, e8fd471 | met |
+| Testbench runs | 12 runs pass | 12 of 12 | `signoff --only bench`, e8fd471 | met |
 | RTL coverage | 90% lines and branches | passed | `signoff --only coverage`, ea99ef6 | met |
 | Mutants caught | 26 of 30, 14 of 20 control | 17 of 30, 13 of 20 | `signoff --only mutants`, ea99ef6 | open |
-| Partition cells | estimate 22,000, ceiling 44,000 | 37,960 synthesized | run P1, 0df0833 | within ceiling |
-| Partition placed WNS | within 5% of 1.25 ns (-62 ps) | -11.2 ps, TNS -22.4 ps | run P1, 0df0833 | met |
-| Top placed WNS | within 5% of 1.25 ns (-62 ps) | -211 ps (stand-in views) | run T1, ea99ef6 | open |
-| Partition utilization at start | 54% | 53.9% (99.8 x 96.1 um) | run P1, 0df0833 | met |
-| SLVT share | at most 35% | 37.1% in the partition | run P1, 0df0833 | open |
+| Partition cells | estimate 22,000, ceiling 44,000 | 37,960 synthesized, 38,133 placed | run P2, e8fd471 | within ceiling |
+| Partition placed WNS | within 5% of 1.25 ns (-62 ps) | -13.0 ps, TNS -103.9 ps | run P2, e8fd471 | met |
+| Top placed WNS | within 5% of 1.25 ns (-62 ps) | -152.3 ps, TNS -17.2 ns | run T2, e8fd471 | open |
+| Window loop at the top (partition Liberty) | within 5% of the period | -71.6 ps | run T2, e8fd471 | open |
+| Partition utilization at start | 54% | 53.9% (99.8 x 96.1 um) | run P2, e8fd471 | met |
+| Channels between partitions | at most 12 um | 8.1 um (die 431.9 x 225.2 um) | run T2, e8fd471 | met |
+| SLVT share | at most 35% | 31.2% in the partition, top not counted | run P2, e8fd471 | partition met |
 | Clock insertion, skew | 595 ps, 100 ps | no clock tree yet | none | open |
 | Setup and hold, both modes, SS and FF | no negative slack | not run | none | open |
 | Static IR drop | 1.5% a level | not run | none | open |
 | DRC, LVS, antennas | clean | not run | none | open |
 
-Figures marked as estimates rest on stand-in partition views (run T1) or on
-the register files' typical-only timing model.
+Every timing figure is at the slow corner with ideal clocks and placement
+parasitics, and rests on the register files' typical-only timing model, so it
+is an estimate. The CI run of e8fd471 took 19 minutes.
 
 ## What is closed and what is open
 
@@ -56,9 +60,9 @@ detailed placement and abstract.
 Open, each with its figure in `signoff/pending`:
 
 - Mutant score of the testbench (17 of 30, 13 of 20 in control logic).
-- Top window-loop timing: the splice path is 15 logic levels deep, and the
-  RTL is being restructured (run T1).
-- SLVT share of the partition (37.1%).
+- Top placed timing (run T2): the skip's search from the far partitions'
+  run status (-152.3 ps) and the wire of the window loop (-71.6 ps).
+- The SLVT share over the whole block, and flat timing across the levels.
 - Clock trees, routing, GDS, parasitics, IR drop, DRC and LVS of both levels,
   and the `signoff` runs that judge them.
 - The scan shift simulation, the four-state reset simulation, the flat timing
