@@ -183,5 +183,6 @@ the run, not in this table.
      - serious
      - The run list has 32 entries per queue, and a run whose records have
        all been taken is removed at once.
-     - ``test=consecutive`` with 64 consecutive batches of four records of
-       one core. ``test=full`` with full run lists.
+     - ``test=full`` with full run lists. A directed run that measures the
+       rate of 64 consecutive batches of four records of one core is not in
+       the testbench yet, so the throughput of this case is not measured.
