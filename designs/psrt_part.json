@@ -57,7 +57,7 @@
       "+test=empty",
       "+test=retire",
       "+test=wrap",
-      "+test=reset",
+      "+test=reset +scan_mode=1",
       "+test=mixed",
       "+test=beats"
     ]

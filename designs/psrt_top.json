@@ -29,7 +29,7 @@
     },
     {
       "port": "scan_clk",
-      "period_ns": null,
+      "period_ns": 10.0,
       "target_ns": 10.0
     }
   ],
@@ -61,7 +61,7 @@
       "+test=empty",
       "+test=retire",
       "+test=wrap",
-      "+test=reset",
+      "+test=reset +scan_mode=1",
       "+test=mixed",
       "+test=beats"
     ]

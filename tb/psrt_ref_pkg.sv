@@ -152,7 +152,6 @@ package psrt_ref_pkg;
     int          flow_cycles;
     int          flow_idle;
     int          flow_full_cycles;
-    int          flow_partial;
     int          last_bin_end;
     int          last_retire;
 
@@ -198,7 +197,6 @@ package psrt_ref_pkg;
       flow_cycles = 0;
       flow_idle = 0;
       flow_full_cycles = 0;
-      flow_partial = 0;
       last_bin_end = cycle;
       last_retire = cycle;
       oldest = 0;
@@ -684,11 +682,9 @@ package psrt_ref_pkg;
           flow_full_cycles++;
           if (!valid && cycle - last_bin_end > BIN_END_GAP && cycle - last_retire > RETIRE_GAP)
             fail($sformatf("no beat with both slots loaded, %0d cycles after a bin end", cycle - last_bin_end));
-          if (valid && !last && keep != 4'b1111 && $countones(keep) < left) begin
-            flow_partial++;
+          if (valid && !last && keep != 4'b1111 && $countones(keep) < left)
             fail($sformatf("slot %0d bin %0d: beat of keep %04b with both slots loaded and %0d records left",
                            slot, bin.seq, keep, left));
-          end
         end
       end
     endfunction

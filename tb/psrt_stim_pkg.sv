@@ -327,7 +327,8 @@ package psrt_stim_pkg;
       while (i < count) begin
         int take = (count - i >= 2 && !chance(p_single)) ? 2 : 1;
         beat.keep = take == 2 ? 2'b11 : 2'b01;
-        beat.data = {take == 2 ? records[i + 1] : 32'd0, records[i]};
+        // A field that keep leaves out carries noise, which the block must ignore
+        beat.data = {take == 2 ? records[i + 1] : next(), records[i]};
         i += take;
         beat.last = i == count && !separate;
         beat.urgent = urgent;
@@ -344,7 +345,7 @@ package psrt_stim_pkg;
         beat.keep = 2'b00;
         beat.last = 1;
         beat.urgent = urgent;
-        beat.data = 64'd0;
+        beat.data = {next(), next()};
         beat.gate = first ? merge(first_gate, end_gate) : end_gate;
         if (index == later_beat)
           beat.gate = merge(beat.gate, later_gate);
@@ -415,8 +416,8 @@ package psrt_stim_pkg;
       for (int p = 0; p < passes; p++) begin
         int new_length;
         int new_base;
-        // Dense pass: every tag holds one to three records, mostly in chains
-        // of one core, so run lists fill and pops cross runs.
+        // From the dense pass on, every tag holds one to three records, mostly
+        // in chains of one core, so run lists fill and pops cross runs.
         if (p == dense_pass) begin
           size_min = 1;
           size_max = 3;

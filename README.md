@@ -32,7 +32,7 @@ came from.
 | Latency, current record | at most 9 cycles | 6 | `signoff --only bench`, latency run, e8fd471 | met |
 | Testbench runs | 12 runs pass | 12 of 12 | `signoff --only bench`, e8fd471 | met |
 | RTL coverage | 90% lines and branches | passed | `signoff --only coverage`, ea99ef6 | met |
-| Mutants caught | 26 of 30, 14 of 20 control | 17 of 30, 13 of 20 | `signoff --only mutants`, ea99ef6 | open |
+| Mutants caught | 26 of 30, 14 of 20 control | 18 of 30, 18 of 20 | `signoff --only mutants`, e8fd471 RTL | open (all), met (control) |
 | Partition cells | estimate 22,000, ceiling 44,000 | 37,960 synthesized, 38,133 placed | run P2, e8fd471 | within ceiling |
 | Partition placed WNS | within 5% of 1.25 ns (-62 ps) | -13.0 ps, TNS -103.9 ps | run P2, e8fd471 | met |
 | Top placed WNS | within 5% of 1.25 ns (-62 ps) | -152.3 ps, TNS -17.2 ns | run T2, e8fd471 | open |
@@ -59,7 +59,8 @@ detailed placement and abstract.
 
 Open, each with its figure in `signoff/pending`:
 
-- Mutant score of the testbench (17 of 30, 13 of 20 in control logic).
+- Mutant score of the testbench over all modules (18 of 30), and partial
+  beats inside a bin in the workload run with another seed (+seed=10).
 - Top placed timing (run T2): the skip's search from the far partitions'
   run status (-152.3 ps) and the wire of the window loop (-71.6 ps).
 - The SLVT share over the whole block, and flat timing across the levels.
