@@ -221,3 +221,10 @@ ci-synth-top: synth-top
 
 ci-early-top: $(TOP_BUILD)/synth.v
 	signoff run signoff/psrt_top.toml --early $(TOP_BUILD)/synth.v --out $(CI_OUT)/ci_top_early
+
+# -----------------------------------------------------------------------------
+# Every result so far, from a clean checkout
+# -----------------------------------------------------------------------------
+
+.PHONY: all
+all: dplace-part abstract-part check-part image-part place-top image-top xcheck

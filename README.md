@@ -80,6 +80,7 @@ Yosys with `read_slang`, Verilator, and Rumur (Debian package `rumur`, for
 | Command | Result |
 |---|---|
 | `.ci/run` | The test command: sign-off of function, partition flow to global placement, floorplan check, early sign-off of both levels |
+| `make all` | Every result so far: both levels through placement, the abstract, the checks and the pictures |
 | `make model` | Both Murphi models (about 3.5 minutes) |
 | `make synth-part place-part dplace-part abstract-part` | Partition flow, one database a stage in `build/psrt_part/` |
 | `make check-part` | Floorplan, pin, macro, layer and chain targets of the placed partition |
