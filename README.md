@@ -30,8 +30,8 @@ came from.
 |---|---|---|---|---|
 | Replay throughput | at least 3.95 IDs a cycle | 3.99 | `signoff --only bench`, workload run, e8fd471 | met |
 | Latency, current record | at most 9 cycles | 6 | `signoff --only bench`, latency run, e8fd471 | met |
-| Testbench runs | 12 runs pass | 12 of 12 | `signoff --only bench`, e8fd471 | met |
-| RTL coverage | 90% lines and branches | passed | `signoff --only coverage`, ea99ef6 | met |
+| Testbench runs | 12 runs pass | 12 of 12 | `signoff --only bench`, 24ccff7 | met |
+| RTL coverage | 90% lines and branches | passed | `signoff --only coverage`, 24ccff7 | met |
 | Mutants caught | 26 of 30, 14 of 20 control | 18 of 30, 18 of 20 | `signoff --only mutants`, e8fd471 RTL | open (all), met (control) |
 | Partition cells | estimate 22,000, ceiling 44,000 | 37,960 synthesized, 38,133 placed | run P2, e8fd471 | within ceiling |
 | Partition placed WNS | within 5% of 1.25 ns (-62 ps) | -13.0 ps, TNS -103.9 ps | run P2, e8fd471 | met |
