@@ -54,8 +54,9 @@ is an estimate. The CI run of e8fd471 took 19 minutes.
 Closed, as measured above: the interface definition, the plan and the review
 table, the full-size RTL of both levels, the self-checking testbench with its
 transaction-level reference model, the two Murphi models (`make model`), the
-constraints of both levels in both modes, and the partition flow through
-detailed placement and abstract.
+constraints of both levels in both modes, the four-state reset simulation
+(`make xcheck`), and the partition flow through detailed placement and
+abstract.
 
 Open, each with its figure in `signoff/pending`:
 
@@ -66,8 +67,8 @@ Open, each with its figure in `signoff/pending`:
 - The SLVT share over the whole block, and flat timing across the levels.
 - Clock trees, routing, GDS, parasitics, IR drop, DRC and LVS of both levels,
   and the `signoff` runs that judge them.
-- The scan shift simulation, the four-state reset simulation, the flat timing
-  across the hierarchy and the insertion and skew script.
+- The scan shift simulation, the flat timing across the hierarchy and the
+  insertion and skew script.
 - The ECO revision and the hand-off views.
 
 ## Building
