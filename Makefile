@@ -219,7 +219,7 @@ ci-early-part: $(PART_BUILD)/3_1_gplace.odb
 
 ci-synth-top: synth-top
 
-ci-early-top: $(TOP_BUILD)/synth.v
+ci-early-top: $(TOP_BUILD)/synth.v $(PART_LIBS)
 	signoff run signoff/psrt_top.toml --early $(TOP_BUILD)/synth.v --out $(CI_OUT)/ci_top_early
 
 # -----------------------------------------------------------------------------

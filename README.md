@@ -47,7 +47,7 @@ came from.
 
 Every timing figure is at the slow corner with ideal clocks and placement
 parasitics, and rests on the register files' typical-only timing model, so it
-is an estimate. The CI run of e8fd471 took 19 minutes.
+is an estimate. A CI run on a fresh clone took 19 to 24 minutes.
 
 ## What is closed and what is open
 
