@@ -381,8 +381,10 @@ OCV            every corner     5% early and late on cells and nets
 The clock multiplexer selects ``scan_clk`` when ``scan_mode`` is 1. In mode
 ``func`` both ``scan_mode`` and ``scan_en`` are 0, and in mode ``shift``
 both are 1. At the partition level both clocks are defined on the port
-``clk``. Clock gates are the kit's ICG cells, with the test enable driven
-by ``scan_en``.
+``clk``. The design has no clock gates. Registers that hold their value
+do so through a data enable, because the specification sets no power
+target and a gated branch would have to be balanced against the free tree
+at every level.
 
 9. Reset
 ========
@@ -394,9 +396,7 @@ to every partition. The reset clears the state listed in section 6 of the
 interface definition. Pipeline registers outside that list (input stage, SRAM read, head window data,
 splice output) need no reset. Each of them is cleared once its inputs have
 been held at their reset values for as many cycles as it lies deep, while
-the replay buffer stays in reset and lets nothing out. Every clock gate is
-enabled while the reset is active, so that the registers behind it take
-the reset.
+the replay buffer stays in reset and lets nothing out.
 
 The minimum length of a pulse on ``rst_n`` is 16 ``gpu_clk`` cycles. The
 table below counts what the pulse must cover, from the fall of ``rst_n``.
