@@ -11,9 +11,10 @@
     "rtl/top/psrt_clock_mux.sv",
     "rtl/top/psrt_dst_rx.sv",
     "rtl/top/psrt_owner_table.sv",
-    "rtl/top/psrt_pop_count.sv",
+    "rtl/top/psrt_pop_slice.sv",
     "rtl/top/psrt_replay_out.sv",
     "rtl/top/psrt_reset_sync.sv",
+    "rtl/top/psrt_room_merge.sv",
     "rtl/top/psrt_slot.sv",
     "rtl/top/psrt_slot_arbiter.sv",
     "rtl/top/psrt_splice.sv",

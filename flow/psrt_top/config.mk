@@ -36,7 +36,9 @@ export SYNTH_ARGS     = -noabc
 # (win_ at 350 ps, pop_ by 900 ps, 35 ps uncertainty)
 export ABC_CLOCK_PERIOD_IN_PS = 515
 
-# The window loop has its own module, kept apart from the rest so that ABC
-# maps it for delay and does not trade it for area against longer paths
-export SYNTH_KEEP_MODULES = psrt_pop_count$$psrt_top.u_pop_count
+# Each partition's share of the window loop is its own module, kept apart so
+# that ABC maps it for delay and does not trade it for area against longer
+# paths
+export SYNTH_KEEP_MODULES = $(foreach part,0 1 2 3 4 5 6 7,psrt_pop_slice$$psrt_top.gen_pop[$(part)].u_pop_slice) \
+                            psrt_room_merge$$psrt_top.u_room_merge
 export NUM_CORES     ?= 4

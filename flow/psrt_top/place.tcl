@@ -12,7 +12,9 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 # Global placement
 # ----------------------------------------------------------------------------
 
-global_placement -timing_driven -density 0.60 -pad_left 1 -pad_right 1
+# At a target density of 0.60 the placer diverges (GPL-0305) on this netlist
+global_placement -timing_driven -density 0.70 -pad_left 1 -pad_right 1
+
 # Window wires cross up to half the die, so long nets are buffered every 40 um
 estimate_parasitics -placement
 repair_design -max_wire_length 40 -slew_margin 20
@@ -91,19 +93,37 @@ report_tns
 report_design_area
 
 # Where the units of the spine landed
-foreach unit {u_dst_rx u_owner_table gen_slot u_slot_arbiter gen_gate u_splice u_replay_out spare_} {
+foreach unit {u_dst_rx u_owner_table gen_slot u_slot_arbiter u_replay_out spare_
+              gen_pop[0 gen_pop[1 gen_pop[2 gen_pop[3 gen_pop[4 gen_pop[5 gen_pop[6 gen_pop[7} {
   set count 0
   set sum_x 0.0
+  set sum_y 0.0
   foreach inst [$block getInsts] {
-    if {[string first $unit [$inst getName]] != 0} continue
+    if {[string first $unit [string map {\\ {}} [$inst getName]]] != 0} continue
     lassign [$inst getLocation] x y
     set sum_x [expr {$sum_x + [microns $x]}]
+    set sum_y [expr {$sum_y + [microns $y]}]
     incr count
   }
   if {$count > 0} {
-    puts [format "place: %-14s %6d cells, mean x %7.1f um" $unit $count [expr {$sum_x / $count}]]
+    puts [format "place: %-14s %6d cells, mean x %7.1f um, mean y %7.1f um" $unit \
+      $count [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
   }
 }
 
 write_db $build/6_place.odb
 file copy -force $build/6_place.odb $build/placed.odb
+
+# Window loop into each partition, the worst path of each in its own report
+file delete $reports/place_window_parts.rpt
+for {set k 0} {$k < 8} {incr k} {
+  set loop_pins [get_pins u_part$k/pop_*]
+  set loop_end  [lindex [find_timing_paths -path_delay max \
+    -through [get_pins -hierarchical u_part*/win_*] -to $loop_pins] 0]
+  if {$loop_end eq ""} {
+    error "place: no window loop path into u_part$k"
+  }
+  puts [format "place: window loop into u_part%d, slack %s ps" $k [sta::format_time [$loop_end slack] 1]]
+  report_checks -path_delay max -through [get_pins -hierarchical u_part*/win_*] -to $loop_pins \
+    -format full_clock_expanded -digits 1 >> $reports/place_window_parts.rpt
+}

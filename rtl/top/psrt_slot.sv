@@ -48,6 +48,9 @@ module psrt_slot (
   logic [7:0] token_owner;
   logic [9:0] follow_tag;
   logic [7:0] follow_owner;
+  logic       ahead_valid;
+  logic [9:0] ahead_tag;
+  logic [7:0] ahead_owner;
   logic [4:0] bin_number;
   logic [7:0] mask;
   logic [7:0] lag;
@@ -63,14 +66,17 @@ module psrt_slot (
 
   logic [9:0] first_tag  [8];
   logic [9:0] first_dist [8];
+  logic [9:0] first_plus [8];
   logic [7:0] first_known;
   logic [7:0] first_none;
-  logic [7:0] owner_run;
 
   for (genvar core = 0; core < 8; core++) begin : gen_first
     logic [9:0] core_head;
     logic [9:0] core_next;
-    logic       core_some;
+    logic [9:0] head_dist;
+    logic [9:0] next_dist;
+    logic       head_behind;
+    logic       first_present;
     logic       core_end;
 
     assign core_head = head_tag[10*core +: 10];
@@ -79,16 +85,23 @@ module psrt_slot (
     // A core that has retired the bin already shows the next bin, which can hold the same tag.
     assign core_open[core]     = ~done[core] & ~lag[core];
     assign head_is_token[core] = head_valid[core] & core_open[core] & (core_head == token);
-    assign owner_run[core]     = token_owner[core] & ~token_done & head_is_token[core];
 
-    assign first_tag[core]  = owner_run[core] ? core_next : core_head;
-    assign core_some        = owner_run[core] ? next_valid[core] : head_valid[core];
-    assign core_end         = owner_run[core] ? next_end[core] : head_end[core];
-    assign first_dist[core] = first_tag[core] - cursor;
+    // Both distances are formed at once, so no tag compare with the token
+    // lies on this path. A head run behind the cursor can only hold the token
+    // or the following batch, so its core is judged by its next run.
+    assign head_dist   = core_head - cursor;
+    assign next_dist   = core_next - cursor;
+    assign head_behind = head_valid[core] & (head_dist[9:8] != 2'b00);
+
+    assign first_tag[core]  = head_behind ? core_next : core_head;
+    assign first_dist[core] = head_behind ? next_dist : head_dist;
+    assign first_plus[core] = head_behind ? core_next + 10'd1 : core_head + 10'd1;
+    assign first_present    = head_behind ? next_valid[core] & (next_dist[9:8] == 2'b00) : head_valid[core];
+    assign core_end         = head_behind ? next_end[core] : head_end[core];
 
     // A distance past the in-flight window is stale or broken, so the core counts as unknown.
     assign first_none[core]  = done[core] | (~lag[core] & core_end);
-    assign first_known[core] = ~done[core] & ~lag[core] & core_some & (first_dist[core][9:8] == 2'b00);
+    assign first_known[core] = core_open[core] & first_present;
   end
 
   // --------------------------------------------------------------------------
@@ -114,29 +127,20 @@ module psrt_slot (
     assign step_found[step] = |(step_owner[step] & first_known & equal);
   end
 
+  // Tags are taken in order up to the first one that is found or blocked
+  logic [3:0] step_clear;
+  logic [3:0] step_pick;
+  logic [4:0] step_lead;
   logic       step_take;
-  logic [1:0] step_index;
-  logic [2:0] step_skip;
-  logic       step_blocked;
 
-  always_comb begin
-    step_take    = 1'b0;
-    step_index   = 2'd0;
-    step_skip    = 3'd0;
-    step_blocked = 1'b0;
-    for (int step = 0; step < 4; step++) begin
-      if (!step_take && !step_blocked) begin
-        if (step_found[step]) begin
-          step_take  = 1'b1;
-          step_index = 2'(step);
-        end else if (step_empty[step]) begin
-          step_skip = 3'(step + 1);
-        end else begin
-          step_blocked = 1'b1;
-        end
-      end
-    end
+  assign step_clear[0] = 1'b1;
+  for (genvar step = 1; step < 4; step++) begin : gen_clear
+    assign step_clear[step] = step_clear[step-1] & step_empty[step-1];
   end
+
+  assign step_pick = step_clear & step_found;
+  assign step_take = |step_pick;
+  assign step_lead = {step_clear[3] & step_empty[3], step_clear & ~step_empty};
 
   // --------------------------------------------------------------------------
   // Jump to the earliest first tag when every core is known
@@ -145,6 +149,7 @@ module psrt_slot (
   logic [7:0] earliest;
   logic       jump_take;
   logic [9:0] jump_tag;
+  logic [9:0] jump_plus;
 
   for (genvar core = 0; core < 8; core++) begin : gen_earliest
     logic [7:0] beats;
@@ -165,9 +170,38 @@ module psrt_slot (
   assign jump_take = (&(first_none | first_known)) & (|first_known);
 
   always_comb begin
-    jump_tag = 10'd0;
+    jump_tag  = 10'd0;
+    jump_plus = 10'd0;
     for (int core = 0; core < 8; core++) begin
-      jump_tag = jump_tag | ({10{earliest[core]}} & first_tag[core]);
+      jump_tag  = jump_tag | ({10{earliest[core]}} & first_tag[core]);
+      jump_plus = jump_plus | ({10{earliest[core]}} & first_plus[core]);
+    end
+  end
+
+  // Cursor steps are added ahead of the search, so its result only selects
+  logic [9:0] cursor_plus [5];
+
+  for (genvar step = 0; step < 5; step++) begin : gen_cursor_plus
+    assign cursor_plus[step] = cursor + 10'(step);
+  end
+
+  logic [9:0] step_tag;
+  logic [9:0] step_plus;
+  logic [9:0] step_cursor;
+  logic [7:0] step_owner_pick;
+
+  always_comb begin
+    step_tag        = 10'd0;
+    step_plus       = 10'd0;
+    step_cursor     = 10'd0;
+    step_owner_pick = 8'd0;
+    for (int step = 0; step < 4; step++) begin
+      step_tag        = step_tag | ({10{step_pick[step]}} & cursor_plus[step]);
+      step_plus       = step_plus | ({10{step_pick[step]}} & cursor_plus[step + 1]);
+      step_owner_pick = step_owner_pick | ({8{step_pick[step]}} & step_owner[step]);
+    end
+    for (int step = 0; step < 5; step++) begin
+      step_cursor = step_cursor | ({10{step_lead[step]}} & cursor_plus[step]);
     end
   end
 
@@ -175,14 +209,18 @@ module psrt_slot (
   logic       skip_run;
   logic       found;
   logic [9:0] found_tag;
+  logic [9:0] found_plus;
   logic [7:0] found_owner;
   logic [9:0] cursor_step;
 
-  assign skip_run    = ~follow_valid & ~retire_hold;
+  // The search runs on while the following batch is known, so that the batch
+  // after it is ready when the splice takes the following batch as the token.
+  assign skip_run    = ~ahead_valid & ~retire_hold;
   assign found       = skip_run & (jump_take | step_take);
-  assign found_tag   = jump_take ? jump_tag : cursor + {8'd0, step_index};
-  assign found_owner = jump_take ? earliest : step_owner[step_index];
-  assign cursor_step = skip_run ? cursor + {7'd0, step_skip} : cursor;
+  assign found_tag   = jump_take ? jump_tag : step_tag;
+  assign found_plus  = jump_take ? jump_plus : step_plus;
+  assign found_owner = jump_take ? earliest : step_owner_pick;
+  assign cursor_step = skip_run ? step_cursor : cursor;
 
   // --------------------------------------------------------------------------
   // Bin end retire per core
@@ -221,11 +259,15 @@ module psrt_slot (
   logic       token_first_d;
   logic       follow_valid_d;
   logic [9:0] follow_tag_d;
+  logic       ahead_valid_d;
+  logic [9:0] ahead_tag_d;
+  logic [7:0] ahead_owner_d;
   logic [9:0] cursor_d;
   logic       splice_ends;
   logic [9:0] relative_retire;
   logic [9:0] relative_token;
   logic [9:0] relative_follow;
+  logic [9:0] relative_ahead;
   logic [9:0] relative_cursor;
 
   assign splice_ends = splice_active & splice_end;
@@ -233,6 +275,7 @@ module psrt_slot (
   assign relative_retire = retire_tag - oldest;
   assign relative_token  = token - oldest;
   assign relative_follow = follow_tag - oldest;
+  assign relative_ahead  = ahead_tag - oldest;
   assign relative_cursor = cursor - oldest;
 
   always_comb begin
@@ -243,6 +286,9 @@ module psrt_slot (
     follow_valid_d = follow_valid;
     follow_tag_d   = follow_tag;
     follow_owner_d = follow_owner;
+    ahead_valid_d  = ahead_valid;
+    ahead_tag_d    = ahead_tag;
+    ahead_owner_d  = ahead_owner;
     cursor_d       = cursor_step;
 
     if (retire_hold) begin
@@ -250,8 +296,14 @@ module psrt_slot (
       if (retire_apply && (relative_token < relative_retire)) begin
         token_done_d = 1'b1;
       end
+      if (retire_apply && (relative_ahead < relative_retire)) begin
+        ahead_valid_d = 1'b0;
+      end
       if (retire_apply && (relative_follow < relative_retire)) begin
-        follow_valid_d = 1'b0;
+        follow_valid_d = ahead_valid & ~(relative_ahead < relative_retire);
+        follow_tag_d   = ahead_tag;
+        follow_owner_d = ahead_owner;
+        ahead_valid_d  = 1'b0;
       end
       if (retire_apply && (relative_cursor < relative_retire)) begin
         cursor_d = retire_tag;
@@ -263,21 +315,28 @@ module psrt_slot (
       token_done_d   = 1'b1;
       token_first_d  = 1'b0;
       follow_valid_d = 1'b0;
+      ahead_valid_d  = 1'b0;
       cursor_d       = oldest;
     end else if (splice_ends && follow_valid) begin
-      // Batch change in the splice
+      // Batch change in the splice, the batch after moves up
       token_d        = follow_tag;
       token_owner_d  = follow_owner;
       token_done_d   = 1'b0;
       token_first_d  = splice_follow_first;
-      follow_valid_d = 1'b0;
-    end else if ((splice_ends || token_done) && found) begin
+      follow_valid_d = ahead_valid | found;
+      follow_tag_d   = ahead_valid ? ahead_tag : found_tag;
+      follow_owner_d = ahead_valid ? ahead_owner : found_owner;
+      ahead_valid_d  = 1'b0;
+      if (found) begin
+        cursor_d = found_plus;
+      end
+    end else if ((splice_ends || token_done) && !follow_valid && found) begin
       // Skip result taken straight as the token
       token_d       = found_tag;
       token_owner_d = found_owner;
       token_done_d  = 1'b0;
       token_first_d = 1'b0;
-      cursor_d      = found_tag + 10'd1;
+      cursor_d      = found_plus;
     end else begin
       if (splice_ends) begin
         token_done_d = 1'b1;
@@ -285,11 +344,17 @@ module psrt_slot (
       if (splice_active && splice_first) begin
         token_first_d = 1'b1;
       end
-      if (found) begin
+      if (found && !follow_valid) begin
         follow_valid_d = 1'b1;
         follow_tag_d   = found_tag;
         follow_owner_d = found_owner;
-        cursor_d       = found_tag + 10'd1;
+        cursor_d       = found_plus;
+      end
+      if (found && follow_valid) begin
+        ahead_valid_d = 1'b1;
+        ahead_tag_d   = found_tag;
+        ahead_owner_d = found_owner;
+        cursor_d      = found_plus;
       end
     end
   end
@@ -305,6 +370,7 @@ module psrt_slot (
       token_done    <= 1'b1;
       token_first   <= 1'b0;
       follow_valid  <= 1'b0;
+      ahead_valid   <= 1'b0;
       cursor        <= 10'd0;
       bin_number    <= 5'd0;
       mask          <= 8'hFF;
@@ -319,6 +385,7 @@ module psrt_slot (
       token_done    <= token_done_d;
       token_first   <= token_first_d;
       follow_valid  <= follow_valid_d;
+      ahead_valid   <= ahead_valid_d;
       cursor        <= cursor_d;
       done          <= done_d;
       lag           <= lag_d;
@@ -339,6 +406,8 @@ module psrt_slot (
   always_ff @(posedge clk) begin
     follow_tag   <= follow_tag_d;
     follow_owner <= follow_owner_d;
+    ahead_tag    <= ahead_tag_d;
+    ahead_owner  <= ahead_owner_d;
     if (enable_write) begin
       pending_mask <= enable_mask;
       pending_bin  <= enable_bin;

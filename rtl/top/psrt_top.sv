@@ -592,53 +592,47 @@ module psrt_top (
   // Pop counts
   // --------------------------------------------------------------------------
 
-  logic [159:0] loop_head_tag;
-  logic [15:0]  loop_head_valid;
-  logic [15:0]  loop_head_end;
-  logic [15:0]  loop_next_valid;
-  logic [15:0]  loop_next_end;
-  logic [23:0]  loop_count;
-  logic [23:0]  loop_head_len;
-  logic [15:0]  loop_next_len;
-  logic [15:0]  loop_core_open;
-  logic [23:0]  loop_pop_count;
-  logic         select_same;
+  logic        select_same;
+  logic [3:0]  give_room [8];
+  logic [3:0]  follow_room;
+  logic        follow_alone;
 
   assign select_same = |(select_a & select_b);
 
-  for (genvar part = 0; part < 8; part++) begin : gen_loop
-    assign loop_head_tag[20*part +: 20]  = win_head_tag[part];
-    assign loop_head_valid[2*part +: 2]  = win_head_valid[part];
-    assign loop_head_end[2*part +: 2]    = win_head_end[part];
-    assign loop_next_valid[2*part +: 2]  = win_next_valid[part];
-    assign loop_next_end[2*part +: 2]    = win_next_end[part];
-    assign loop_count[3*part +: 3]       = win_count[part];
-    assign loop_head_len[3*part +: 3]    = win_head_len[part];
-    assign loop_next_len[2*part +: 2]    = win_next_len[part];
-    assign loop_core_open[2*part +: 2]   = {core_open[1][part], core_open[0][part]};
-    assign pop_count[part]               = loop_pop_count[3*part +: 3];
+  for (genvar part = 0; part < 8; part++) begin : gen_pop
+    psrt_pop_slice u_pop_slice (
+      .head_tag      (win_head_tag[part]),
+      .head_valid    (win_head_valid[part]),
+      .head_end      (win_head_end[part]),
+      .next_valid    (win_next_valid[part]),
+      .next_end      (win_next_end[part]),
+      .count         (win_count[part]),
+      .head_len      (win_head_len[part]),
+      .next_len      (win_next_len[part]),
+      .token         (token),
+      .core_open     ({core_open[1][part], core_open[0][part]}),
+      .token_done    (token_done[splice_slot]),
+      .follow_valid  (follow_valid[splice_slot]),
+      .done          (done[splice_slot][part]),
+      .active        (splice_run),
+      .select_a      (select_a[part]),
+      .select_a_slot (select_a_slot[2*part +: 2]),
+      .select_b      (select_b[part]),
+      .select_same   (select_same),
+      .give_room     (give_room[part]),
+      .follow_room   (follow_room),
+      .pop_count     (pop_count[part])
+    );
   end
 
-  psrt_pop_count u_pop_count (
-    .head_tag      (loop_head_tag),
-    .head_valid    (loop_head_valid),
-    .head_end      (loop_head_end),
-    .next_valid    (loop_next_valid),
-    .next_end      (loop_next_end),
-    .count         (loop_count),
-    .head_len      (loop_head_len),
-    .next_len      (loop_next_len),
-    .token         (token),
-    .core_open     (loop_core_open),
-    .token_done    (token_done[splice_slot]),
-    .follow_valid  (follow_valid[splice_slot]),
-    .done          (done[splice_slot]),
-    .active        (splice_run),
-    .select_a      (select_a),
-    .select_a_slot (select_a_slot),
-    .select_b      (select_b),
-    .select_same   (select_same),
-    .pop_count     (loop_pop_count)
+  // With no token owner the following batch has all four lanes
+  assign follow_alone = ~(|select_a) & token_done[splice_slot] & follow_valid[splice_slot];
+
+  psrt_room_merge u_room_merge (
+    .give_room    ({give_room[7], give_room[6], give_room[5], give_room[4],
+                    give_room[3], give_room[2], give_room[1], give_room[0]}),
+    .follow_alone (follow_alone),
+    .follow_room  (follow_room)
   );
 
   // --------------------------------------------------------------------------
