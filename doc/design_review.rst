@@ -157,7 +157,8 @@ the run, not in this table.
      - RETIRE moves any token or registered next batch that is older than
        the new oldest tag up to it.
      - ``model/psrt_messages.m`` with RETIRE at a bin start.
-       ``test=retire`` with RETIRE passing a token.
+       ``test=retire`` with RETIRE passing a token, and passing both tokens
+       while they wait at an announced tag.
    * - S4
      - CORE_EN has no defined first bin. Core 3's list for bin 6 is already
        queued when CORE_EN disables it, or an enabled core joins a bin
@@ -167,7 +168,8 @@ the run, not in this table.
        latches the mask when that bin starts, and CORE_EN must arrive
        before any affected core sends that bin.
      - ``model/psrt_messages.m`` with CORE_EN in both directions.
-       ``test=retire`` with CORE_EN ahead of queued bins.
+       ``test=retire`` with CORE_EN ahead of queued bins, and with CORE_EN
+       in the cycle of the final ``last`` beat of the bin before.
    * - S5
      - A BATCH 256 or more tags ahead holds ``dst_ready`` low, and the
        RETIRE that would make room waits behind it on the same link.
@@ -183,6 +185,9 @@ the run, not in this table.
      - serious
      - The run list has 32 entries per queue, and a run whose records have
        all been taken is removed at once.
-     - ``test=full`` with full run lists. A directed run that measures the
-       rate of 64 consecutive batches of four records of one core is not in
-       the testbench yet, so the throughput of this case is not measured.
+     - ``test=full``. Core 0 owns 64 consecutive batches of four records
+       and fills its run list behind another core's batch. With slot 1
+       idle the run prints ``FIGURE turn_ids_per_cycle`` and fails when
+       fewer than 29 runs are queued at the start of the turn or the turn
+       takes longer than the plan's arithmetic allows. With slot 1 loaded
+       it checks four IDs in every cycle of the turn.

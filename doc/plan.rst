@@ -254,6 +254,14 @@ room kept for granted beats (section 3.2) stops the list a few entries
 short of 32 before the turn starts, so the turn that is covered at four IDs
 a cycle is somewhat shorter than 256 records.
 
+The testbench run ``full`` measures this turn. With the other slot idle,
+four IDs a cycle last for about 200 records, after which the turn runs at
+the core's own rate of two records a cycle, because the list starts the
+turn two entries short and records take several cycles from the core port
+to the window. The turn then gives 3.20 IDs a cycle (256 IDs in 80
+cycles). With the other slot loaded, the replay link carries four IDs in
+every cycle of the turn.
+
 6.4 Window wires
 ----------------
 

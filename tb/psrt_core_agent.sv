@@ -77,6 +77,8 @@ module psrt_core_agent #(
         for (int s = 0; s < 2; s++)
           if (!ready[s]) begin
             model.grant_low_cycles[CORE][s]++;
+            if (granted[s])
+              model.grant_fall[CORE][s].push_back(model.cycle);
             if (model.held_records[CORE][s] <= GRANT_RECORD_LIMIT && model.held_entries[CORE][s] <= GRANT_ENTRY_LIMIT)
               model.fail($sformatf("core %0d slot %0d: grant low with %0d records and %0d runs or bin ends held",
                                    CORE, s, model.held_records[CORE][s], model.held_entries[CORE][s]));

@@ -4,7 +4,9 @@
 package psrt_ref_pkg;
 
   localparam int END_MARK = -1;
-  localparam int RESET_SETTLE = 4;
+  // The reset is asserted at once and one register distributes it, so the
+  // registered ports are low two edges after rst_n falls
+  localparam int RESET_SETTLE = 2;
   localparam int DST_READY_RISE = 6;
   localparam int CORE_READY_RISE = 13;
   localparam int GRANT_RECORD_LIMIT = 496;
@@ -14,6 +16,7 @@ package psrt_ref_pkg;
   localparam int LOAD_LAG = 12;
   localparam int BIN_END_GAP = 3;
   localparam int RETIRE_GAP = 8;
+  localparam int LATENCY_BOUND = 9;
 
   // ==========================================================================
   // Plan types
@@ -84,6 +87,8 @@ package psrt_ref_pkg;
     int          checked;
     int          loaded_cycle;
     bit          short_batch;
+    int          first_held_records [8];
+    int          first_held_entries [8];
 
     function new(int slot_number, int number, bit [7:0] core_mask);
       slot = slot_number;
@@ -99,6 +104,8 @@ package psrt_ref_pkg;
       for (int k = 0; k < 8; k++) begin
         ended[k] = 0;
         end_cycle[k] = 0;
+        first_held_records[k] = 0;
+        first_held_entries[k] = 0;
       end
     endfunction
 
@@ -135,6 +142,7 @@ package psrt_ref_pkg;
     int          held_records [8][2];
     int          held_entries [8][2];
     int          grant_low_cycles [8][2];
+    int          grant_fall [8][2][$];
     int          release_item [$];
     int          release_key [$];
     int          release_due [$];
@@ -182,6 +190,7 @@ package psrt_ref_pkg;
           held_item[k][s].delete();
           held_records[k][s] = 0;
           held_entries[k][s] = 0;
+          grant_fall[k][s].delete();
         end
       end
       release_item.delete();
@@ -573,6 +582,11 @@ package psrt_ref_pkg;
       end
       bin = bin_list[slot][replay[slot]];
       bin.beats_seen++;
+      if (bin.beats_seen == 1)
+        for (int k = 0; k < 8; k++) begin
+          bin.first_held_records[k] = held_records[k][slot];
+          bin.first_held_entries[k] = held_entries[k][slot];
+        end
       for (int lane = 0; lane < lanes; lane++) begin
         bin.emitted.push_back({10'd0, ids[22 * lane +: 22]});
         bin.emitted_first.push_back(first[lane]);

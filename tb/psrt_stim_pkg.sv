@@ -58,6 +58,26 @@ package psrt_stim_pkg;
     int          flow_check_cycle;
     int          flow_check_bins;
 
+    // Directed cases, by bin index and packet number
+    string       run_name;
+    int          turn_bin [2];
+    int          turn_load;
+    int          token_bin [2];
+    int          token_retire;
+    int          edge_bin;
+    int          edge_packet;
+    int          ended_bin;
+    int          ended_retire;
+    int          stale_bin [2];
+    int          stale_tag;
+    int          stale_packet;
+    int          stray_bin [2];
+    int          stray_tag;
+    int          stray_packet;
+    int          splice_bin [2][3];
+    int          dense_bin [2];
+    int          alone_bin;
+
     function new(int seed);
       state = 32'h9e37_79b9 ^ (seed * 32'h85eb_ca6b);
       if (state == 0)
@@ -107,6 +127,15 @@ package psrt_stim_pkg;
       flow_check_bins = 0;
       urgent_slot[0] = 0;
       urgent_slot[1] = 0;
+      turn_bin = '{-1, -1};
+      token_bin = '{-1, -1};
+      edge_bin = -1;
+      ended_bin = -1;
+      stale_bin = '{-1, -1};
+      stray_bin = '{-1, -1};
+      splice_bin = '{'{-1, -1, -1}, '{-1, -1, -1}};
+      dense_bin = '{-1, -1};
+      alone_bin = -1;
     endfunction
 
     // ------------------------------------------------------------------------
@@ -258,6 +287,10 @@ package psrt_stim_pkg;
       end
     endfunction
 
+    function int announce_one(int tag, gate_t gate);
+      return push_packet(0, {2'b00, 1'b0, 3'(owner_abs[tag % 4096]), 10'(tag)}, gate);
+    endfunction
+
     function int retire(int tag, gate_t gate);
       oldest_abs = tag;
       return push_packet(0, {2'b01, 4'd0, 10'(tag)}, gate);
@@ -378,6 +411,42 @@ package psrt_stim_pkg;
     endfunction
 
     // ------------------------------------------------------------------------
+    // Directed lists
+    // ------------------------------------------------------------------------
+    function void open_gates(ref gate_t gates [8]);
+      for (int k = 0; k < 8; k++)
+        gates[k] = open_gate();
+    endfunction
+
+    // Whole beats of two records, and the end of the list in a beat of its own
+    function void directed_list(int core, int slot, int unsigned records [$], gate_t first_gate,
+                                gate_t end_gate, bit urgent);
+      int single = p_single;
+      int separate = p_separate_last;
+      p_single = 0;
+      p_separate_last = 100;
+      core_beats(core, slot, records, first_gate, end_gate, urgent, -1, open_gate());
+      p_single = single;
+      p_separate_last = separate;
+    endfunction
+
+    // Added after emit_beats, which would otherwise plan the bin a second time
+    function int directed_bin(int slot, bit [7:0] mask, int base, int counts [$], gate_t first_gate [8],
+                              gate_t end_gate [8], bit [7:0] urgent);
+      psrt_bin bin = add_bin(slot, mask, base, counts, 8'h00);
+      for (int k = 0; k < 8; k++)
+        if (mask[k])
+          directed_list(k, slot, bin.plan[k], first_gate[k], end_gate[k], urgent[k]);
+      return bin.seq;
+    endfunction
+
+    function void fill_counts(ref int counts [$], input int length, input int value);
+      counts.delete();
+      for (int i = 0; i < length; i++)
+        counts.push_back(value);
+    endfunction
+
+    // ------------------------------------------------------------------------
     // Random plan over passes, with mask changes
     // ------------------------------------------------------------------------
     function void plan_masks(int slot, int first_seq, int last_seq, ref bit [7:0] mask, ref int last_change);
@@ -479,6 +548,7 @@ package psrt_stim_pkg;
     // Runs
     // ------------------------------------------------------------------------
     function void build(string test, int epoch);
+      run_name = test;
       case (test)
         "workload":    build_workload();
         "latency":     build_latency();
@@ -585,6 +655,41 @@ package psrt_stim_pkg;
       for (int k = 0; k < 8; k++)
         model.beats[k][0].delete();
       emit_beats();
+      add_ended_case();
+    endfunction
+
+    // Model counterexample C6. Core 0 owns the token batch and its own next
+    // batch but ends the bin with no record, and sends its next bin while
+    // core 1, which owns the batch between, is still sending.
+    function void add_ended_case();
+      int counts [$];
+      int base;
+      int done [2];
+      int batch_packet;
+      gate_t first [8];
+      gate_t last [8];
+      done[0] = model.bin_list[0].size();
+      done[1] = model.bin_list[1].size();
+      base = new_pass(3, 0);
+      owner_abs[base % 4096] = 0;
+      owner_abs[(base + 1) % 4096] = 1;
+      owner_abs[(base + 2) % 4096] = 0;
+      ended_retire = retire(base, after_bins(done[0], done[1], 2));
+      for (int i = 0; i < 3; i++)
+        batch_packet = announce_one(base + i, open_gate());
+
+      open_gates(first);
+      open_gates(last);
+      first[0] = after_packet(batch_packet, 4);
+      first[1] = after_packet(batch_packet, 10);
+      last[1] = after_packet(batch_packet, 24);
+      counts = '{0, 2, 0};
+      ended_bin = directed_bin(0, 8'hff, base, counts, first, last, 8'h00);
+      open_gates(first);
+      open_gates(last);
+      first[0] = after_packet(batch_packet, 16);
+      counts = '{3, 0, 4};
+      void'(directed_bin(0, 8'hff, base, counts, first, last, 8'h00));
     endfunction
 
     function void build_mixed();
@@ -717,6 +822,76 @@ package psrt_stim_pkg;
         void'(add_bin(0, 8'hff, base, counts, 8'h00));
       end
       emit_beats();
+      add_splice_cases();
+      add_dense_case();
+      add_alone_case();
+    endfunction
+
+    // Both slots loaded with batches of four to eight records over all cores,
+    // so every partition splits beats at batch changes in every way. Core 7
+    // owns only the first tag and holds it until every other queue is loaded.
+    function void add_dense_case();
+      int counts [$];
+      int base;
+      gate_t first [8];
+      gate_t last [8];
+      base = new_pass(96, 30);
+      for (int i = 1; i < 96; i++)
+        if (owner_abs[(base + i) % 4096] == 7)
+          owner_abs[(base + i) % 4096] = i % 7;
+      owner_abs[base % 4096] = 7;
+      announce(base, 96, open_gate());
+      open_gates(first);
+      open_gates(last);
+      first[7] = after_bins(model.bin_list[0].size(), model.bin_list[1].size(), 80);
+      for (int s = 0; s < 2; s++) begin
+        counts.delete();
+        for (int i = 0; i < 96; i++)
+          counts.push_back(range(4, 8));
+        dense_bin[s] = directed_bin(s, 8'hff, base, counts, first, last, 8'h00);
+      end
+    endfunction
+
+    // Model counterexamples C7 and C8 on slot 0 with loaded queues, first
+    // with slot 1 idle and then with slot 1 loaded by cores 3 to 7. Core 2
+    // holds the batch ahead until both queues are loaded.
+    function void add_splice_cases();
+      int owners [18] = '{2, 0, 0, 1, 0, 1, 1, 0, 0, 1, 0, 0, 1, 3, 4, 5, 6, 7};
+      int sizes [18] = '{4, 4, 4, 4, 7, 6, 8, 4, 4, 4, 6, 4, 4, 0, 0, 0, 0, 0};
+      int starts [4] = '{0, 1, 7, 10};
+      int ends [4] = '{1, 7, 10, 13};
+      for (int phase = 0; phase < 2; phase++) begin
+        int counts [$];
+        int base;
+        int done [2];
+        gate_t first [8];
+        gate_t last [8];
+        done[0] = model.bin_list[0].size();
+        done[1] = model.bin_list[1].size();
+        base = new_pass(18, 0);
+        foreach (owners[i])
+          owner_abs[(base + i) % 4096] = owners[i];
+        announce(base, 18, open_gate());
+        open_gates(first);
+        open_gates(last);
+        first[2] = after_bins(done[0], done[1], 60);
+        for (int b = 0; b < 4; b++) begin
+          counts.delete();
+          for (int i = 0; i < ends[b]; i++)
+            counts.push_back(i < starts[b] ? 0 : sizes[i]);
+          if (b == 0)
+            void'(directed_bin(0, 8'hff, base, counts, first, last, 8'h00));
+          else
+            splice_bin[phase][b - 1] = directed_bin(0, 8'hff, base, counts, first, last, 8'h00);
+        end
+        if (phase == 1) begin
+          fill_counts(counts, 18, 160);
+          for (int i = 1; i < 13; i++)
+            counts[i] = 0;
+          counts[0] = 4;
+          void'(directed_bin(1, 8'hff, base, counts, first, last, 8'h00));
+        end
+      end
     endfunction
 
     // Core 0 runs far ahead on slot 0 while slot 0 waits on core 1, and core 2
@@ -779,6 +954,47 @@ package psrt_stim_pkg;
       flow_check_bins = 3;
       model.check_flow = 1;
       emit_beats();
+      add_turns();
+    endfunction
+
+    // Review case S6. Core 0 owns 64 consecutive batches of four records and
+    // fills its run list while core 1 holds the batch ahead. The first turn
+    // runs with slot 1 idle, the second with slot 1 loaded by cores 2 to 7
+    // behind the last batch of core 1.
+    function void add_turns();
+      for (int phase = 0; phase < 2; phase++) begin
+        int counts [$];
+        int base;
+        int done [2];
+        gate_t opening;
+        gate_t first [8];
+        gate_t last [8];
+        done[0] = model.bin_list[0].size();
+        done[1] = model.bin_list[1].size();
+        opening = after_bins(done[0], done[1], 200);
+        base = new_pass(72, 0);
+        owner_abs[base % 4096] = 1;
+        for (int i = 1; i <= 64; i++)
+          owner_abs[(base + i) % 4096] = 0;
+        owner_abs[(base + 65) % 4096] = 1;
+        for (int i = 66; i < 72; i++)
+          owner_abs[(base + i) % 4096] = i - 64;
+        void'(retire(base, after_bins(done[0], done[1], 2)));
+        announce(base, 72, open_gate());
+
+        open_gates(first);
+        open_gates(last);
+        first[1] = opening;
+        fill_counts(counts, 66, 4);
+        turn_bin[phase] = directed_bin(0, 8'hff, base, counts, first, last, 8'h00);
+        if (phase == 1) begin
+          fill_counts(counts, 72, 150);
+          for (int i = 0; i < 65; i++)
+            counts[i] = 0;
+          counts[65] = 4;
+          turn_load = directed_bin(1, 8'hff, base, counts, first, last, 8'h00);
+        end
+      end
     endfunction
 
     // RETIRE passes a token that waits at tag 0 of a new bin, and a token that
@@ -852,6 +1068,58 @@ package psrt_stim_pkg;
       end
       refill_masks();
       emit_beats();
+      add_token_cases();
+    endfunction
+
+    // Model counterexample C1. Both tokens wait at an announced tag of core 1,
+    // which has no record of it, when RETIRE passes that tag. Records of the
+    // next tag follow in both slots.
+    // Model counterexample C4. CORE_EN enables core 0 in slot 0 from the next
+    // bin in the cycle in which core 1 ends the bin before, last of all cores.
+    function void add_token_cases();
+      int counts [$];
+      int base;
+      int done [2];
+      int disable_packet;
+      int batch_packet;
+      gate_t first [8];
+      gate_t last [8];
+      gate_t edge_gate;
+      done[0] = model.bin_list[0].size();
+      done[1] = model.bin_list[1].size();
+      base = new_pass(9, 0);
+      for (int i = 0; i < 9; i++)
+        owner_abs[(base + i) % 4096] = i < 2 ? 1 : i % 8;
+
+      disable_packet = core_enable(0, done[0] + 1, 8'hfe, after_bins(done[0], done[1], 1));
+      void'(retire(base, after_bins(done[0], done[1], 4)));
+      batch_packet = announce_one(base, open_gate());
+      token_retire = retire(base + 1, after_packet(batch_packet, 30));
+      for (int i = 1; i < 9; i++)
+        void'(announce_one(base + i, open_gate()));
+
+      counts = '{0, 5};
+      for (int s = 0; s < 2; s++) begin
+        open_gates(first);
+        open_gates(last);
+        for (int k = 0; k < 8; k++)
+          if (s == 0)
+            first[k] = after_packet(disable_packet, 3);
+        first[1] = merge(first[1], after_packet(token_retire, 2));
+        token_bin[s] = directed_bin(s, 8'hff, base, counts, first, last, 8'h00);
+      end
+
+      edge_gate = after_bins(done[0] + 1, 0, 40);
+      open_gates(first);
+      open_gates(last);
+      first[1] = edge_gate;
+      counts = '{0, 0, 5, 5};
+      edge_bin = directed_bin(0, 8'hfe, base, counts, first, last, 8'h02);
+      edge_packet = push_packet(1, {2'b10, 5'(edge_bin + 1), 1'b0, 8'hff}, edge_gate);
+      open_gates(first);
+      first[0] = after_packet(edge_packet, 1);
+      counts = '{0, 0, 0, 0, 0, 0, 0, 0, 6};
+      void'(directed_bin(0, 8'hff, base, counts, first, last, 8'h00));
     endfunction
 
     // Tags past 1023, with BATCH and RETIRE packets 256 or more tags ahead.
@@ -860,6 +1128,7 @@ package psrt_stim_pkg;
       int base;
       int target;
       int stale_owner;
+      int idle;
       int retire_id;
       int lengths [3] = '{150, 150, 250};
       p_single = 20;
@@ -889,7 +1158,19 @@ package psrt_stim_pkg;
           owner_abs[(target + 256) % 4096] = (stale_owner + 1 + range(0, 5)) % 8;
           if (owner_abs[(target + 256) % 4096] == stale_owner)
             owner_abs[(target + 256) % 4096] = (stale_owner + 7) % 8;
+          // Core idle owns no tag ahead of target+256 and holds its empty list
+          // until the BATCH, so the slot cannot jump past the stale entry.
+          idle = 0;
+          while (idle == owner_abs[target % 4096] || idle == owner_abs[(target + 256) % 4096])
+            idle++;
+          for (int tag = base; tag < target + 256; tag++)
+            if (owner_abs[tag % 4096] == idle)
+              owner_abs[tag % 4096] = (idle + 1) % 8;
           announce(base, target + 256 - base, open_gate());
+          stale_tag = (target + 256) % 1024;
+          stale_packet = model.packet_time.size();
+          stale_bin[0] = bins_before[0];
+          stale_bin[1] = bins_before[1];
           announce(target + 256, base + length - target - 256, after_packet(retire_id, 120));
         end else begin
           announce(base, length, open_gate());
@@ -898,7 +1179,10 @@ package psrt_stim_pkg;
           // Discarded packets: a wrong owner for tag base+140 and a RETIRE 256 ahead
           target = base + 140;
           stale_owner = (owner_abs[target % 4096] + 1) % 8;
-          void'(push_packet(0, {2'b00, 1'b0, 3'(stale_owner), 10'(target + 256)}, open_gate()));
+          stray_packet = push_packet(0, {2'b00, 1'b0, 3'(stale_owner), 10'(target + 256)}, open_gate());
+          stray_tag = target % 1024;
+          stray_bin[0] = model.bin_list[0].size();
+          stray_bin[1] = model.bin_list[1].size();
           void'(push_packet(0, {2'b00, 1'b0, 3'(owner_abs[(target + 1) % 4096]), 10'(base + 300)}, open_gate()));
           void'(push_packet(0, {2'b01, 4'd0, 10'(base + 256)}, open_gate()));
           void'(push_packet(0, {2'b01, 4'd0, 10'(base + 400)}, open_gate()));
@@ -908,12 +1192,354 @@ package psrt_stim_pkg;
             random_counts(length, counts);
             if (p == 1)
               counts[140] = 5;
+            // The owner of tag target sends only once the stray BATCH is in
+            if (p == 1 && b == 0)
+              hold_core(s, model.bin_list[s].size(), owner_abs[target % 4096], after_packet(stray_packet, 4));
             if (p == 2)
               counts[target + 256 - base] = 5;
+            if (p == 2 && b == 0) begin
+              for (int i = 0; i < length; i++)
+                if (owner_abs[(base + i) % 4096] == idle)
+                  counts[i] = 0;
+              hold_core(s, model.bin_list[s].size(), idle, after_packet(stale_packet, 10));
+            end
             void'(add_bin(s, 8'hff, base, counts, 8'h00));
           end
       end
       emit_beats();
+    endfunction
+
+    // ------------------------------------------------------------------------
+    // Directed cases: figures, and proof that each case was reached
+    // ------------------------------------------------------------------------
+    function bit case_left(int slot, int index, string name);
+      if (index < 0)
+        return 0;
+      if (model.replay[slot] <= index) begin
+        model.fail($sformatf("%s: slot %0d bin %0d never left", name, slot, index));
+        return 0;
+      end
+      return 1;
+    endfunction
+
+    function void core_span(psrt_bin bin, int core, output int first, output int last, output int count);
+      first = -1;
+      last = -1;
+      count = 0;
+      foreach (bin.expected_core[i])
+        if (bin.expected_core[i] == core && i < bin.leave.size()) begin
+          if (first < 0)
+            first = bin.leave[i];
+          last = bin.leave[i];
+          count++;
+        end
+    endfunction
+
+    function int link_ids(int first, int last);
+      int total = 0;
+      for (int s = 0; s < 2; s++)
+        foreach (model.bin_list[s][b])
+          foreach (model.bin_list[s][b].leave[i])
+            if (model.bin_list[s][b].leave[i] >= first && model.bin_list[s][b].leave[i] <= last)
+              total++;
+      return total;
+    endfunction
+
+    function void beat_shape(psrt_bin bin, ref int lanes [$], ref int cycles [$]);
+      lanes.delete();
+      cycles.delete();
+      foreach (bin.beat_of[i])
+        if (i == 0 || bin.beat_of[i] != bin.beat_of[i - 1]) begin
+          lanes.push_back(1);
+          cycles.push_back(bin.leave[i]);
+        end else begin
+          lanes[lanes.size() - 1]++;
+        end
+    endfunction
+
+    function string shape_text(int lanes [$], int cycles [$]);
+      string text = "";
+      foreach (lanes[i])
+        text = {text, $sformatf(" %0d@%0d", lanes[i], cycles[i])};
+      return text;
+    endfunction
+
+    function void check_cases();
+      case (run_name)
+        "full":        check_turns();
+        "retire":      check_token_cases();
+        "empty":       check_ended_case();
+        "wrap": begin
+          check_stray_case();
+          check_stale_case();
+        end
+        "consecutive": begin
+          check_splice_cases();
+          check_dense_case();
+          check_alone_case();
+        end
+        default: ;
+      endcase
+    endfunction
+
+    // S6 with slot 1 idle. The turn takes four IDs a cycle while the core
+    // adds two, so Q records queued at its start last Q/2 cycles and a turn
+    // of R records needs R/2 - Q/2 cycles. The bound adds the latency bound,
+    // three cycles from a freed entry to the next captured beat, and one beat
+    // for lanes lost after two consecutive batches of one core. The list must
+    // hold 32 entries less the three kept for one granted beat.
+    // S6 with slot 1 loaded: four IDs in every cycle of the turn once the
+    // batch that held both slots has left.
+    function void check_turns();
+      psrt_bin bin;
+      int first;
+      int last;
+      int count;
+      int queued;
+      int bound;
+      int start;
+      int held_last;
+      if (!case_left(0, turn_bin[0], "S6 turn") || !case_left(0, turn_bin[1], "S6 turn"))
+        return;
+
+      bin = model.bin_list[0][turn_bin[0]];
+      core_span(bin, 0, first, last, count);
+      queued = bin.first_held_records[0];
+      bound = count / 2 - queued / 2 + LATENCY_BOUND + 3 + 1;
+      $display("S6 turn, slot 1 idle: %0d IDs of core 0 in %0d cycles (%0d to %0d), %0d runs and %0d records queued at its start, bound %0d cycles",
+               count, last - first + 1, first, last, bin.first_held_entries[0], queued, bound);
+      $display("FIGURE turn_ids_per_cycle %0.2f", real'(count) / real'(last - first + 1));
+      if (count != 256)
+        model.fail($sformatf("S6 turn: %0d records of core 0 left, expected 256", count));
+      if (bin.first_held_entries[0] < 29)
+        model.fail($sformatf("S6 turn: only %0d runs queued at the start of the turn, expected at least 29",
+                             bin.first_held_entries[0]));
+      if (last - first + 1 > bound)
+        model.fail($sformatf("S6 turn: %0d cycles, over the bound of %0d", last - first + 1, bound));
+      if (model.grant_fall[0][0].size() == 0 || model.grant_fall[0][0][0] >= first)
+        model.fail("S6 turn: the grant of core 0 slot 0 never fell ahead of the turn");
+
+      bin = model.bin_list[0][turn_bin[1]];
+      core_span(bin, 0, first, last, count);
+      core_span(model.bin_list[1][turn_load], 1, start, held_last, count);
+      start = held_last + 1 > first ? held_last + 1 : first;
+      $display("S6 turn, slot 1 loaded: %0d IDs on the link in cycles %0d to %0d", link_ids(start, last), start, last);
+      for (int cycle = start; cycle <= last; cycle++)
+        if (link_ids(cycle, cycle) != 4) begin
+          model.fail($sformatf("S6 turn with slot 1 loaded: %0d IDs at cycle %0d", link_ids(cycle, cycle), cycle));
+          break;
+        end
+    endfunction
+
+    // C1: every core but the owner had ended and both bins had started when
+    // RETIRE passed the token tag. C4: CORE_EN in the cycle of the final end.
+    function void check_token_cases();
+      int retire_cycle;
+      int edge_cycle;
+      psrt_bin bin;
+      if (!case_left(0, token_bin[0], "C1") || !case_left(1, token_bin[1], "C1") || !case_left(0, edge_bin + 1, "C4"))
+        return;
+      retire_cycle = model.packet_time[token_retire];
+      for (int s = 0; s < 2; s++) begin
+        bin = model.bin_list[s][token_bin[s]];
+        if (model.done_time[s][token_bin[s] - 1] >= retire_cycle)
+          model.fail($sformatf("C1: slot %0d bin %0d started after the RETIRE", s, token_bin[s]));
+        for (int k = 0; k < 8; k++)
+          if (k != 1 && bin.end_cycle[k] >= retire_cycle)
+            model.fail($sformatf("C1: core %0d ended slot %0d bin %0d after the RETIRE", k, s, token_bin[s]));
+      end
+      $display("C1: RETIRE at cycle %0d passed both tokens, bins ended at %0d and %0d", retire_cycle,
+               model.done_time[0][token_bin[0]], model.done_time[1][token_bin[1]]);
+
+      bin = model.bin_list[0][edge_bin];
+      edge_cycle = model.packet_time[edge_packet];
+      if (bin.end_cycle[1] != edge_cycle)
+        model.fail($sformatf("C4: CORE_EN at cycle %0d, core 1 ended bin %0d at %0d", edge_cycle, edge_bin, bin.end_cycle[1]));
+      for (int k = 2; k < 8; k++)
+        if (bin.end_cycle[k] >= edge_cycle)
+          model.fail($sformatf("C4: core %0d ended bin %0d at %0d, not before core 1", k, edge_bin, bin.end_cycle[k]));
+      $display("C4: CORE_EN and the final end of slot 0 bin %0d both at cycle %0d", edge_bin, edge_cycle);
+    endfunction
+
+    // C6: core 0 ended, then core 1 sent, then core 0 sent its next bin, then
+    // core 1 ended.
+    function void check_ended_case();
+      psrt_bin bin;
+      psrt_bin next_bin;
+      if (!case_left(0, ended_bin + 1, "C6"))
+        return;
+      bin = model.bin_list[0][ended_bin];
+      next_bin = model.bin_list[0][ended_bin + 1];
+      if (!(model.packet_time[ended_retire] < bin.end_cycle[0] && bin.end_cycle[0] < bin.arrival[1][0]
+            && bin.arrival[1][0] < next_bin.arrival[0][0] && next_bin.arrival[0][0] < bin.end_cycle[1]))
+        model.fail($sformatf("C6: order of arrivals not reached (RETIRE %0d, core 0 end %0d, core 1 %0d, core 0 next bin %0d, core 1 end %0d)",
+                             model.packet_time[ended_retire], bin.end_cycle[0], bin.arrival[1][0],
+                             next_bin.arrival[0][0], bin.end_cycle[1]));
+      $display("C6: core 0 ended at %0d, core 1 records at %0d, core 0 next bin at %0d, core 1 ended at %0d",
+               bin.end_cycle[0], bin.arrival[1][0], next_bin.arrival[0][0], bin.end_cycle[1]);
+    endfunction
+
+    // C2: the discarded BATCH 256 tags ahead transferred before the records
+    // of the tag whose entry it would have taken left.
+    function void check_stray_case();
+      for (int s = 0; s < 2; s++) begin
+        psrt_bin bin;
+        int position = -1;
+        if (!case_left(s, stray_bin[s], "C2"))
+          return;
+        bin = model.bin_list[s][stray_bin[s]];
+        foreach (bin.expected[i])
+          if (position < 0 && tag_of(bin.expected[i]) == stray_tag)
+            position = i;
+        if (position < 0 || bin.leave[position] <= model.packet_time[stray_packet])
+          model.fail($sformatf("C2: slot %0d bin %0d, tag %0d did not leave after the stray BATCH at cycle %0d",
+                               s, stray_bin[s], stray_tag, model.packet_time[stray_packet]));
+        else
+          $display("C2: slot %0d took tag %0d at cycle %0d after the stray BATCH at %0d", s, stray_tag,
+                   bin.leave[position], model.packet_time[stray_packet]);
+      end
+    endfunction
+
+    // C5: a record of the tag reached its queue before the BATCH, and every
+    // record ahead of it had left, so the slot stood at the stale entry.
+    function void check_stale_case();
+      int batch_cycle;
+      bit reached = 0;
+      if (!case_left(0, stale_bin[0], "C5") || !case_left(1, stale_bin[1], "C5"))
+        return;
+      batch_cycle = model.packet_time[stale_packet];
+      for (int s = 0; s < 2; s++) begin
+        psrt_bin bin = model.bin_list[s][stale_bin[s]];
+        int position = -1;
+        foreach (bin.expected[i])
+          if (position < 0 && tag_of(bin.expected[i]) == stale_tag)
+            position = i;
+        if (position < 0) begin
+          model.fail($sformatf("C5: slot %0d bin %0d holds no record of tag %0d", s, stale_bin[s], stale_tag));
+          continue;
+        end
+        if (bin.leave[position] <= batch_cycle)
+          model.fail($sformatf("C5: slot %0d took tag %0d at cycle %0d, before its BATCH at %0d",
+                               s, stale_tag, bin.leave[position], batch_cycle));
+        if (bin.arrival[bin.expected_core[position]][bin.expected_index[position]] < batch_cycle
+            && (position == 0 || bin.leave[position - 1] < batch_cycle)) begin
+          reached = 1;
+          $display("C5: slot %0d waited at tag %0d from cycle %0d for its BATCH at %0d", s, stale_tag,
+                   position == 0 ? model.done_time[s][stale_bin[s] - 1] : bin.leave[position - 1], batch_cycle);
+        end
+      end
+      if (!reached)
+        model.fail($sformatf("C5: no slot stood at tag %0d before its BATCH at cycle %0d", stale_tag, batch_cycle));
+    endfunction
+
+    // Slot 0 alone, with batches of four to seven records and never two
+    // consecutive batches of one core, where every beat must carry four IDs
+    function void add_alone_case();
+      int counts [$];
+      int base;
+      gate_t first [8];
+      gate_t last [8];
+      base = new_pass(96, 0);
+      owner_abs[base % 4096] = 7;
+      for (int i = 1; i < 96; i++) begin
+        owner_abs[(base + i) % 4096] = range(0, 5);
+        if (owner_abs[(base + i) % 4096] >= owner_abs[(base + i - 1) % 4096])
+          owner_abs[(base + i) % 4096]++;
+      end
+      for (int i = 1; i < 96; i++)
+        if (owner_abs[(base + i) % 4096] == 7)
+          owner_abs[(base + i) % 4096] = owner_abs[(base + i - 1) % 4096] == 6 ? 5 : 6;
+      void'(retire(base, after_bins(model.bin_list[0].size(), model.bin_list[1].size(), 2)));
+      announce(base, 96, open_gate());
+      open_gates(first);
+      open_gates(last);
+      first[7] = after_bins(model.bin_list[0].size(), model.bin_list[1].size(), 80);
+      counts.delete();
+      for (int i = 0; i < 96; i++)
+        counts.push_back(range(4, 7));
+      alone_bin = directed_bin(0, 8'hff, base, counts, first, last, 8'h00);
+    endfunction
+
+    function int relative_to(int unsigned record, int unsigned origin);
+      return (tag_of(record) - tag_of(origin)) & 1023;
+    endfunction
+
+    function void check_alone_case();
+      psrt_bin bin;
+      int start = 0;
+      int stop;
+      if (!case_left(0, alone_bin, "one slot"))
+        return;
+      // The held batch and the one after it arrive while the slot runs
+      bin = model.bin_list[0][alone_bin];
+      foreach (bin.expected[i])
+        if (i < bin.leave.size() && start == 0 && relative_to(bin.expected[i], bin.expected[0]) >= 2)
+          start = bin.leave[i];
+      stop = bin.leave[bin.leave.size() - 1] - 1;
+      $display("one slot, no consecutive batches of a core: %0d IDs in cycles %0d to %0d", link_ids(start, stop), start, stop);
+      for (int cycle = start; cycle <= stop; cycle++)
+        if (link_ids(cycle, cycle) != 4) begin
+          model.fail($sformatf("one slot: %0d IDs at cycle %0d", link_ids(cycle, cycle), cycle));
+          break;
+        end
+    endfunction
+
+    // Four IDs in every cycle from the end of the held batch in both slots to
+    // the cycle before the first of the two bins ends.
+    function void check_dense_case();
+      int start = 0;
+      int stop = 0;
+      if (!case_left(0, dense_bin[0], "dense batches") || !case_left(1, dense_bin[1], "dense batches"))
+        return;
+      for (int s = 0; s < 2; s++) begin
+        psrt_bin bin = model.bin_list[s][dense_bin[s]];
+        int first;
+        int last;
+        int count;
+        core_span(bin, 7, first, last, count);
+        foreach (bin.expected_core[i])
+          if (i < bin.leave.size() && tag_of(bin.expected[i]) == tag_of(bin.expected[0]) && bin.leave[i] >= start)
+            start = bin.leave[i] + 1;
+        if (s == 0 || bin.leave[bin.leave.size() - 1] - 1 < stop)
+          stop = bin.leave[bin.leave.size() - 1] - 1;
+      end
+      $display("dense batches, both slots loaded: %0d IDs in cycles %0d to %0d", link_ids(start, stop), start, stop);
+      if (stop - start < 100)
+        model.fail($sformatf("dense batches: both slots loaded for only %0d cycles", stop - start + 1));
+      for (int cycle = start; cycle <= stop; cycle++)
+        if (link_ids(cycle, cycle) != 4) begin
+          model.fail($sformatf("dense batches: %0d IDs at cycle %0d with both slots loaded", link_ids(cycle, cycle), cycle));
+          break;
+        end
+    endfunction
+
+    // C7 and C8 with slot 1 loaded: four IDs in every beat before the bin's
+    // last, and a beat at least every other cycle. With slot 1 idle the beats
+    // are only shown, since lanes can be lost there after two consecutive
+    // batches of one core.
+    function void check_splice_cases();
+      string names [3] = '{"C7", "C8", "C8 with a 2+2 split"};
+      for (int phase = 0; phase < 2; phase++)
+        for (int c = 0; c < 3; c++) begin
+          psrt_bin bin;
+          int lanes [$];
+          int cycles [$];
+          if (!case_left(0, splice_bin[phase][c], names[c]))
+            return;
+          bin = model.bin_list[0][splice_bin[phase][c]];
+          beat_shape(bin, lanes, cycles);
+          if (phase == 0)
+            $display("%s, slot 1 idle: beats%s", names[c], shape_text(lanes, cycles));
+          else
+            $display("%s, slot 1 loaded: beats%s", names[c], shape_text(lanes, cycles));
+          if (phase == 1)
+            for (int i = 0; i + 1 < lanes.size(); i++)
+              if (lanes[i] != 4 || cycles[i + 1] - cycles[i] > 2) begin
+                model.fail($sformatf("%s with slot 1 loaded: beat of %0d IDs at cycle %0d, next beat at %0d",
+                                     names[c], lanes[i], cycles[i], cycles[i + 1]));
+                break;
+              end
+        end
     endfunction
   endclass
 

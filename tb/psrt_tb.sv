@@ -12,7 +12,6 @@ module psrt_tb;
   // Clocks, reset and ports
   // ==========================================================================
   localparam real SCAN_PERIOD_NS = 10.0;
-  localparam int  LATENCY_BOUND = 9;
 
   logic        gpu_clk = 1'b0;
   logic        scan_clk = 1'b0;
@@ -301,6 +300,7 @@ module psrt_tb;
       if (low == 0)
         model.fail("no grant was withdrawn, the full-queue case was not reached");
     end
+    stim.check_cases();
     if (test == "full") begin
       if (model.grant_low_cycles[0][0] == 0)
         model.fail("core 0 slot 0 queue never filled");
