@@ -1,10 +1,10 @@
 ..
    ==========================================================================
-   top_place_t5.rst : top placement with the pop slices
+   top_place_t4.rst : top placement with the pop slices
    ==========================================================================
 
 =================================================
-Runs T5 and T6: Top Placement with the Pop Slices
+Runs T4 and T5: Top Placement with the Pop Slices
 =================================================
 
 1. Runs
@@ -15,8 +15,8 @@ partition views of run P2 (placed partition, ideal clocks). In that RTL
 the skip keeps the batch after the following one in registers and searches
 one-hot with precomputed cursor sums, and ``psrt_pop_count`` is replaced by
 one ``psrt_pop_slice`` per partition and an OR merge of the room that the
-token owner leaves to the following batch. T5 used ``place.tcl`` as
-committed. T6 added an inclusive region for each slice, a strip of
+token owner leaves to the following batch. T4 used ``place.tcl`` as
+committed. T5 added an inclusive region for each slice, a strip of
 6 x 53 um in the spine right under the partition's window pins, so that
 global placement keeps the slice beside its partition.
 
@@ -27,7 +27,7 @@ The table compares the placed timing of both runs with run T2. The window
 loop is given as the worst path into each partition.
 
 =========================== ============= ============= =============
-Figure                      T2            T5            T6 (regions)
+Figure                      T2            T4            T5 (regions)
 =========================== ============= ============= =============
 WNS                         -152.3 ps     -69.9 ps      -132.0 ps
 TNS                         -17.2 ns      -1.83 ns      -21.2 ns
@@ -43,9 +43,9 @@ Utilization                 84%           84%           85%
 3. Paths
 ========
 
-In T5 the placer put every slice between x = 277 and 331 um, next to the
+In T4 the placer put every slice between x = 277 and 331 um, next to the
 slot sequencers at x = 240 um, so the window loop of the west partitions
-crosses half the die twice. The worst loop path of T5 ends on a single
+crosses half the die twice. The worst loop path of T4 ends on a single
 buffered wire of 154 ps back to ``u_part4``::
 
    u_part4/win_head_tag[9] (psrt_part)                      281.4
@@ -55,10 +55,10 @@ buffered wire of 154 ps back to ``u_part4``::
    u_part4/pop_count[0] (psrt_part)                        1120.3
    slack (VIOLATED)                                          -69.9
 
-In T6 the slices stayed beside their partitions, but the room merge and
+In T5 the slices stayed beside their partitions, but the room merge and
 its fan-out to the eight slices still cross the die, and the loop of the
 partitions next to the centre became worse. The skip's search also lost
-61 ps, since its cells were pushed out of the slice strips. T6 was
+61 ps, since its cells were pushed out of the slice strips. T5 was
 rejected and the regions were taken out again.
 
 4. Cause and Next Step
