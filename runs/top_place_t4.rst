@@ -72,3 +72,11 @@ needs fewer logic levels between ``win_`` and ``pop_`` (for example, the
 room sent as a thermometer code computed in the partition beside its
 run-length registers) or lower-resistance layers (M6 and M7) for the
 spine's long wires, not placement alone.
+
+The partition's own share of the loop is as large as the top's. In the
+views of run P2 the ``win_`` outputs are valid 281 ps after the clock and
+``pop_count`` needs 134 to 224 ps of setup, so about 450 ps of the period
+stay inside the two partitions of a loop path. Registering the exported
+run status at the pins, computed from the window's next state, would cut
+the first share to a clock-to-output delay, at the cost of logic in the
+partition's own ``pop_`` path.
