@@ -38,7 +38,7 @@ PART_RTL := $(wildcard rtl/part/*.sv)
 PART_SDC := constraints/psrt_part_func.sdc constraints/psrt_part_shift.sdc
 
 # Each stage reads the database of the stage before it
-PART_STAGE = PART_BUILD=$(PART_BUILD) \
+PART_STAGE = PART_BUILD=$(PART_BUILD) PART_THREADS=$(PART_THREADS) \
              PART_WIDTH=$(PART_WIDTH) PART_HEIGHT=$(PART_HEIGHT) \
              PART_DONT_USE="$(PART_DONT_USE)" FLOW_HOME=$(FLOW_HOME) \
              $(OPENROAD) -exit -no_init -threads $(PART_THREADS) \
@@ -64,7 +64,11 @@ $(PART_BUILD)/synth.v: $(PART_SYNTH)/1_synth.odb
 $(PART_BUILD)/logs:
 	mkdir -p $@
 
-$(PART_BUILD)/2_1_floorplan.odb: $(PART_BUILD)/synth.v $(PART_SCRIPTS)/floorplan.tcl | $(PART_BUILD)/logs
+# Every stage reads the libraries and databases through load.tcl, and the
+# placement stages repair by the SDC
+PART_LOAD := $(PART_SCRIPTS)/load.tcl $(PART_SDC)
+
+$(PART_BUILD)/2_1_floorplan.odb: $(PART_BUILD)/synth.v $(PART_SCRIPTS)/floorplan.tcl $(PART_LOAD) | $(PART_BUILD)/logs
 	$(call PART_STAGE,floorplan)
 
 $(PART_BUILD)/2_2_macros.odb: $(PART_BUILD)/2_1_floorplan.odb $(PART_SCRIPTS)/macros.tcl
@@ -85,28 +89,102 @@ $(PART_BUILD)/3_1_gplace.odb: $(PART_BUILD)/2_5_scan.odb $(PART_SCRIPTS)/gplace.
 $(PART_BUILD)/3_2_dplace.odb: $(PART_BUILD)/3_1_gplace.odb $(PART_SCRIPTS)/dplace.tcl
 	$(call PART_STAGE,dplace)
 
-$(PART_BUILD)/3_3_groute.odb: $(PART_BUILD)/3_2_dplace.odb $(PART_SCRIPTS)/groute.tcl
+$(PART_BUILD)/4_1_cts.odb: $(PART_BUILD)/3_2_dplace.odb $(PART_SCRIPTS)/cts.tcl
+	$(call PART_STAGE,cts)
+
+$(PART_BUILD)/5_1_groute.odb: $(PART_BUILD)/4_1_cts.odb $(PART_SCRIPTS)/groute.tcl
 	$(call PART_STAGE,groute)
 
-# Abstract for the top: LEF from the placed partition, Liberty by corner
-PART_LEF  := $(PART_BUILD)/psrt_part.lef
-PART_LIBS := $(PART_BUILD)/psrt_part_SS.lib $(PART_BUILD)/psrt_part_TT.lib $(PART_BUILD)/psrt_part_FF.lib
+$(PART_BUILD)/5_2_droute.odb: $(PART_BUILD)/5_1_groute.odb $(PART_SCRIPTS)/droute.tcl
+	$(call PART_STAGE,droute)
 
-$(PART_BUILD)/psrt_part_%.lib: $(PART_BUILD)/3_2_dplace.odb $(PART_SCRIPTS)/abstract.tcl $(PART_SDC)
+# Final database, DEF for the stream and the netlist of the hand-off
+PART_NETLIST := $(PART_BUILD)/psrt_part.v
+
+$(PART_BUILD)/final.odb $(PART_BUILD)/final.def $(PART_NETLIST) &: $(PART_BUILD)/5_2_droute.odb $(PART_SCRIPTS)/final.tcl
+	$(call PART_STAGE,final)
+
+# -----------------------------------------------------------------------------
+# Stream
+# -----------------------------------------------------------------------------
+
+# KLayout finds the LEFs from the DEF's folder, so the technology file
+# names them relative to the build folder
+PART_KIT  := $(FLOW_HOME)/platforms/asap7
+PART_LEFS := $(PART_KIT)/lef/asap7_tech_1x_201209.lef \
+             $(foreach vt,R L SL,$(PART_KIT)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+             $(PART_KIT)/lef/fakeregfile_128x64.lef
+PART_GDS_CELLS := $(foreach vt,R L SL,$(PART_KIT)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+$(PART_BUILD)/objects/klayout.lyt: $(PART_KIT)/KLayout/asap7.lyt
+	mkdir -p $(dir $@)
+	$(or $(PYTHON_EXE),python3) $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
+	  --lef-files $(PART_LEFS) --reference-dir $(PART_BUILD)
+
+# The register file has no layout in the kit. Its cell stays empty in the
+# stream, as GDS_ALLOW_EMPTY does in the stock flow, and every other cell
+# must be found.
+$(PART_BUILD)/final.gds: $(PART_BUILD)/final.def $(PART_BUILD)/objects/klayout.lyt
+	GDS_ALLOW_EMPTY='fakeregfile_128x64' klayout -zz \
+	  -rd design_name=psrt_part -rd in_def=$(PART_BUILD)/final.def \
+	  -rd in_files="$(PART_GDS_CELLS)" -rd seal_file="" -rd layer_map="" \
+	  -rd tech_file=$(PART_BUILD)/objects/klayout.lyt -rd out_file=$@ \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(PART_BUILD)/logs/gds.log 2>&1 || \
+	  { tail -20 $(PART_BUILD)/logs/gds.log; rm -f $@; exit 1; }
+
+# -----------------------------------------------------------------------------
+# Hand-off views
+# -----------------------------------------------------------------------------
+
+# One session a corner: LEF, Liberty and SPEF from the routed partition
+PART_LEF   := $(PART_BUILD)/psrt_part.lef
+PART_LIBS  := $(PART_BUILD)/psrt_part_SS.lib $(PART_BUILD)/psrt_part_TT.lib $(PART_BUILD)/psrt_part_FF.lib
+PART_SPEFS := $(PART_LIBS:.lib=.spef)
+PART_SDCS  := $(addprefix $(PART_BUILD)/,$(notdir $(PART_SDC)))
+
+$(PART_BUILD)/psrt_part_%.lib $(PART_BUILD)/psrt_part_%.spef: $(PART_BUILD)/final.odb $(PART_SCRIPTS)/abstract.tcl $(PART_LOAD)
 	PART_CORNER=$* $(call PART_STAGE,abstract,abstract_$*)
 
 $(PART_LEF): $(PART_BUILD)/psrt_part_SS.lib
 
+# Views of the placed partition, one session a corner, for the top's
+# synthesis and early checks before the partition is routed
+PART_EARLY_LEF  := $(PART_BUILD)/early/psrt_part.lef
+PART_EARLY_LIBS := $(foreach corner,SS TT FF,$(PART_BUILD)/early/psrt_part_$(corner).lib)
+
+$(PART_BUILD)/early/psrt_part_%.lib: $(PART_BUILD)/3_2_dplace.odb $(PART_SCRIPTS)/early_views.tcl $(PART_LOAD)
+	PART_CORNER=$* $(call PART_STAGE,early_views,early_views_$*)
+
+$(PART_EARLY_LEF): $(PART_BUILD)/early/psrt_part_SS.lib
+
+$(PART_BUILD)/%.sdc: constraints/%.sdc
+	cp $< $@
+
 runs/psrt_part_placed.png: $(PART_BUILD)/3_2_dplace.odb $(PART_SCRIPTS)/image.tcl
-	QT_QPA_PLATFORM=offscreen PART_BUILD=$(PART_BUILD) FLOW_HOME=$(FLOW_HOME) \
+	QT_QPA_PLATFORM=offscreen PART_BUILD=$(PART_BUILD) FLOW_HOME=$(FLOW_HOME) PART_IMAGE=placed \
 	$(OPENROAD) -exit -no_init -log $(PART_BUILD)/logs/image.log $(PART_SCRIPTS)/image.tcl
+
+runs/psrt_part_routed.png: $(PART_BUILD)/final.odb $(PART_SCRIPTS)/image.tcl
+	QT_QPA_PLATFORM=offscreen PART_BUILD=$(PART_BUILD) FLOW_HOME=$(FLOW_HOME) PART_IMAGE=routed \
+	$(OPENROAD) -exit -no_init -log $(PART_BUILD)/logs/image_routed.log $(PART_SCRIPTS)/image.tcl
+
+.PHONY: cts-part route-part final-part gds-part handoff-part image-routed-part signoff-part
 
 floorplan-part: $(PART_BUILD)/2_5_scan.odb
 place-part:     $(PART_BUILD)/3_1_gplace.odb
 dplace-part:    $(PART_BUILD)/3_2_dplace.odb
+cts-part:       $(PART_BUILD)/4_1_cts.odb
+groute-part:    $(PART_BUILD)/5_1_groute.odb
+route-part:     $(PART_BUILD)/5_2_droute.odb
+final-part:     $(PART_BUILD)/final.odb
+gds-part:       $(PART_BUILD)/final.gds
 abstract-part:  $(PART_LEF) $(PART_LIBS)
+handoff-part:   $(PART_NETLIST) $(PART_SPEFS) $(PART_SDCS) $(PART_BUILD)/final.gds $(PART_LEF) $(PART_LIBS)
 image-part:     runs/psrt_part_placed.png
-groute-part:    $(PART_BUILD)/3_3_groute.odb
+image-routed-part: runs/psrt_part_routed.png
+
+signoff-part: $(PART_BUILD)/final.gds $(PART_BUILD)/synth.v
+	signoff run signoff/psrt_part.toml --out build/signoff/psrt_part
 
 # Floorplan, pin, macro, layer and chain targets on the placed partition
 check-part: $(PART_BUILD)/3_1_gplace.odb
@@ -184,6 +262,135 @@ runs/psrt_top_placed.png: $(TOP_BUILD)/6_place.odb $(TOP_SCRIPTS)/image.tcl
 early-top: $(TOP_BUILD)/6_place.odb
 	signoff run signoff/psrt_top.toml --early $(TOP_BUILD)/placed.odb
 
+# Clock tree, routing and hand-off views of the top
+TOP_PART_LIB_FAST    ?= $(PART_BUILD)/psrt_part_FF.lib
+TOP_PART_LIB_TYPICAL ?= $(PART_BUILD)/psrt_part_TT.lib
+TOP_PART_GDS         ?= $(PART_BUILD)/final.gds
+TOP_PART_LIBS        := $(TOP_PART_LIB_SLOW) $(TOP_PART_LIB_FAST)
+
+TOP_ROUTE_STAGE = TOP_BUILD=$(TOP_BUILD) TOP_THREADS=$(TOP_THREADS) TOP_PART_LEF=$(TOP_PART_LEF) \
+                  TOP_PART_LIB_SLOW=$(TOP_PART_LIB_SLOW) TOP_PART_LIB_FAST=$(TOP_PART_LIB_FAST) \
+                  TOP_PART_LIB_TYPICAL=$(TOP_PART_LIB_TYPICAL) \
+                  TOP_SDC=constraints/psrt_top_func.sdc FLOW_HOME=$(FLOW_HOME) \
+                  $(OPENROAD) -exit -no_init -threads $(TOP_THREADS) \
+                  -log $(TOP_BUILD)/logs/$(or $(2),$(1)).log $(TOP_SCRIPTS)/$(1).tcl
+
+.PHONY: cts-top groute-top droute-top final-top gds-top views-top image-routed-top handoff-top
+
+# Every later stage loads the corners and constraints through corners.tcl
+TOP_ROUTE_LOAD := $(TOP_SCRIPTS)/corners.tcl $(TOP_SDC) $(TOP_PART_LIBS)
+
+$(TOP_BUILD)/7_cts.odb: $(TOP_BUILD)/6_place.odb $(TOP_SCRIPTS)/cts.tcl $(TOP_ROUTE_LOAD) $(TOP_PART_LEF)
+	$(call TOP_ROUTE_STAGE,cts)
+
+$(TOP_BUILD)/8_groute.odb: $(TOP_BUILD)/7_cts.odb $(TOP_SCRIPTS)/groute.tcl $(TOP_ROUTE_LOAD)
+	$(call TOP_ROUTE_STAGE,groute)
+
+$(TOP_BUILD)/9_droute.odb: $(TOP_BUILD)/8_groute.odb $(TOP_SCRIPTS)/droute.tcl $(TOP_ROUTE_LOAD)
+	$(call TOP_ROUTE_STAGE,droute)
+
+$(TOP_BUILD)/final.odb: $(TOP_BUILD)/9_droute.odb $(TOP_SCRIPTS)/final.tcl $(TOP_ROUTE_LOAD)
+	$(call TOP_ROUTE_STAGE,final)
+
+$(TOP_BUILD)/final.def $(TOP_BUILD)/final.v $(TOP_BUILD)/final.spef: $(TOP_BUILD)/final.odb
+
+# GDS: the top's DEF with the kit's cells and the partition layout. KLayout
+# finds the LEFs relative to the DEF's folder.
+TOP_KIT_LEFS := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
+                $(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+TOP_KIT_GDS  := $(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+PYTHON_EXE   ?= python3
+
+$(TOP_BUILD)/klayout.lyt: $(TOP_PART_LEF) | $(TOP_BUILD)/logs
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py \
+	  --template $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt --output $@ \
+	  --lef-files $(TOP_KIT_LEFS) $(TOP_PART_LEF) --reference-dir $(TOP_BUILD)
+
+# The kit ships no layout for fakeregfile_128x64, so its cell inside the
+# partitions stays empty, as the platform's GDS_ALLOW_EMPTY allows for its
+# fakeram macros. Any other empty cell stops the merge.
+$(TOP_BUILD)/final.gds: $(TOP_BUILD)/final.def $(TOP_BUILD)/klayout.lyt $(TOP_PART_GDS) $(TOP_KIT_GDS)
+	GDS_ALLOW_EMPTY='fakeregfile_128x64$$' klayout -zz \
+	  -rd design_name=psrt_top -rd in_def=$(TOP_BUILD)/final.def \
+	  -rd in_files="$(TOP_KIT_GDS) $(TOP_PART_GDS)" -rd seal_file= \
+	  -rd out_file=$@ -rd tech_file=$(TOP_BUILD)/klayout.lyt -rd layer_map= \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(TOP_BUILD)/logs/gds.log 2>&1 || \
+	  { tail -20 $(TOP_BUILD)/logs/gds.log; rm -f $@; exit 1; }
+
+# Timing of the final top in each mode at the slow and fast corners, and
+# the SDC of each mode as resolved on the final tree
+TOP_MODES   := func shift
+TOP_TIMING  := $(foreach mode,$(TOP_MODES),$(foreach corner,SS FF,$(TOP_BUILD)/reports/final_$(mode)_$(corner)_setup.rpt))
+
+$(TOP_BUILD)/reports/final_%_setup.rpt: $(TOP_BUILD)/final.spef $(TOP_SCRIPTS)/views.tcl $(TOP_ROUTE_LOAD)
+	TOP_MODE=$(word 1,$(subst _, ,$*)) TOP_CORNER=$(word 2,$(subst _, ,$*)) $(call TOP_ROUTE_STAGE,views,views_$*)
+
+$(TOP_BUILD)/final_%.sdc: $(TOP_BUILD)/reports/final_%_SS_setup.rpt
+	test -f $@
+
+image-routed-top: runs/psrt_top_routed.png
+
+runs/psrt_top_routed.png: $(TOP_BUILD)/final.odb $(TOP_SCRIPTS)/image_routed.tcl
+	QT_QPA_PLATFORM=offscreen TOP_IMAGE=$@ $(call TOP_ROUTE_STAGE,image_routed)
+
+cts-top:    $(TOP_BUILD)/7_cts.odb
+groute-top: $(TOP_BUILD)/8_groute.odb
+droute-top: $(TOP_BUILD)/9_droute.odb
+final-top:  $(TOP_BUILD)/final.odb
+gds-top:    $(TOP_BUILD)/final.gds
+views-top:  $(TOP_TIMING) $(foreach mode,$(TOP_MODES),$(TOP_BUILD)/final_$(mode).sdc)
+
+# Hand-off of the top: GDS, netlist, parasitics, SDC by mode
+handoff-top: gds-top views-top $(TOP_BUILD)/final.v $(TOP_BUILD)/final.spef
+
+# -----------------------------------------------------------------------------
+# Project checks
+# -----------------------------------------------------------------------------
+
+STA := sta
+
+# Final views of both levels. ASAP7 has one set of extraction rules, so the
+# top's corners share one SPEF.
+OWN_PART_DB      ?= $(PART_BUILD)/final.odb
+OWN_TOP_DB       ?= $(TOP_BUILD)/final.odb
+OWN_PART_NETLIST ?= $(PART_BUILD)/psrt_part.v
+OWN_TOP_NETLIST  ?= $(TOP_BUILD)/final.v
+OWN_PART_SPEF_SS ?= $(PART_BUILD)/psrt_part_SS.spef
+OWN_PART_SPEF_FF ?= $(PART_BUILD)/psrt_part_FF.spef
+OWN_TOP_SPEF_SS  ?= $(TOP_BUILD)/final.spef
+OWN_TOP_SPEF_FF  ?= $(OWN_TOP_SPEF_SS)
+
+FLAT_OUT  := build/checks/flat
+FLAT_RUNS := func-SS shift-SS func-FF shift-FF
+
+.PHONY: check-own check-scan check-flat check-slvt $(addprefix check-flat-,$(FLAT_RUNS))
+
+check-own: check-scan check-flat check-slvt xcheck
+
+# Shift through all 18 chains on the final netlists (Verilator)
+check-scan:
+	SCAN_TOP_NETLIST=$(OWN_TOP_NETLIST) SCAN_PART_NETLIST=$(OWN_PART_NETLIST) scripts/check_scan.sh
+
+# Flat timing, one session for each mode and corner. A session on the placed
+# views took 12 GB, so make -j2 runs two side by side.
+check-flat: $(addprefix check-flat-,$(FLAT_RUNS))
+
+$(addprefix check-flat-,$(FLAT_RUNS)): check-flat-%:
+	@mkdir -p $(FLAT_OUT)
+	@FLAT_MODE=$(word 1,$(subst -, ,$*)) FLAT_CORNER=$(word 2,$(subst -, ,$*)) FLOW_HOME=$(FLOW_HOME) \
+	  FLAT_TOP_NETLIST=$(OWN_TOP_NETLIST) FLAT_PART_NETLIST=$(OWN_PART_NETLIST) \
+	  FLAT_TOP_SPEF=$(OWN_TOP_SPEF_$(word 2,$(subst -, ,$*))) \
+	  FLAT_PART_SPEF=$(OWN_PART_SPEF_$(word 2,$(subst -, ,$*))) \
+	  $(STA) -no_init -no_splash -threads 1 -exit scripts/check_flat.tcl > $(FLAT_OUT)/$*.log 2>&1; \
+	  status=$$?; \
+	  grep "^FLAT\|^insertion\|^skew\|^setup\|^hold" $(FLAT_OUT)/$*.log; \
+	  echo "report: $(FLAT_OUT)/$*.log"; \
+	  [ $$status -eq 0 ] && grep -q "^FLAT PASS" $(FLAT_OUT)/$*.log
+
+# SLVT share over the top and eight partitions
+check-slvt:
+	SLVT_TOP_DB=$(OWN_TOP_DB) SLVT_PART_DB=$(OWN_PART_DB) $(OPENROAD) -exit -no_init scripts/check_slvt.tcl
+
 # -----------------------------------------------------------------------------
 # Continuous integration
 # -----------------------------------------------------------------------------
@@ -217,14 +424,32 @@ ci-check-part: check-part
 ci-early-part: $(PART_BUILD)/3_1_gplace.odb
 	signoff run signoff/psrt_part.toml --early $(PART_BUILD)/3_1_gplace.odb --out $(CI_OUT)/ci_part_early
 
-ci-synth-top: synth-top
+# The top is synthesized and checked early against the placed partition's
+# views, since CI does not route the partition
+CI_TOP_VIEWS := TOP_PART_LEF=$(PART_EARLY_LEF) TOP_PART_LIB_SLOW=$(PART_BUILD)/early/psrt_part_SS.lib
 
-ci-early-top: $(TOP_BUILD)/synth.v $(PART_LIBS)
-	signoff run signoff/psrt_top.toml --early $(TOP_BUILD)/synth.v --out $(CI_OUT)/ci_top_early
+ci-synth-top: $(PART_EARLY_LEF) $(PART_EARLY_LIBS)
+	$(MAKE) synth-top $(CI_TOP_VIEWS)
+
+ci-early-top: ci-synth-top
+	signoff run signoff/psrt_top.toml --early $(TOP_BUILD)/synth.v -D part_views=$(PART_BUILD)/early \
+	  --out $(CI_OUT)/ci_top_early
 
 # -----------------------------------------------------------------------------
-# Every result so far, from a clean checkout
+# Sign-off of every level from a clean checkout
 # -----------------------------------------------------------------------------
 
-.PHONY: all
-all: dplace-part abstract-part check-part image-part place-top image-top xcheck
+# Each level is built to GDS and judged by the signoff command, then the
+# project's own checks run on the final databases. make -k goes on past a
+# failed level so that every report is written.
+.PHONY: signoff signoff-top handoff all
+
+signoff-top: handoff-top $(TOP_BUILD)/synth.v
+	signoff run signoff/psrt_top.toml --out build/signoff/psrt_top
+
+handoff: handoff-part handoff-top
+
+signoff:
+	$(MAKE) -k signoff-part signoff-top check-part check-own
+
+all: signoff image-part image-routed-part image-top image-routed-top

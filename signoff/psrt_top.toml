@@ -27,11 +27,16 @@ sdc  = ["constraints/psrt_top_shift.sdc"]
 name  = "fakeregfile_128x64"
 model = ["rtl/sram/fakeregfile_128x64.sv"]
 
+# The routed partition's views; the early checks in CI take the placed
+# partition's (-D part_views=build/psrt_part/early)
+[vars]
+part_views = "build/psrt_part"
+
 [[macro]]
 name = "psrt_part"
-lef  = "build/psrt_part/psrt_part.lef"
+lef  = "$part_views/psrt_part.lef"
 gds  = "build/psrt_part/final.gds"
-lib  = { slow = "build/psrt_part/psrt_part_SS.lib", fast = "build/psrt_part/psrt_part_FF.lib", typical = "build/psrt_part/psrt_part_TT.lib" }
+lib  = { slow = "$part_views/psrt_part_SS.lib", fast = "$part_views/psrt_part_FF.lib", typical = "$part_views/psrt_part_TT.lib" }
 
 # Reset and scan
 

@@ -29,19 +29,6 @@ report_worst_slack -max -digits 1
 report_tns -digits 1
 report_design_area
 
-# Threshold voltage mix of the logic cells
-set counts {L 0 R 0 SL 0}
-set logic 0
-foreach inst [[ord::get_db_block] getInsts] {
-  set master [$inst getMaster]
-  if {[$master isBlock] || [string match TAPCELL* [$master getName]]} continue
-  if {[regexp {_ASAP7_75t_(SL|L|R)$} [$master getName] -> vt]} {
-    dict incr counts $vt
-    incr logic
-  }
-}
-dict for {vt count} $counts {
-  puts [format "dplace: %-2s %6d cells %5.1f%%" $vt $count [expr {100.0 * $count / $logic}]]
-}
+report_vt_mix dplace
 
 save_stage 3_2_dplace

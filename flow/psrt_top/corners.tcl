@@ -1,0 +1,223 @@
+# ============================================================================
+# corners.tcl : corner views and tree reports of the later stages
+# ============================================================================
+
+set platform $::env(FLOW_HOME)/platforms/asap7
+set build    $::env(TOP_BUILD)
+set sdc      $::env(TOP_SDC)
+
+source $platform/liberty_suppressions.tcl
+
+# ----------------------------------------------------------------------------
+# Libraries
+# ----------------------------------------------------------------------------
+
+# Kit corners by the names of its Liberty files, with the partition view of
+# each. With more than one corner each gets a scene named like the corner.
+set corner_views [dict create \
+  SS $::env(TOP_PART_LIB_SLOW) \
+  FF $::env(TOP_PART_LIB_FAST) \
+  TT $::env(TOP_PART_LIB_TYPICAL)]
+
+proc read_corners {corners} {
+  global platform corner_views
+  if {[llength $corners] > 1} {
+    define_corners {*}$corners
+  }
+  set cell_libs {AO 211120.lib.gz INVBUF 220122.lib.gz OA 211120.lib.gz SEQ 220123.lib SIMPLE 211120.lib.gz}
+  foreach corner $corners {
+    set scene [expr {[llength $corners] > 1 ? [list -corner $corner] : {}}]
+    foreach vt {LVT RVT SLVT} {
+      foreach {kind date} $cell_libs {
+        read_liberty {*}$scene $platform/lib/NLDM/asap7sc7p5t_${kind}_${vt}_${corner}_nldm_$date
+      }
+    }
+    read_liberty {*}$scene [dict get $corner_views $corner]
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Stage database
+# ----------------------------------------------------------------------------
+
+# scan_en is left free in the flow, so that hold repair also sees the scan
+# shift paths that the functional mode holds off by case analysis. Its own
+# paths are not timed, because it is static in every mode.
+proc free_scan_enable {} {
+  unset_case_analysis [get_ports scan_en]
+  set_false_path -from [get_ports scan_en]
+}
+
+# The placed database holds the partition abstract that synthesis read. The
+# tree stage swaps in the current one, so that routing sees the partition's
+# present pins and obstructions.
+# The library takes its name from the file, and the synthesized one is
+# already called psrt_part, so the abstract is read from a copy.
+proc load_partition_view {} {
+  global build
+  set lef $::env(TOP_PART_LEF)
+  set old [[ord::get_db] findMaster psrt_part]
+  file copy -force $lef $build/psrt_part_view.lef
+  read_lef -library $build/psrt_part_view.lef
+  set new [[[ord::get_db] findLib psrt_part_view] findMaster psrt_part]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getMaster] eq $old && ![$inst swapMaster $new]} {
+      error "[$inst getName] does not take the abstract of $lef"
+    }
+  }
+  odb::dbMaster_destroy $old
+  check_partition_pins $new
+}
+
+# The kit's M3 and M4 take only the widths of their width tables (M3 18,
+# 90, 162 nm and so on), so the detailed router finds no access point on a
+# pin of any other width (DRT-0073). Such a pin is reported here.
+proc check_partition_pins {master} {
+  set bad {}
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] in {POWER GROUND}} continue
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        set layer [$box getTechLayer]
+        set narrow [expr {min([$box getDX], [$box getDY])}]
+        if {$narrow != [$layer getWidth]} {
+          lappend bad "[$mterm getName] ([$layer getName], [expr {$narrow / 1000.0}] um)"
+        }
+      }
+    }
+  }
+  if {[llength $bad]} {
+    error "[llength $bad] partition pins are not of their layer's width, first [lrange $bad 0 4]"
+  }
+}
+
+# After the tree the SDC counts port budgets from the mean register arrival.
+# Clock nets are routed on M4 and above, whose resistance is close to the
+# M5 value that the tree was built and balanced with.
+proc open_stage {name corners {partition_view 0}} {
+  global platform build sdc
+  read_corners $corners
+  read_db $build/$name.odb
+  if {$partition_view} {
+    load_partition_view
+  }
+  read_sdc $sdc
+  source $platform/setRC.tcl
+  set_wire_rc -clock -layer M5
+  set_routing_layers -signal M2-M7 -clock M4-M7
+  set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+  if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+    free_scan_enable
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Partition clock latency
+# ----------------------------------------------------------------------------
+
+# A view gives the partition's own insertion as max_clock_tree_path on clk
+proc view_latency {corner} {
+  global corner_views
+  set view [dict get $corner_views $corner]
+  set file [open $view]
+  set on_clk  0
+  set arc     ""
+  set latency {}
+  while {[gets $file line] >= 0} {
+    if {[regexp {^\s*pin\s*\("?([^")]+)"?\)} $line -> name]} {
+      set on_clk [expr {$name eq "clk"}]
+    } elseif {$on_clk && [regexp {timing_type\s*:\s*(\w+)} $line -> arc]} {
+    } elseif {$on_clk && $arc eq "max_clock_tree_path" && [regexp {values\("([-0-9.eE]+)"\)} $line -> value]} {
+      lappend latency $value
+    }
+  }
+  close $file
+  if {![llength $latency]} {
+    error "$view gives no max_clock_tree_path on clk"
+  }
+  return [tcl::mathfunc::max {*}$latency]
+}
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+
+# Latest (max) or earliest (min) rising clock arrival at a pin, by corner
+proc clock_arrival {pin side} {
+  set vertex [lindex [$pin vertices] 0]
+  set found {}
+  set paths [$vertex path_iterator rise $side]
+  while {[$paths has_next]} {
+    set path [$paths next]
+    if {![regexp {^\S+ (\S+) \S+ \S+ \^ \(clock prop\)} [$path tag] -> corner]} continue
+    set time [expr {[$path arrival] * 1e12}]
+    if {![dict exists $found $corner]
+        || ($side eq "max" && $time > [dict get $found $corner])
+        || ($side eq "min" && $time < [dict get $found $corner])} {
+      dict set found $corner $time
+    }
+  }
+  $paths finish
+  return $found
+}
+
+# Latest arrival at the partition clk pins and at the top's registers, and
+# the spread over every register of the block once the partition's own
+# latency is added. Insertion is the latest arrival with the late derate.
+proc report_tree {stage corners} {
+  find_timing_paths -path_delay max
+  set groups [dict create partition {} register {}]
+  foreach pin [all_registers -clock_pins] {
+    set group [expr {[get_property [get_cells -of_objects $pin] ref_name] eq "psrt_part" ? "partition" : "register"}]
+    dict lappend groups $group $pin
+  }
+  foreach corner $corners {
+    set scene [expr {[llength $corners] > 1 ? $corner : "default"}]
+    set ends {}
+    dict for {group pins} $groups {
+      set late {}
+      foreach pin $pins {
+        lappend late [dict get [clock_arrival $pin max] $scene]
+      }
+      set first [tcl::mathfunc::min {*}$late]
+      set last  [tcl::mathfunc::max {*}$late]
+      set internal [expr {$group eq "partition" ? [view_latency $corner] : 0.0}]
+      puts [format "%s: %s %-9s %4d pins, arrival %6.1f to %6.1f ps, with own latency %6.1f to %6.1f ps" \
+        $stage $corner $group [llength $pins] $first $last \
+        [expr {$first + $internal}] [expr {$last + $internal}]]
+      lappend ends [expr {$first + $internal}] [expr {$last + $internal}]
+    }
+    puts [format "%s: %s block registers %6.1f to %6.1f ps, skew %5.1f ps" $stage $corner \
+      [tcl::mathfunc::min {*}$ends] [tcl::mathfunc::max {*}$ends] \
+      [expr {[tcl::mathfunc::max {*}$ends] - [tcl::mathfunc::min {*}$ends]}]]
+  }
+}
+
+proc worst_slack {side scene} {
+  set slacks {}
+  foreach path [find_timing_paths -path_delay $side {*}$scene] {
+    lappend slacks [get_property $path slack]
+  }
+  return [tcl::mathfunc::min {*}$slacks]
+}
+
+proc report_slack {stage corners} {
+  foreach corner $corners {
+    set scene [expr {[llength $corners] > 1 ? [list -scenes $corner] : {}}]
+    puts [format "%s: %s setup %7.1f ps, hold %7.1f ps" $stage $corner \
+      [worst_slack max $scene] [worst_slack min $scene]]
+  }
+  report_tns
+}
+
+proc write_reports {stage} {
+  global build
+  set reports $build/reports
+  file mkdir $reports
+  report_checks -path_delay max -group_path_count 10 -format full_clock_expanded \
+    -fields {slew cap fanout} -digits 1 > $reports/${stage}_setup.rpt
+  report_checks -path_delay min -group_path_count 10 -format full_clock_expanded \
+    -fields {slew cap fanout} -digits 1 > $reports/${stage}_hold.rpt
+  report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/${stage}_electrical.rpt
+}
