@@ -55,7 +55,8 @@ the run, not in this table.
        for the token's owner, and a change within one core is taken from
        one window.
      - ``model/psrt_messages.m`` with consecutive and empty batches of one
-       core. ``test=consecutive`` with long runs.
+       core. ``test=consecutive`` with long runs, and with chains of two
+       or three batches of one core while both slots are loaded.
    * - R3
      - Oldest-bin arbitration breaks the latency bound. While slot 0 fills
        four lanes for 150 cycles, a current slot 1 record waits about 155
@@ -63,7 +64,9 @@ the run, not in this table.
      - serious
      - The arbiter alternates while both slots can emit. Latency is stated
        and measured with the other slot loaded (7 cycles planned).
-     - ``test=latency`` with both slots loaded
+     - ``test=latency`` with both slots loaded. ``test=consecutive`` with
+       one slot waiting on a core in mid-batch while the other slot runs
+       alone and must carry a beat in every cycle.
    * - R4
      - A pass change deadlocks. A core sends slot 0 records before the
        first PASS, PASS waits for empty queues, and the queued records
@@ -134,7 +137,7 @@ the run, not in this table.
        next run from one window.
      - ``model/psrt_pipeline.m`` from this state. ``test=short``
        and ``test=consecutive`` with short runs of one core around another
-       core's batch.
+       core's batch, also with one slot alone.
    * - S2
      - Per-slot ready cannot be obeyed within the link budgets. Ready
        reaches the core at about 715 ps into the cycle, and valid must be

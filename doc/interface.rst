@@ -248,7 +248,10 @@ every cycle. A slot that has nothing to send gives way to the other.
 
 With both slots loaded, ``rp_ready`` high and every non-empty batch holding
 at least four records of the bin, the link carries four IDs in every cycle
-apart from partial beats at the end of a bin.
+apart from partial beats at the end of a bin. In the three cycles after
+either slot sends the last beat of a bin, that slot starts its next bin
+and the other slot may take the link alone. A cycle may then carry no
+beat, or a partial beat between two consecutive batches of one core.
 
 A record is *current on arrival* when all of the following hold in the
 cycle in which its core beat transfers:

@@ -674,8 +674,9 @@ package psrt_ref_pkg;
     // beat leaves in every cycle with four IDs, unless it holds the last
     // records of its bin. A few cycles after a bin end or a RETIRE are left out
     // of the cycle check, since a new bin or a moved token starts its skip
-    // there. With one slot loaded the link is counted idle when no beat is
-    // offered.
+    // there. While the other slot starts its new bin, one slot takes the link
+    // alone, so the beat check leaves the same cycles after a bin end out.
+    // With one slot loaded the link is counted idle when no beat is offered.
     function void flow_cycle(bit valid, bit slot, bit last, bit [3:0] keep);
       bit loaded [2];
       if (last_rp_low > cycle - 4)
@@ -696,7 +697,7 @@ package psrt_ref_pkg;
           flow_full_cycles++;
           if (!valid && cycle - last_bin_end > BIN_END_GAP && cycle - last_retire > RETIRE_GAP)
             fail($sformatf("no beat with both slots loaded, %0d cycles after a bin end", cycle - last_bin_end));
-          if (valid && !last && keep != 4'b1111 && $countones(keep) < left)
+          if (valid && !last && keep != 4'b1111 && $countones(keep) < left && cycle - last_bin_end > BIN_END_GAP)
             fail($sformatf("slot %0d bin %0d: beat of keep %04b with both slots loaded and %0d records left",
                            slot, bin.seq, keep, left));
         end

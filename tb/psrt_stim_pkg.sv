@@ -77,6 +77,12 @@ package psrt_stim_pkg;
     int          splice_bin [2][3];
     int          dense_bin [2];
     int          alone_bin;
+    int          wait_bin [2];
+    int          solo_first [2];
+    int          solo_count;
+    int          loose_count;
+    int          chain_first [2];
+    int          chain_count;
 
     function new(int seed);
       state = 32'h9e37_79b9 ^ (seed * 32'h85eb_ca6b);
@@ -136,6 +142,12 @@ package psrt_stim_pkg;
       splice_bin = '{'{-1, -1, -1}, '{-1, -1, -1}};
       dense_bin = '{-1, -1};
       alone_bin = -1;
+      wait_bin = '{-1, -1};
+      solo_first = '{-1, -1};
+      solo_count = 0;
+      loose_count = 0;
+      chain_first = '{-1, -1};
+      chain_count = 0;
     endfunction
 
     // ------------------------------------------------------------------------
@@ -825,6 +837,9 @@ package psrt_stim_pkg;
       add_splice_cases();
       add_dense_case();
       add_alone_case();
+      add_solo_cases();
+      add_loose_pairs();
+      add_chain_cases();
     endfunction
 
     // Both slots loaded with batches of four to eight records over all cores,
@@ -1277,6 +1292,8 @@ package psrt_stim_pkg;
           check_splice_cases();
           check_dense_case();
           check_alone_case();
+          check_solo_cases();
+          check_chain_cases();
         end
         default: ;
       endcase
@@ -1458,6 +1475,327 @@ package psrt_stim_pkg;
       for (int i = 0; i < 96; i++)
         counts.push_back(range(4, 7));
       alone_bin = directed_bin(0, 8'hff, base, counts, first, last, 8'h00);
+    endfunction
+
+    // Owners of the pattern region: A, c, c, D, c for core c
+    function int pattern_owner(int core, int position);
+      case (position)
+        0: return (core + 1) % 8;
+        3: return (core + 2) % 8;
+        default: return core;
+      endcase
+    endfunction
+
+    // Each slot in turn runs 40 bins alone while the other slot waits in the
+    // middle of a batch of core 2 whose next batch is already queued, so the
+    // waiting slot has nothing to send. The bins end on every core, with 0 to
+    // 3 records of the batch before the last one left over, so the last
+    // batch starts in every position of a beat. A lead-in bin holds its first
+    // batch until every other list of the phase is queued, and its second
+    // batch of 64 records gives the held core time to queue its later bins.
+    function void add_solo_cases();
+      int tags = 250;
+      int loose_tag = 100;
+      int pattern_tag = 160;
+      int trickle_tag = 200;
+      solo_count = 40;
+      loose_count = 40;
+      for (int phase = 0; phase < 2; phase++) begin
+        int solo = phase;
+        int waiting = 1 - phase;
+        int done [2];
+        int base;
+        int counts [$];
+        gate_t first [8];
+        gate_t last [8];
+        gate_t lead;
+        psrt_bin bin;
+        int single = p_single;
+        int separate = p_separate_last;
+        done[0] = model.bin_list[0].size();
+        done[1] = model.bin_list[1].size();
+        base = new_pass(tags, 0);
+        owner_abs[base % 4096] = 2;
+        owner_abs[(base + 1) % 4096] = 5;
+        for (int i = 2; i < tags; i++) begin
+          owner_abs[(base + i) % 4096] = range(0, 6);
+          if (i > 2 && owner_abs[(base + i) % 4096] >= owner_abs[(base + i - 1) % 4096])
+            owner_abs[(base + i) % 4096]++;
+          if (i > loose_tag && chance(50))
+            owner_abs[(base + i) % 4096] = owner_abs[(base + i - 1) % 4096];
+          if (i >= pattern_tag && i < trickle_tag)
+            owner_abs[(base + i) % 4096] = pattern_owner((i - pattern_tag) / 5, (i - pattern_tag) % 5);
+          if (i >= trickle_tag)
+            owner_abs[(base + i) % 4096] = (i - trickle_tag) / 6;
+        end
+        void'(retire(base, after_bins(done[0], done[1], 2)));
+        announce(base, tags, open_gate());
+
+        // Waiting slot: core 2 sends two of eight records, then stops
+        counts = '{8, 4};
+        bin = add_bin(waiting, 8'hff, base, counts, 8'h00);
+        wait_bin[waiting] = bin.seq;
+        for (int k = 0; k < 8; k++) begin
+          gate_t start = after_bins(waiting == 0 ? done[0] : 0, waiting == 1 ? done[1] : 0, 2);
+          if (k == 2) begin
+            p_single = 0;
+            p_separate_last = 100;
+            core_beats(k, waiting, bin.plan[k], start, open_gate(), 0, 1,
+                       after_bins(solo == 0 ? done[0] + solo_count + loose_count + 81 : 0,
+                                  solo == 1 ? done[1] + solo_count + loose_count + 81 : 0, 2));
+            p_single = single;
+            p_separate_last = separate;
+          end else
+            directed_list(k, waiting, bin.plan[k], start, open_gate(), 0);
+        end
+
+        // Lead-in bin of the solo slot
+        lead = after_bins(solo == 0 ? done[0] : 0, solo == 1 ? done[1] : 0, 2);
+        lead = merge(lead, after_bins(waiting == 0 ? done[0] : 0, waiting == 1 ? done[1] : 0, 80));
+        open_gates(first);
+        open_gates(last);
+        first[owner_abs[(base + 2) % 4096]] = lead;
+        counts = '{0, 0, 4, 64};
+        solo_first[solo] = directed_bin(solo, 8'hff, base, counts, first, last, 8'h00) + 1;
+
+        for (int b = 0; b < solo_count; b++) begin
+          int core = b % 8;
+          int left = (b + b / 8) % 4;
+          int start = range(4, 50);
+          int length = 0;
+          int total = 0;
+          for (int i = start + 8; i < loose_tag && length == 0; i++)
+            if (owner_abs[(base + i - 1) % 4096] == core)
+              length = i;
+          if (length == 0)
+            length = start + 12;
+          fill_counts(counts, length, 0);
+          for (int i = start; i < length - 1; i++) begin
+            counts[i] = range(4, 7);
+            total += counts[i];
+          end
+          counts[length - 1] = b < 32 ? 4 : range(5, 7);
+          for (int i = start; i < length - 1 && total % 4 != left; i++)
+            while (counts[i] < 7 && total % 4 != left) begin
+              counts[i]++;
+              total++;
+            end
+          open_gates(first);
+          void'(directed_bin(solo, 8'hff, base, counts, first, last, 8'h00));
+        end
+
+        // Loose bins: batches of one to seven records, consecutive batches of
+        // one core, checked for order only
+        for (int b = 0; b < loose_count; b++) begin
+          int start = range(loose_tag, pattern_tag - 30);
+          int length = range(8, 30);
+          fill_counts(counts, start + length, 0);
+          for (int i = start; i < start + length; i++)
+            counts[i] = chance(20) ? 0 : range(1, 7);
+          void'(add_bin(solo, 8'hff, base, counts, 8'h00));
+          for (int k = 0; k < 8; k++)
+            core_beats(k, solo, model.bin_list[solo][model.bin_list[solo].size() - 1].plan[k],
+                       open_gate(), open_gate(), 0, -1, open_gate());
+        end
+
+        // Pattern bins: batch A of another core, then batches B and C of
+        // core c, B of one to three records so that it starts and ends in the
+        // beat that takes the last record of A, and up to two more batches
+        // of core c before its bin end
+        for (int core = 0; core < 8; core++)
+          for (int form = 0; form < 9; form++) begin
+            int group = pattern_tag + core * 5;
+            fill_counts(counts, trickle_tag + 8 * 6, 0);
+            counts[group] = 5 + form % 3;
+            counts[group + 1] = 3 - form % 3;
+            counts[group + 2] = 4;
+            counts[group + 3] = 4;
+            if (form >= 3)
+              counts[group + 4] = 4;
+            if (form >= 6)
+              counts[trickle_tag + core * 6] = 4;
+            void'(directed_bin(solo, 8'hff, base, counts, first, last, 8'h00));
+          end
+
+        // Trickle bins: one core sends six batches of one record, one record
+        // a cycle, into its empty queue while the slot takes each on arrival
+        for (int core = 0; core < 8; core++) begin
+          int seq;
+          fill_counts(counts, trickle_tag + 8 * 6, 0);
+          for (int i = 0; i < 6; i++)
+            counts[trickle_tag + core * 6 + i] = 1;
+          bin = add_bin(solo, 8'hff, base, counts, 8'h00);
+          seq = bin.seq;
+          p_single = 100;
+          for (int k = 0; k < 8; k++)
+            core_beats(k, solo, bin.plan[k],
+                       k == core ? after_bins(solo == 0 ? seq : 0, solo == 1 ? seq : 0, 6) : open_gate(),
+                       open_gate(), 0, -1, open_gate());
+          p_single = single;
+        end
+      end
+    endfunction
+
+    // Both slots loaded with bins of one- to seven-record batches in chains
+    // of one core, whose ends fall in every position of a beat, checked for
+    // order only
+    function void add_loose_pairs();
+      int counts [$];
+      int done [2];
+      int base;
+      done[0] = model.bin_list[0].size();
+      done[1] = model.bin_list[1].size();
+      base = new_pass(200, 60);
+      void'(retire(base, after_bins(done[0], done[1], 2)));
+      announce(base, 200, open_gate());
+      for (int b = 0; b < 30; b++)
+        for (int s = 0; s < 2; s++) begin
+          int start = range(0, 150);
+          int length = range(8, 48);
+          fill_counts(counts, start + length, 0);
+          for (int i = start; i < start + length; i++)
+            counts[i] = chance(15) ? 0 : range(1, 7);
+          void'(add_bin(s, 8'hff, base, counts, 8'h00));
+          for (int k = 0; k < 8; k++)
+            core_beats(k, s, model.bin_list[s][model.bin_list[s].size() - 1].plan[k],
+                       open_gate(), open_gate(), 0, -1, open_gate());
+        end
+    endfunction
+
+    // Both slots loaded with bins of four- to seven-record batches in chains
+    // of two or three batches of one core, so a beat often splits within one
+    // window and then again within the same window. Core 7 holds the first
+    // batch of a lead-in bin on each slot until every other list is queued.
+    function void add_chain_cases();
+      int counts [$];
+      int done [2];
+      int base;
+      int tags = 160;
+      gate_t first [8];
+      gate_t last [8];
+      chain_count = 8;
+      done[0] = model.bin_list[0].size();
+      done[1] = model.bin_list[1].size();
+      base = new_pass(tags, 0);
+      owner_abs[base % 4096] = 7;
+      owner_abs[(base + 1) % 4096] = 6;
+      for (int i = 2; i < tags; ) begin
+        int core = range(0, 5);
+        int chain = range(2, 3);
+        if (core >= owner_abs[(base + i - 1) % 4096])
+          core++;
+        for (int j = 0; j < chain && i < tags; j++, i++)
+          owner_abs[(base + i) % 4096] = core;
+      end
+      void'(retire(base, after_bins(done[0], done[1], 2)));
+      announce(base, tags, open_gate());
+      for (int s = 0; s < 2; s++) begin
+        open_gates(first);
+        open_gates(last);
+        first[7] = after_bins(done[0], done[1], 80);
+        counts = '{4, 64};
+        chain_first[s] = directed_bin(s, 8'hff, base, counts, first, last, 8'h00) + 1;
+      end
+      for (int b = 0; b < chain_count; b++)
+        for (int s = 0; s < 2; s++) begin
+          int start = range(2, 40);
+          int length = range(20, 60);
+          fill_counts(counts, start + length, 0);
+          for (int i = start; i < start + length; i++)
+            counts[i] = range(4, 7);
+          open_gates(first);
+          void'(directed_bin(s, 8'hff, base, counts, first, last, 8'h00));
+        end
+    endfunction
+
+    // Chain bins: with both slots loaded, every beat but the last of a bin
+    // holds four IDs. A beat is judged while the other slot has a chain bin
+    // on the link and has not ended a bin in the cycles just before.
+    function bit chain_loaded(int slot, int cycle);
+      psrt_bin first = model.bin_list[slot][chain_first[slot]];
+      int final_bin = chain_first[slot] + chain_count - 1;
+      if (first.leave.size() == 0 || cycle <= first.leave[0])
+        return 0;
+      if (cycle >= model.done_time[slot][final_bin])
+        return 0;
+      for (int b = chain_first[slot]; b < final_bin; b++)
+        if (cycle > model.done_time[slot][b] && cycle - model.done_time[slot][b] <= BIN_END_GAP + 1)
+          return 0;
+      return 1;
+    endfunction
+
+    function void check_chain_cases();
+      int judged = 0;
+      int partial = 0;
+      for (int s = 0; s < 2; s++)
+        if (!case_left(s, chain_first[s] + chain_count - 1, "chain bins"))
+          return;
+      for (int s = 0; s < 2; s++)
+        for (int b = chain_first[s]; b < chain_first[s] + chain_count; b++) begin
+          psrt_bin bin = model.bin_list[s][b];
+          int lanes [$];
+          int cycles [$];
+          beat_shape(bin, lanes, cycles);
+          for (int i = 0; i + 1 < lanes.size(); i++) begin
+            if (!chain_loaded(1 - s, cycles[i]))
+              continue;
+            judged++;
+            if (lanes[i] != 4) begin
+              if (partial == 0)
+                model.fail($sformatf("chain bins, both slots loaded: slot %0d bin %0d beat of %0d IDs at cycle %0d before the last beat, beats%s",
+                                     s, b, lanes[i], cycles[i], shape_text(lanes, cycles)));
+              partial++;
+            end
+          end
+        end
+      $display("chain bins, both slots loaded: %0d beats judged, %0d partial before a bin's last", judged, partial);
+      if (judged < 200)
+        model.fail($sformatf("chain bins: only %0d beats with both slots loaded", judged));
+    endfunction
+
+    // Solo bins: every beat but the last of a bin holds four IDs, and the
+    // beats of a bin leave in consecutive cycles. The waiting slot must have
+    // sent its first records before the first solo bin and the rest after
+    // the last one.
+    function void check_solo_cases();
+      for (int solo = 0; solo < 2; solo++) begin
+        int waiting = 1 - solo;
+        int partial = 0;
+        int gaps = 0;
+        int first_start;
+        int last_end;
+        psrt_bin held;
+        if (!case_left(waiting, wait_bin[waiting], "waiting slot")
+            || !case_left(solo, solo_first[solo] + solo_count - 1, "solo bins"))
+          return;
+        for (int b = solo_first[solo]; b < solo_first[solo] + solo_count; b++) begin
+          psrt_bin bin = model.bin_list[solo][b];
+          int lanes [$];
+          int cycles [$];
+          beat_shape(bin, lanes, cycles);
+          for (int i = 0; i + 1 < lanes.size(); i++) begin
+            if (lanes[i] != 4) begin
+              if (partial == 0)
+                model.fail($sformatf("slot %0d alone, bin %0d: beat of %0d IDs at cycle %0d before the last beat, beats%s",
+                                     solo, b, lanes[i], cycles[i], shape_text(lanes, cycles)));
+              partial++;
+            end
+            if (cycles[i + 1] != cycles[i] + 1) begin
+              if (gaps == 0)
+                model.fail($sformatf("slot %0d alone, bin %0d: no beat in cycles %0d to %0d, beats%s",
+                                     solo, b, cycles[i] + 1, cycles[i + 1] - 1, shape_text(lanes, cycles)));
+              gaps++;
+            end
+          end
+        end
+        held = model.bin_list[waiting][wait_bin[waiting]];
+        first_start = model.bin_list[solo][solo_first[solo]].leave[0];
+        last_end = model.done_time[solo][solo_first[solo] + solo_count - 1];
+        $display("slot %0d alone for %0d bins in cycles %0d to %0d: %0d partial beats before a bin's last, %0d gaps; slot %0d waited on core 2 from %0d to %0d",
+                 solo, solo_count, first_start, last_end, partial, gaps, waiting, held.leave[0], held.arrival[2][2]);
+        if (held.leave[0] >= first_start || held.arrival[2][2] <= last_end)
+          model.fail($sformatf("slot %0d did not wait on core 2 through the solo bins of slot %0d", waiting, solo));
+      end
     endfunction
 
     function int relative_to(int unsigned record, int unsigned origin);
