@@ -10,12 +10,12 @@ Flow Runs
 1. Run Table
 ============
 
-Each row below is one run of the flow at the slow corner (SS, 0.63 V,
-100 C) with 5% OCV, 35 ps setup uncertainty and ideal clocks, because no
-clock tree is built yet. Hold is read before the clock tree and hold
-repair, so it is only a pointer. Overflow is that of global routing where
-it was run, else the placer's routing congestion estimate. The commit is
-that of the RTL and scripts that the run used.
+Each row below is one run of the flow. Setup is at the slow corner (SS,
+0.63 V, 100 C) with 5% OCV and 35 ps setup uncertainty, with ideal clocks
+up to placement and the built tree from the clock tree stage on. Hold is
+the worse of the slow and fast corners where a tree exists, and before
+that only a pointer. Overflow is that of global routing where it was run.
+The commit is that of the RTL and scripts that the run used.
 
 ======= ============= ========= ======== ========= ======== ========== ===== ============ ===========
 Run     Level         Stage     WNS (ps) TNS (ps)  Hold     Overflow   DRC   Design area  Commit
@@ -24,6 +24,12 @@ P1      ``psrt_part`` dplace    -11.2    -22.4     -9.6     not run    n/a   5,8
 P2      ``psrt_part`` dplace    -13.0    -103.9    -9.6     not run    n/a   5,861 um2    e8fd471
 T1      ``psrt_top``  place     -211.1   -28,900   not read not run    n/a   see record   ea99ef6
 T2      ``psrt_top``  place     -152.3   -17,229   not read not run    n/a   81,130 um2   e8fd471
+P3      ``psrt_part`` groute    -11.3    -54.9     +9.6     see record n/a   6,156 um2    337a7d4
+T3a     ``psrt_top``  cts       stopped  n/a       n/a      not run    n/a   n/a          e8fd471
+T3b     ``psrt_top``  groute    -510.9   -97,100   -21.7    37,255     n/a   81,451 um2   e8fd471
+T4      ``psrt_top``  place     -69.9    -1,833    not read not run    n/a   81,302 um2   5e92806
+T5      ``psrt_top``  place     -132.0   -21,171   not read not run    n/a   81,703 um2   5e92806
+T7      ``psrt_top``  groute    -311.4   n/a       -13.2    0          n/a   see record   337a7d4
 ======= ============= ========= ======== ========= ======== ========== ===== ============ ===========
 
 T1 used stand-in partition views (a port-accurate abstract from a scratch
@@ -45,4 +51,10 @@ Record                     Decision
 ``part_place_p2.rst``      Power recovery after repair brings SLVT under 35%
 ``top_place_t2.rst``       With the real views the skip and the wire of the
                            window loop set the top's slack
+``top_route_t3.rst``       Partition views need a clock tree before the top's
+                           tree can be built (T3a, T3b)
+``top_place_t4.rst``       Pop slices per partition; regions for them rejected
+                           (T4, T5)
+``top_route_t7.rst``       Window pins too narrow for M3; no layer adjustment
+                           at the top's global route
 ========================== ===================================================

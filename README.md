@@ -11,65 +11,79 @@ splice and the replay link.
 
 ![Placed top](runs/psrt_top_placed.png)
 
-*The placed top (run T2): two rows of four partitions, the lower row
+*The placed top (run T4): two rows of four partitions, the lower row
 mirrored, around the spine. The shaded east half of partition 7 is kept free
 of top signal wires on M7 for the ECO's replay pins. The placed partition is
 in `runs/psrt_part_placed.png`.*
 
-The design is **not signed off**. The RTL, the testbench, the protocol models
-and the flow through placement of both levels are in place. The clock trees,
-routing, GDS and the sign-off runs of every level are still to come.
+The design is **not signed off**. The RTL, the testbench, the protocol
+models and the flow of both levels through global routing are in place, and
+the partition's detailed routing, GDS and views are scripted. The top misses
+setup by about 0.3 to 0.5 ns after global routing, in the window loop and the
+skip, and no level has had a full `signoff` run yet.
 
 ## Targets and results
 
 The table compares each target of the block implementation specification
 with the latest measured figure. Every figure names its run and the commit it
-came from.
+came from. Runs are listed in `runs/runs.rst`.
 
 | Target | Limit | Measured | Run, commit | State |
 |---|---|---|---|---|
-| Replay throughput | at least 3.95 IDs a cycle | 3.99 | `signoff --only bench`, workload run, e8fd471 | met |
-| Latency, current record | at most 9 cycles | 6 | `signoff --only bench`, latency run, e8fd471 | met |
-| Testbench runs | 12 runs pass | 12 of 12 | `signoff --only bench`, 24ccff7 | met |
-| RTL coverage | 90% lines and branches | passed | `signoff --only coverage`, 24ccff7 | met |
-| Mutants caught | 26 of 30, 14 of 20 control | 18 of 30, 18 of 20 | `signoff --only mutants`, e8fd471 RTL | open (all), met (control) |
-| Partition cells | estimate 22,000, ceiling 44,000 | 37,960 synthesized, 38,133 placed | run P2, e8fd471 | within ceiling |
-| Partition placed WNS | within 5% of 1.25 ns (-62 ps) | -13.0 ps, TNS -103.9 ps | run P2, e8fd471 | met |
-| Top placed WNS | within 5% of 1.25 ns (-62 ps) | -152.3 ps, TNS -17.2 ns | run T2, e8fd471 | open |
-| Window loop at the top (partition Liberty) | within 5% of the period | -71.6 ps | run T2, e8fd471 | open |
-| Partition utilization at start | 54% | 53.9% (99.8 x 96.1 um) | run P2, e8fd471 | met |
-| Channels between partitions | at most 12 um | 8.1 um (die 431.9 x 225.2 um) | run T2, e8fd471 | met |
-| SLVT share | at most 35% | 31.2% in the partition, top not counted | run P2, e8fd471 | partition met |
-| Clock insertion, skew | 595 ps, 100 ps | no clock tree yet | none | open |
-| Setup and hold, both modes, SS and FF | no negative slack | not run | none | open |
-| Static IR drop | 1.5% a level | not run | none | open |
+| Replay throughput | at least 3.95 IDs a cycle | 3.99 | `signoff --only bench`, workload run, 1db48ce | met |
+| Latency, current record | at most 9 cycles | 6 | `signoff --only bench`, 1db48ce | met |
+| One core's turn of 64 four-record batches (review S6) | plan, section 6.3 | 3.20 IDs a cycle with the other slot idle, 4.00 with it loaded | `signoff --only bench`, full run, 1db48ce | as planned |
+| Testbench runs | 12 runs pass | 12 of 12, 8 s of simulation; seeds 1 to 30 of every run pass | `signoff --only bench`, `scripts/bench_sweep.sh`, 1db48ce | met |
+| RTL coverage | 90% lines and branches | 100% and 100% | `signoff --only coverage`, 1db48ce | met |
+| Mutants caught | 26 of 30, 14 of 20 control | 24 of 30, 19 of 20 | `signoff --only mutants`, 1db48ce | open (all), met (control) |
+| Partition cells | estimate 22,000, ceiling 44,000 | 37,960 synthesized, 41,616 after global routing | runs P2, P3, 337a7d4 | within ceiling |
+| Partition timing, SS | no negative slack | global route: WNS -11.3 ps, TNS -54.9 ps; hold +33.5 ps (SS), +9.6 ps (FF) | run P3, 337a7d4 | open |
+| Partition utilization | 54% at start | 53.9% at start, 66% after global routing | runs P2, P3 | met |
+| Top placed WNS | within 5% of 1.25 ns (-62 ps) | -69.9 ps, TNS -1.83 ns | run T4, 5e92806 | open |
+| Top timing after global routing, SS | no negative slack | WNS -311 ps to -535 ps | run T7, 337a7d4 | open |
+| Channels between partitions | at most 12 um | 8.1 um (die 431.9 x 225.2 um) | run T4 | met |
+| SLVT share | at most 35% | 30.5% of the block's cells (placed databases) | `scripts/check_slvt.tcl`, runs P2 and T2 | met at placement |
+| Clock insertion | at most 595 ps | 583 ps at the top's registers, SS, global route | run T7 | estimate, met |
+| Clock skew | at most 100 ps | 113 ps over the block, SS, global route | run T7 | open |
+| Scan chains | 18 chains shift | 18 of 18 on the placed netlists | `scripts/check_scan.sh` | met at placement |
+| Static IR drop | 3% a rail | not run | none | open |
 | DRC, LVS, antennas | clean | not run | none | open |
 
-Every timing figure is at the slow corner with ideal clocks and placement
-parasitics, and rests on the register files' typical-only timing model, so it
-is an estimate. A CI run on a fresh clone took 19 to 24 minutes.
+The top's figures of run T7 rest on partition views from the partition's
+clock tree stage, and every timing figure rests on the register files'
+typical-only model, so they are estimates. A CI run on a fresh clone of
+1db48ce took 21 minutes.
 
 ## What is closed and what is open
 
 Closed, as measured above: the interface definition, the plan and the review
 table, the full-size RTL of both levels, the self-checking testbench with its
-transaction-level reference model, the two Murphi models (`make model`), the
+transaction-level reference model (every model counterexample and review
+case is a directed case), the two Murphi models (`make model`), the
 constraints of both levels in both modes, the four-state reset simulation
-(`make xcheck`), and the partition flow through detailed placement and
-abstract.
+(`make xcheck`), the scan shift simulation, the flat timing and SLVT scripts,
+and the flow scripts of both levels from synthesis to GDS and hand-off views.
 
 Open, each with its figure in `signoff/pending`:
 
-- Mutant score of the testbench over all modules (18 of 30), and partial
-  beats inside a bin in the workload run with another seed (+seed=10).
-- Top placed timing (run T2): the skip's search from the far partitions'
-  run status (-152.3 ps) and the wire of the window loop (-71.6 ps).
-- The SLVT share over the whole block, and flat timing across the levels.
-- Clock trees, routing, GDS, parasitics, IR drop, DRC and LVS of both levels,
-  and the `signoff` runs that judge them.
-- The scan shift simulation, the flat timing across the hierarchy and the
-  insertion and skew script.
-- The ECO revision and the hand-off views.
+- Top timing. The window loop carries the token owner's room across the
+  spine in one cycle, and about 450 ps of the period are spent inside the two
+  partitions of a loop path (runs T4 and T7). The next step is to register
+  the partition's exported run status at its pins.
+- The partition's window pins are 24 nm wide, which the kit's M3 width table
+  does not allow, so the top's router cannot reach them (DRT-0073, run T7).
+  The partition must be rerun from its pin stage with 18 nm pins.
+- Partition detailed routing, GDS and views, and the full `signoff` runs of
+  both levels in both modes. DRC, LVS, antennas and IR drop have not been run.
+- Clock skew at the top (113 ps at global route).
+- Mutant score over all modules (24 of 30). Five survivors are argued to
+  change no port with legal traffic, two are open.
+- In the three cycles after a bin end, the other slot may send a partial
+  beat between two consecutive batches of one core (interface definition,
+  section 5.4). Throughput over the workload is not affected.
+- The ECO revision and the hand-off of both revisions.
+
+The RTL is not frozen, because the top's timing still calls for RTL changes.
 
 ## Building
 
@@ -81,11 +95,14 @@ Yosys with `read_slang`, Verilator, and Rumur (Debian package `rumur`, for
 | Command | Result |
 |---|---|
 | `.ci/run` | The test command: sign-off of function, partition flow to global placement, floorplan check, early sign-off of both levels |
-| `make all` | Every result so far: both levels through placement, the abstract, the checks and the pictures |
+| `make signoff` | Every level from synthesis to GDS, the `signoff` command on both levels, and the project's own checks |
+| `make handoff` | GDS, netlists, SPEF, SDC, LEF and Liberty of both levels |
 | `make model` | Both Murphi models (about 3.5 minutes) |
-| `make synth-part place-part dplace-part abstract-part` | Partition flow, one database a stage in `build/psrt_part/` |
+| `make place-part cts-part groute-part route-part final-part gds-part` | Partition flow, one database a stage in `build/psrt_part/` |
 | `make check-part` | Floorplan, pin, macro, layer and chain targets of the placed partition |
-| `make synth-top place-top` | Top flow with the partition abstract |
+| `make synth-top place-top cts-top groute-top droute-top final-top gds-top` | Top flow with the partition views |
+| `make check-own` | Scan shift simulation, flat timing with insertion and skew, SLVT share, four-state reset simulation |
+| `scripts/bench_sweep.sh -o build/bench_sweep -j 3` | Every testbench run over seeds 1 to 30 |
 | `signoff run signoff/psrt_top.toml --only lock,design,bench` | Testbench on the RTL |
 
 `build/` may be a link to a folder outside the checkout. Every result is
