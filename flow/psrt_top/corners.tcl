@@ -50,9 +50,8 @@ proc free_scan_enable {} {
 
 # The placed database holds the partition abstract that synthesis read. The
 # tree stage swaps in the current one, so that routing sees the partition's
-# present pins and obstructions.
-# The library takes its name from the file, and the synthesized one is
-# already called psrt_part, so the abstract is read from a copy.
+# present pins and obstructions. It is read from a copy, because a LEF
+# library takes the name of its file and psrt_part is taken.
 proc load_partition_view {} {
   global build
   set lef $::env(TOP_PART_LEF)

@@ -15,9 +15,7 @@ foreach corner {SS FF} {
   puts [format "cts: %s partition clock latency %.1f ps" $corner [view_latency $corner]]
 }
 
-# The clock multiplexer drives the root buffer of both trees. Synthesis
-# left it at the smallest AO21, which adds 80 ps to every register's
-# insertion.
+# Clock multiplexer ahead of both trees, one size up from synthesis
 set clock_mux [get_cells -of_objects [get_pins -of_objects [get_nets clk] -filter "direction == output"]]
 replace_cell $clock_mux AO21x2_ASAP7_75t_R
 

@@ -13,15 +13,10 @@ file mkdir $reports
 # Layer capacity
 # ----------------------------------------------------------------------------
 
-# M2 and M3 serve pin access in the rows, so most of their tracks are kept
-# from the global router, which shortens detailed routing. Over the
-# partitions M6 is the only horizontal layer, and the window wires that
-# converge on the spine centre need all of it, so M6 and M7 keep their
-# full capacity.
-set_global_routing_layer_adjustment M2 0.50
-set_global_routing_layer_adjustment M3 0.35
-set_global_routing_layer_adjustment M4-M5 0.10
-set_global_routing_layer_adjustment M6-M7 0.0
+# No tracks are held back. The window wires converge on the spine centre,
+# where M2, M4 and M6 carry all horizontal wires, and with 50% of M2 and
+# 35% of M3 held back the router did not converge there.
+set_global_routing_layer_adjustment M2-M7 0.0
 
 # ----------------------------------------------------------------------------
 # Global route
