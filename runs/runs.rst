@@ -29,7 +29,8 @@ T3a     ``psrt_top``  cts       stopped  n/a       n/a      not run    n/a   n/a
 T3b     ``psrt_top``  groute    -510.9   -97,100   -21.7    37,255     n/a   81,451 um2   e8fd471
 T4      ``psrt_top``  place     -69.9    -1,833    not read not run    n/a   81,302 um2   5e92806
 T5      ``psrt_top``  place     -132.0   -21,171   not read not run    n/a   81,703 um2   5e92806
-T7      ``psrt_top``  groute    -311.4   n/a       -13.2    0          n/a   see record   337a7d4
+T7      ``psrt_top``  cts       -211.7   -39,964   +10.0    not run    n/a   81,542 um2   337a7d4
+T7      ``psrt_top``  groute    -535.3   -116,893  +0.2     0          n/a   81,855 um2   f9f2638
 ======= ============= ========= ======== ========= ======== ========== ===== ============ ===========
 
 T1 used stand-in partition views (a port-accurate abstract from a scratch
