@@ -23,8 +23,6 @@ set_routing_layers -signal M2-M5 -clock M4-M5
 file mkdir $build/reports
 
 detailed_route \
-  -bottom_routing_layer M2 \
-  -top_routing_layer M5 \
   -output_drc $build/reports/droute_drc.rpt \
   -output_maze $build/reports/droute_maze.log \
   -drc_report_iter_step 5 \
@@ -41,8 +39,6 @@ set antennas [check_antennas -report_file $build/reports/droute_antennas.rpt]
 if {$antennas > 0} {
   repair_antennas -jumper_only
   detailed_route \
-    -bottom_routing_layer M2 \
-    -top_routing_layer M5 \
     -output_drc $build/reports/droute_drc.rpt \
     -verbose 1
   set violations [drt::detailed_route_num_drvs]

@@ -30,7 +30,7 @@ set_global_routing_layer_adjustment M5 0.10
 # -----------------------------------------------------------------------------
 
 pin_access
-global_route -congestion_report_file $build/reports/groute_congestion_first.rpt -allow_congestion -verbose
+global_route -congestion_report_file $build/reports/groute_congestion.rpt -allow_congestion -verbose
 estimate_parasitics -global_routing
 report_corners groute-first
 
@@ -52,7 +52,9 @@ detailed_placement
 
 # Detailed routing starts only from a global route without overflow, so
 # the last route stops the stage on congestion. PART_ALLOW_OVERFLOW=1 lets
-# a congested route through, to judge it by the detailed router.
+# a congested route through, to judge it by the detailed router. An
+# incremental route writes its congested tiles to the file that the first
+# route named.
 file delete $build/reports/groute_congestion.rpt
 set allow_overflow [expr {[info exists ::env(PART_ALLOW_OVERFLOW)] && $::env(PART_ALLOW_OVERFLOW) eq "1"}]
 global_route -end_incremental {*}[expr {$allow_overflow ? "-allow_congestion" : ""}] \

@@ -37,7 +37,9 @@ set_io_pin_constraint -pin_names $core_link -region [format "top:%.3f-%.3f" 2.0 
 
 # The window pins and the clock are placed one by one, every eighth M3
 # track, as one row centred on the edge. The exported IDs lie west of the
-# clock and the run status and pop inputs east of it.
+# clock and the run status and pop inputs east of it. The pins are 18 nm
+# wide, the narrowest M3 width of the kit's width table, because the top's
+# router finds no access to a 24 nm pin (DRT-0073, run T7).
 set window_pins [concat [port_bits win_id*] [port_bits win_count*] clk \
                         [port_bits win_head_*] [port_bits win_next_*] [port_bits pop_*]]
 set track_pitch 0.036
@@ -46,7 +48,7 @@ set first_track [expr {round(($middle - ([llength $window_pins] - 1) * $pin_pitc
 set position 0
 foreach name $window_pins {
   set x [expr {0.009 + ($first_track + 8 * $position) * $track_pitch}]
-  place_pin -pin_name $name -layer M3 -location [list $x 0] -pin_size {0.024 0.12} -force_to_die_boundary
+  place_pin -pin_name $name -layer M3 -location [list $x 0] -pin_size {0.018 0.12} -force_to_die_boundary
   incr position
 }
 
