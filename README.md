@@ -70,9 +70,10 @@ Open, each with its figure in `signoff/pending`:
   spine in one cycle, and about 450 ps of the period are spent inside the two
   partitions of a loop path (runs T4 and T7). The next step is to register
   the partition's exported run status at its pins.
-- The partition's window pins are 24 nm wide, which the kit's M3 width table
-  does not allow, so the top's router cannot reach them (DRT-0073, run T7).
-  The partition must be rerun from its pin stage with 18 nm pins.
+- The partition's window pins were 24 nm wide, which the kit's M3 width
+  table does not allow, so the top's router could not reach them (DRT-0073,
+  run T7). The pin stage now places 18 nm pins (be7fb1a), but the partition
+  has not been rerun with them.
 - Partition detailed routing, GDS and views, and the full `signoff` runs of
   both levels in both modes. DRC, LVS, antennas and IR drop have not been run.
 - Clock skew at the top (113 ps at global route).
