@@ -52,7 +52,7 @@ came from. Runs are listed in `runs/runs.rst`.
 The top's figures of run T7 rest on partition views from the partition's
 clock tree stage, and every timing figure rests on the register files'
 typical-only model, so they are estimates. A CI run on a fresh clone of
-1db48ce took 21 minutes.
+396fab9 passed in 21 minutes.
 
 ## What is closed and what is open
 
