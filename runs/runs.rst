@@ -24,7 +24,8 @@ P1      ``psrt_part`` dplace    -11.2    -22.4     -9.6     not run    n/a   5,8
 P2      ``psrt_part`` dplace    -13.0    -103.9    -9.6     not run    n/a   5,861 um2    e8fd471
 T1      ``psrt_top``  place     -211.1   -28,900   not read not run    n/a   see record   ea99ef6
 T2      ``psrt_top``  place     -152.3   -17,229   not read not run    n/a   81,130 um2   e8fd471
-P3      ``psrt_part`` groute    -11.3    -54.9     +9.6     see record n/a   6,156 um2    337a7d4
+P3a     ``psrt_part`` groute    -96.5    -820.5    +10.0    1          n/a   6,156 um2    337a7d4
+P3      ``psrt_part`` droute    -11.3    -54.9     +9.6     109        799   6,147 um2    337a7d4
 T3a     ``psrt_top``  cts       stopped  n/a       n/a      not run    n/a   n/a          e8fd471
 T3b     ``psrt_top``  groute    -510.9   -97,100   -21.7    37,255     n/a   81,451 um2   e8fd471
 T4      ``psrt_top``  place     -69.9    -1,833    not read not run    n/a   81,302 um2   5e92806

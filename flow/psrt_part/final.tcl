@@ -14,11 +14,14 @@ file mkdir $build/reports
 # Fill
 # -----------------------------------------------------------------------------
 
+# Every threshold voltage has its own implant, so each gets its own fill
 set fillers {}
-foreach size {10 6 4 2 1} {
-  lappend fillers DECAPx${size}_ASAP7_75t_R
+foreach vt {R L SL} {
+  foreach size {10 6 4 2 1} {
+    lappend fillers DECAPx${size}_ASAP7_75t_$vt
+  }
+  lappend fillers FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
 }
-lappend fillers FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
 filler_placement $fillers
 check_placement -verbose
 global_connect
