@@ -101,7 +101,15 @@ $(PART_BUILD)/5_2_droute.odb: $(PART_BUILD)/5_1_groute.odb $(PART_SCRIPTS)/drout
 # Final database, DEF for the stream and the netlist of the hand-off
 PART_NETLIST := $(PART_BUILD)/psrt_part.v
 
-$(PART_BUILD)/final.odb $(PART_BUILD)/final.def $(PART_NETLIST) &: $(PART_BUILD)/5_2_droute.odb $(PART_SCRIPTS)/final.tcl
+# Parasitics of the routed wires, in a session of their own
+$(PART_BUILD)/5_2_droute.spef: $(PART_BUILD)/5_2_droute.odb $(PART_SCRIPTS)/extract.tcl
+	$(call PART_STAGE,extract)
+
+# Setup repair by threshold-voltage swaps, which leave the wires as they are
+$(PART_BUILD)/5_3_eco.odb: $(PART_BUILD)/5_2_droute.odb $(PART_BUILD)/5_2_droute.spef $(PART_SCRIPTS)/eco.tcl
+	$(call PART_STAGE,eco)
+
+$(PART_BUILD)/final.odb $(PART_BUILD)/final.def $(PART_NETLIST) &: $(PART_BUILD)/5_3_eco.odb $(PART_SCRIPTS)/final.tcl
 	$(call PART_STAGE,final)
 
 # -----------------------------------------------------------------------------
@@ -168,7 +176,7 @@ runs/psrt_part_routed.png: $(PART_BUILD)/final.odb $(PART_SCRIPTS)/image.tcl
 	QT_QPA_PLATFORM=offscreen PART_BUILD=$(PART_BUILD) FLOW_HOME=$(FLOW_HOME) PART_IMAGE=routed \
 	$(OPENROAD) -exit -no_init -log $(PART_BUILD)/logs/image_routed.log $(PART_SCRIPTS)/image.tcl
 
-.PHONY: cts-part route-part final-part gds-part handoff-part image-routed-part signoff-part
+.PHONY: cts-part route-part eco-part final-part gds-part handoff-part image-routed-part signoff-part
 
 floorplan-part: $(PART_BUILD)/2_5_scan.odb
 place-part:     $(PART_BUILD)/3_1_gplace.odb
@@ -176,6 +184,7 @@ dplace-part:    $(PART_BUILD)/3_2_dplace.odb
 cts-part:       $(PART_BUILD)/4_1_cts.odb
 groute-part:    $(PART_BUILD)/5_1_groute.odb
 route-part:     $(PART_BUILD)/5_2_droute.odb
+eco-part:       $(PART_BUILD)/5_3_eco.odb
 final-part:     $(PART_BUILD)/final.odb
 gds-part:       $(PART_BUILD)/final.gds
 abstract-part:  $(PART_LEF) $(PART_LIBS)

@@ -5,7 +5,7 @@
 source flow/psrt_part/load.tcl
 
 set ::clock_tree_built 1
-open_stage 5_2_droute {SS FF}
+open_stage 5_3_eco {SS FF}
 
 set block [ord::get_db_block]
 file mkdir $build/reports

@@ -1,0 +1,85 @@
+# =============================================================================
+# eco.tcl : threshold-voltage ECO of the routed partition
+# =============================================================================
+
+# The kit's three flavors of a cell share one layout but for the implant
+# layers, so a cell can change flavor on the routed database without any
+# change of placement or wiring. This stage repairs setup by such swaps only,
+# on the extracted wires of both corners, and changes nothing else.
+
+source flow/psrt_part/load.tcl
+
+set ::clock_tree_built 1
+open_stage 5_2_droute {SS FF}
+set block [ord::get_db_block]
+file mkdir $build/reports
+
+foreach corner {SS FF} {
+  read_spef -corner $corner $build/5_2_droute.spef
+}
+report_corners eco-before
+
+# Placement and masters before the ECO
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+}
+set nets_before [llength [$block getNets]]
+
+# The scan flop is barred from repair, so that no new flop enters the
+# netlist. A swap of flavor in place adds none, so it is allowed here.
+unset_dont_use [get_lib_cells */SDFHx1_ASAP7_75t_*]
+
+# A faster flavor shortens hold paths too. Cells that drive a pin with less
+# than 20 ps of hold slack at either corner keep their flavor.
+set held 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} continue
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set pin [get_pins -quiet [$inst getName]/[[$iterm getMTerm] getName]]
+    if {$pin eq ""} continue
+    set slack [get_property $pin slack_min]
+    if {$slack ne "INF" && $slack < 20} {
+      set_dont_touch [get_cells [$inst getName]]
+      incr held
+      break
+    }
+  }
+}
+puts "eco: $held cells near a hold miss keep their flavor"
+
+repair_timing -setup -setup_margin 10 -sequence "vt_swap" -repair_tns 100 -max_passes 100 \
+  -skip_pin_swap -skip_gate_cloning -skip_buffering -skip_buffer_removal \
+  -skip_size_down -skip_last_gasp -match_cell_footprint -verbose
+
+# Any other change than a flavor in place would need a new route
+set swapped 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name]} {
+    error "eco: new instance $name"
+  }
+  lassign [dict get $before $name] master x y orient
+  set now [[$inst getMaster] getName]
+  if {[list $x $y $orient] ne [list {*}[$inst getLocation] [$inst getOrient]]} {
+    error "eco: $name moved"
+  }
+  if {$now ne $master} {
+    regsub {_ASAP7_75t_(SL|L|R)$} $master {} base_before
+    regsub {_ASAP7_75t_(SL|L|R)$} $now {} base_now
+    if {$base_before ne $base_now} {
+      error "eco: $name changed from $master to $now, not only in flavor"
+    }
+    incr swapped
+  }
+}
+if {[llength [$block getInsts]] != [dict size $before] || [llength [$block getNets]] != $nets_before} {
+  error "eco: instances or nets were added or removed"
+}
+puts "eco: $swapped cells changed flavor"
+
+report_corners eco-after
+report_vt_mix eco
+save_stage 5_3_eco
