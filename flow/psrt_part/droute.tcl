@@ -47,6 +47,7 @@ if {$antennas > 0} {
   repair_antennas -jumper_only
   detailed_route \
     -output_drc $build/reports/droute_drc.rpt \
+    -droute_end_iter $iterations \
     -verbose 1
   set violations [drt::detailed_route_num_drvs]
   set antennas [check_antennas -report_file $build/reports/droute_antennas.rpt]
