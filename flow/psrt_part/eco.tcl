@@ -50,9 +50,17 @@ foreach inst [$block getInsts] {
 }
 puts "eco: $held cells near a hold miss keep their flavor"
 
+# A swap marks the cell's nets for the global router, whose incremental
+# mode must be open for it (without it the swap crashed in
+# grt::GlobalRouter::addDirtyNet on the routed database of run P8B). Pins do
+# not move, so the guides it updates are not used again.
+global_route -start_incremental -allow_congestion
+
 repair_timing -setup -setup_margin 10 -sequence "vt_swap" -repair_tns 100 -max_passes 100 \
   -skip_pin_swap -skip_gate_cloning -skip_buffering -skip_buffer_removal \
   -skip_size_down -skip_last_gasp -match_cell_footprint -verbose
+
+global_route -end_incremental -allow_congestion
 
 # Any other change than a flavor in place would need a new route
 set swapped 0
