@@ -110,8 +110,71 @@ Its first global route ended with 824 overflows (M2 and M3 short of
 tracks over the whole queue logic), so it was stopped in the repair
 rounds of the global-route stage.
 
-5. Open
+5. Detailed Route to the End
+============================
+
+P8's first detailed route ended with its machine session, in iteration 14,
+and wrote no database, since the router writes one only when it ends. Two
+runs took P8's global-routed database again (scripts of 95424bf):
+
+======= ===================================================================
+Run     Detailed route
+======= ===================================================================
+P8R     The router's own bound of 64 iterations, 14 threads
+P8B     Bounded by ``PART_DROUTE_ITERATIONS=12`` (iterations 0 to 12), 10
+        threads, then extraction, ECO, final stage, GDS and views
+======= ===================================================================
+
+Both gave the counts of the first run at every iteration they shared (the
+table in section 3), so the router repeats itself across thread counts
+on this database. P8R went on to 495, 434, 322 and 286 after iterations
+14 to 17. Its single-threaded tails took 20 to 35 minutes an iteration,
+and it was stopped in iteration 18 when the final stage of P8B needed its
+memory (P8B's router check after fill took 36 GB). P8B ended with 653
+violations after iteration 12 and no antenna violation.
+
+6. P8B: Final Database and Sign-off
+===================================
+
+The ECO stage swapped 93 cells to a faster flavor (``flow/psrt_part/eco.tcl``;
+2,705 cells near a hold miss were held). The final stage then read, with
+its own extraction after fill:
+
+=================================== =====================================
+Figure                              P8B final (flow's reports)
+=================================== =====================================
+Setup WNS, SS                       +10.5 ps, TNS 0
+Hold WNS, SS / FF                   +12.6 ps / -6.0 ps (TNS -7.7 ps)
+Router rule markers after fill      1,381 (733 end-of-line keep-out, 190
+                                    spacing, 147 shorts, 119 end-of-line
+                                    spacing, 92 corner spacing, 63 minimum
+                                    width; 634 on M2, 437 on M3)
+Design area, utilization            6,151 um2, 66%
+Flavors of the logic cells          LVT 14.2%, RVT 52.3%, SLVT 33.5%
+Instances with fill                 99,301
+=================================== =====================================
+
+The FF hold miss runs from ``u_input.beat_data[23]`` into the write data
+of ``g_queue[1].u_queue.u_bank1.u_macro``, whose clock arrives 45 ps after
+the flop's, against the register file's 50 ps hold time.
+
+The full ``signoff`` run of the partition on P8B is recorded in
+``runs/signoff_p8b.txt``.
+
+7. Open
 =======
 
-- Detailed routing of P8 is in progress; P9 was stopped in its first
-  iteration (42,753 violations) to free the threads for P10.
+- The router's last violations. A second ``detailed_route`` on P8B's
+  routed database (run P8C, 6 threads) did not continue from the wires:
+  with the guides in the database it assigned tracks to every net again,
+  began a new iteration 0, and reported ``[ERROR DRT-1231] Pin
+  g_queue\[0\].u_queue.u_runs.length_q\[1\]\[2\]$_SDFFE_PP0P_/SE does
+  not have access point``; it was stopped after 20% of that iteration. A
+  route to the end therefore needs one run of the whole router (P8R's
+  pace: about 17 iterations in 5 hours on 14 threads, 286 violations
+  left) or a change of the queue-0 region.
+- Port buffers (149 ports meet logic directly, sign-off's electrical
+  check) and the FF hold miss into the register file need a new
+  placement and route.
+- P9 was stopped in its first iteration (42,753 violations) to free the
+  threads for P10.

@@ -56,7 +56,19 @@ P8      ``psrt_part`` groute    -28.3    -1,429    +10.0    1           n/a    6
 P9      ``psrt_part`` groute    -4.1     -4.4      -59.8    25          n/a    6,147 um2    f5321ab+
 P10     ``psrt_part`` groute    stopped  n/a       n/a      824         n/a    n/a          f5321ab+
 T9R     ``psrt_top``  repair    -18.5    -416.1    -5.8     0           0      81,126 um2   7af7f8d
+T10     ``psrt_top``  cts       -117.6   n/a       +10.0    not run     n/a    n/a          d9b3b5c+
+T10     ``psrt_top``  groute    -102.3   n/a       +10.1    0           n/a    n/a          d9b3b5c+
+P8R     ``psrt_part`` droute    stopped  n/a       n/a      n/a         286    n/a          95424bf
+P8B     ``psrt_part`` final     +10.5    0         -6.0     n/a         1,381  6,151 um2    a96f1b6
+P8C     ``psrt_part`` droute    stopped  n/a       n/a      n/a         n/a    n/a          a96f1b6+
+T9S     ``psrt_top``  final     -32.1    -1,080    -8.4     0           0      81,126 um2   a96f1b6
 ======= ============= ========= ======== ========= ======== =========== ====== ============ ===========
+
+T9S is no new flow run: it is T9R's final top, with its GDS merged with
+P8B's and timed and signed off against P8B's views (``flow/psrt_top/views.tcl``,
+one mode and corner a session). T10 used views of P8's global-routed
+database (record ``top_route_t10.rst``). P8B's hold is the flow's FF figure
+after its own extraction.
 
 T1 used stand-in partition views (a port-accurate abstract from a scratch
 floorplan and a Liberty model made from the budgets), so its figures are
@@ -96,4 +108,8 @@ Record                     Decision
                            P7) and less M2 and M3 (P10) rejected
 ``top_route_t9r.rst``      Repair after detailed routing, with a full new
                            route and extraction in its own session
+``top_route_t10.rst``      The top's tree against the partition's views of
+                           global route: the window loop misses by 102 ps
+``signoff_p8b.txt``        First full sign-off run of the partition (P8B)
+``signoff_t9s.txt``        First full sign-off run of the top (T9S)
 ========================== ===================================================

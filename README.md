@@ -15,56 +15,60 @@ splice and the replay link.
 mirrored, around the 40.5 um spine that holds the merge logic. The shaded
 east half of partition 7 is kept free of top signal wires on M7 for the
 ECO's replay pins. The routed top is in `runs/psrt_top_routed.png` and
-the placed partition of run P4 in `runs/psrt_part_placed.png`.*
+the placed partition of run P4 in `runs/psrt_part_placed.png`, the
+routed partition of run P8B in `runs/psrt_part_routed.png`.*
 
-The design is **not signed off**, and no level has had a full `signoff`
-run. The RTL, the testbench, the protocol models and the flow of both
-levels through global routing are in place, and at global routing both
-levels are within 29 ps of the period, on estimated parasitics.
-The top's detailed route of run T9, on the 40.5 um spine, ended with no
-violation, and the flow now repairs the routed top on its extracted wires
-(run T9R, -18.5 ps against -91.0 ps). The partition's router has not yet converged among the queue
-logic. With a site of padding beside every cell (run P8) it comes down
-faster than before (552 violations after iteration 13, against 1,530
-after iteration 9 in run P4), but there is no routed partition yet, and
-without it no GDS of either level, DRC, LVS or IR-drop result.
+The design is **not signed off**. Both levels have had their first full
+`signoff` run: the partition on
+run P8B, whose detailed route was bounded at 13 iterations and left 653
+router violations, and the top on run T9S, the routed top of T9R with its
+GDS merged with P8B's and timed against P8B's views. The partition fails
+routing, DRC, LVS and parasitics where the route is unfinished, misses
+setup by 2.7 ps and hold by 6.0 ps, and fails the all-ones start of the
+gate-level simulation, the RTL-to-netlist match and the mutant score. The
+top misses setup by 32.1 ps on the window paths, static IR drop on VSS and
+the partition LEF check; its LVS, gate-level simulation, RTL match and
+equivalence pass. Figures in this README come from commits a96f1b6 (runs
+P8B, T9S, T10) and earlier commits named in each row.
 
 ## Targets and results
 
 The table compares each target of the block implementation specification
 with the latest measured figure. Every figure names its run and the commit
-it came from. Runs are listed in `runs/runs.rst`. Timing before detailed
-routing rests on estimated parasitics, the top's on partition views from
-the partition's clock tree stage, and every figure on the register files'
-typical-only model, so all are estimates.
+it came from. Runs are listed in `runs/runs.rst`; the sign-off reports are
+excerpted in `runs/signoff_p8b.txt` and `runs/signoff_t9s.txt`. All timing
+rests on the register files' typical-only model, and the partition's
+figures on a route with 298 open nets, so all are estimates.
 
 | Target | Limit | Measured | Run, commit | State |
 |---|---|---|---|---|
 | Replay throughput | at least 3.95 IDs a cycle | 3.99 | `signoff --only bench`, workload run, 1db48ce | met |
-| Latency, current record | at most 9 cycles | 6 | `signoff --only bench`, 1db48ce | met |
+| Latency, current record | at most 9 cycles | 6 | `signoff` bench, run P8B, a96f1b6 | met |
 | One core's turn of 64 four-record batches (review S6) | plan, section 6.3 | 3.20 IDs a cycle with the other slot idle, 4.00 with it loaded | `signoff --only bench`, full run, 1db48ce | as planned |
-| Testbench runs | 12 runs pass | 12 of 12; seeds 1 to 30 of every run pass | `signoff --only bench`, `scripts/bench_sweep.sh`, d13f8d5 | met |
-| RTL coverage | 90% lines and branches | 100% and 100% | `signoff --only coverage`, d13f8d5 | met |
-| Mutants caught | 26 of 30, 14 of 20 control | 24 of 30, 19 of 20 | `signoff --only mutants`, d13f8d5 | open (all), met (control) |
-| Partition cells | estimate 22,000, ceiling 44,000 | 37,960 synthesized, 41,696 after global routing | run P8, f5321ab | within ceiling |
-| Partition placed WNS, SS | within 5% of 1.25 ns (-62 ps) | -13.2 ps, TNS -587.2 ps | run P4, ffb6f09 | met |
-| Partition timing at global route, SS | no negative slack | WNS -28.3 ps, TNS -1.43 ns; hold +34.0 ps (SS), +10.0 ps (FF) | run P8, f5321ab | open |
-| Partition utilization | 54% at start | 53.9% at start, 66% after global routing | run P8, f5321ab | met |
-| Top placed WNS, SS | within 5% of 1.25 ns (-62 ps) | +1.6 ps, TNS 0 | run T9, 3000ff1 | met |
-| Flat window loop, SS | within 5% (-62 ps) | global route: farthest (`u_part3`) +61.4 ps, nearest (`u_part2`) +207.1 ps, worst loop path -18.0 ps (`u_part0` into `u_part7`); all paths -31.0 ps | `scripts/check_flat.tcl` on the global-routed T9 and P4 | met |
-| Top timing at global route, SS | no negative slack | WNS -0.7 ps, TNS -0.8 ps; hold +33.2 ps (SS), +10.1 ps (FF) | run T9, 3000ff1 | open (estimate) |
-| Top timing extracted | no negative slack | func at SS: WNS -18.5 ps, TNS -0.42 ns (-91.0 ps before repair), hold +31.9 ps; hold at FF -2.2 ps (func), -5.8 ps (shift), on one input port path | run T9R, 7af7f8d, partition views of P4's tree stage | open |
+| Testbench runs | 12 runs pass | 12 of 12 at both levels; seeds 1 to 30 of every run pass | `signoff` P8B and T9S, a96f1b6; `scripts/bench_sweep.sh`, d13f8d5 | met |
+| Gate-level simulation | every run, every start | top: 24 of 24; partition: 0 of 24 (all-ones start, reset settles one cycle late) | `signoff` T9S, P8B, a96f1b6 | open (partition) |
+| RTL coverage | 90% lines and branches | 100% and 100% | `signoff` coverage, P8B and T9S, a96f1b6 | met |
+| Mutants caught | 26 of 30, 14 of 20 control | top: 24 of 30, 19 of 20 (d13f8d5); partition: 21 of 30 | `signoff` mutants | open |
+| RTL to final netlist | matched | top: 6 of 6; partition: 44 of 146 outputs and 572 registers unmatched | `signoff` rtl, T9S, P8B | open (partition) |
+| Partition cells | estimate 22,000, ceiling 44,000 | 37,960 synthesized, 40,121 placed (33,318 logic) | `signoff` size, P8B | within ceiling |
+| Partition timing, extracted | no negative slack | setup SS -2.7 ps (1 endpoint), TT +63.7, FF +99.9; hold FF -6.0 ps (5 endpoints), TT +3.0, SS +12.6; shift setup +5.39 ns | `signoff` slack, P8B, a96f1b6 | open |
+| Partition utilization | 54% at start | 53.9% at start, 65.6% final; die 99.8 x 96.1 um | P8B | met |
+| Top timing, extracted, partition views | no negative slack | func SS -32.1 ps (113 endpoints, TNS -1.08 ns), worst `u_part4/win_head_tag[11]` into `u_slot_arbiter`; hold met | `signoff` slack, T9S, a96f1b6 | open |
+| Flat window loop, SS | within 5% (-62 ps) | farthest (`u_part0`) +6.3 ps, nearest (`u_part2`) +233.3 ps; all paths -22.8 ps (out of `u_part4`) | `scripts/check_flat.tcl`, T9S with P8B (2,384 open-net parasitics missing, so the check fails) | met (estimate) |
 | Channels between partitions | at most 12 um | 8.0 um (die 431.9 x 241.4 um) | run T9 | met |
-| SLVT share | at most 35% | 31.7% of the block's cells | `scripts/check_slvt.tcl`, global-routed T9 and P4 | met at global route |
-| Clock insertion | at most 595 ps | 470 ps at the top with partition views, 491.4 ps flat (SS) | run T9, global route | estimate, met |
-| Clock skew | at most 100 ps | 56.3 ps at the top with partition views, 79.6 ps flat | run T9, `scripts/check_flat.tcl` on the global-routed T9 and P4 | estimate, met |
-| Scan chains | 18 chains shift | 18 of 18 (26,565 scan flops) | `scripts/check_scan.sh` on the global-routed T9 and P4 | met at global route |
-| Detailed routing | no violation | top: 0 after 18 iterations; partition: 552 after iteration 13, still running | runs T9 (3000ff1), P8 (f5321ab) | met (top), open (partition) |
-| Static IR drop | 3% a rail | not run | none | open |
-| DRC, LVS, antennas | clean | not run | none | open |
+| SLVT share | at most 35% | 32.5% of the block's 353,609 cells | `scripts/check_slvt.tcl`, T9S and P8B | met |
+| Clock insertion | at most 595 ps | 529.1 ps flat (shift, SS), 479.9 ps (func, SS) | `scripts/check_flat.tcl`, T9S with P8B | met |
+| Clock skew | at most 100 ps | 81.7 ps flat (SS); partition alone 36.3 ps | `scripts/check_flat.tcl`; `signoff` clocks, P8B | met |
+| Scan chains | 18 chains shift | 18 of 18 (26,565 scan flops) on the routed netlists | `scripts/check_scan.sh`, T9S with P8B | met |
+| Detailed routing | no violation | top: 0 (T9R); partition: 653 after 13 iterations (P8B), 286 after 18 (P8R, stopped) | runs T9R, P8B, P8R | open (partition) |
+| Static IR drop | 1.5% a rail at each level (3% in all) | partition 0.71% (4.9 mV); top VDD met, VSS 4.79% (33.5 mV at `place6553`) | `signoff` ir, P8B, T9S | open (top VSS) |
+| DRC, LVS | clean | partition: 51 markers in 5 rules, 77 shorts, 298 opens; top: LVS clean | `signoff` drc, lvs, P8B, T9S | open |
+| Power | none set | partition 43.1 mW (register files 33.7 mW by their Liberty) | `signoff` power, P8B | measured |
 
-A CI dry run on a fresh clone of 7af7f8d, with an empty HOME, passed all
-7 steps in 22 min 44 s, beside two flow runs on 10 threads.
+A CI dry run on a fresh clone of d9b3b5c, with an empty HOME, passed all
+7 steps in 38 min 39 s, beside a detailed route on 14 threads. Later
+commits change flow stages after detailed routing, docs and run records,
+which CI does not run.
 
 ## What is closed and what is open
 
@@ -74,42 +78,52 @@ transaction-level reference model (every model counterexample and review
 case is a directed case), the two Murphi models (`make model`), the
 constraints of both levels in both modes, the four-state reset simulation
 (`make xcheck`), the scan shift simulation, the flat timing and SLVT scripts,
-the flow scripts of both levels from synthesis to GDS and hand-off views, and
-placed timing within 5% of the period at both levels and on the flat window
-loop.
+the flow scripts of both levels from synthesis to GDS and hand-off views,
+and the first full `signoff` runs of both levels.
 
 Open, each with its figure in `signoff/pending`:
 
 - Partition detailed routing. The router's violations gather among queue
-  0's run list and head window, between x = 20 and 30 um below queue 0's
+  0's run list and head window, between x = 20 and 38 um below queue 0's
   inner bank, where the wires from the queue channel to the export logic
-  and the window pins pass through (runs P4 and P8). Density caps there
-  (P5), wider queue channels (P6, P7) and less of M2 and M3 at global
-  route (P10) were each worse. A site of padding beside every cell (P8)
-  is kept, and its detailed route was still converging when these figures
-  were taken.
-- The partition's final database and GDS, then the GDS merge of the top
-  (routed in run T9 without violations) and the full `signoff` runs of both
-  levels in both modes. DRC, LVS and IR drop have not been run.
-- Timing on extracted parasitics. The repair stage after detailed
-  routing took the routed top from -91.0 ps to -18.5 ps (func at SS, run
-  T9R), and the port path from `core1_data[63]` into `u_part1` misses
-  hold at FF by 2.2 ps (func) and 5.8 ps (shift). Both runs used the
-  partition views of P4's tree stage. At global route the partition misses
-  by 28.3 ps (run P8) and flat timing of the whole block by 31.0 ps (runs
-  T9 and P4).
-- Mutant score over all modules (24 of 30). Survivors 0, 8, 21, 22 and 26
-  are argued to change no port with legal traffic. Survivor 99 needs
-  `keep = 10`, which the interface definition forbids, and survivor 18
-  changes only how the IDs of batches shorter than four records are split
-  over beats, which no document fixes.
+  and the window pins pass through (runs P4, P8, P8B). The router's full
+  run needs about 5 hours on 14 threads to reach 286 violations (P8R), and
+  a second `detailed_route` on a routed database starts the whole route
+  again (P8C). Routing, DRC, LVS and parasitics of the partition follow
+  from it.
+- Partition port buffers (149 ports meet logic directly) and the FF hold
+  miss into the register files' write data: both need the partition to be
+  placed and routed again.
+- The all-ones start of the gate-level simulation: rp_valid and dst_ready
+  stay high into the second cycle of reset, because the reset reaches the
+  output registers through the synchronizer and a registered stage. The
+  RTL or the bench's settling window is to be settled against the plan
+  (section 6).
+- The RTL-to-netlist match of the partition: synthesis merged or renamed
+  registers that the match does not pair (the final netlist equals the
+  synthesized one).
+- Top timing through the routed partition's views: T9S misses by 32.1 ps.
+  The top's tree was balanced to the partition latency of P4's tree stage
+  (162 ps), and the routed partition's is about 204 ps. A new tree against
+  views of the global-routed partition (run T10) missed the window loop by
+  102 ps at global route, since those views' window arcs are 80 ps slower
+  than the tree stage's; the routed views lie between the two. The top is
+  to be built again from its tree with the routed partition's final views
+  and LEF (`macros` fails on the LEF's new obstruction edges).
+- Top IR drop on VSS (4.79% against 1.5%) while VDD meets: the VSS grid
+  near `place6553` (171.0, 101.5 um) is to be read.
+- Mutant scores: top 24 of 30 (survivors 0, 8, 21, 22 and 26 are argued to
+  change no port with legal traffic, 99 needs `keep = 10`, which the
+  interface definition forbids, and 18 changes only how the IDs of batches
+  shorter than four records are split over beats); partition 21 of 30.
 - In the three cycles after a bin end, the other slot may send a partial
   beat between two consecutive batches of one core (interface definition,
   section 5.4). Throughput over the workload is not affected.
 - The ECO revision and the hand-off of both revisions.
 
-The RTL is not frozen. No RTL change is planned now that the top meets
-placed timing, but the freeze waits for the first full sign-off run.
+The RTL is not frozen: the partition's all-ones reset settling in the
+gate-level simulation may call for an RTL change to the reset of the
+output registers.
 
 ## Building
 
