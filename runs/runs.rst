@@ -62,13 +62,16 @@ P8R     ``psrt_part`` droute    stopped  n/a       n/a      n/a         286    n
 P8B     ``psrt_part`` final     +10.5    0         -6.0     n/a         1,381  6,151 um2    a96f1b6
 P8C     ``psrt_part`` droute    stopped  n/a       n/a      n/a         n/a    n/a          a96f1b6+
 T9S     ``psrt_top``  final     -32.1    -1,080    -8.4     0           0      81,126 um2   a96f1b6
+T11     ``psrt_top``  cts       -12.5    n/a       +10.0    not run     n/a    n/a          4090d7d
+T11     ``psrt_top``  groute    +0.1     0         +10.1    0           n/a    n/a          4090d7d
 ======= ============= ========= ======== ========= ======== =========== ====== ============ ===========
 
 T9S is no new flow run: it is T9R's final top, with its GDS merged with
 P8B's and timed and signed off against P8B's views (``flow/psrt_top/views.tcl``,
 one mode and corner a session). T10 used views of P8's global-routed
-database (record ``top_route_t10.rst``). P8B's hold is the flow's FF figure
-after its own extraction.
+database (record ``top_route_t10.rst``). P8B's and T9S's hold figures are
+the flow's own (``final.tcl``, ``views.tcl``); sign-off read -6.0 ps for
+P8B and met for T9S.
 
 T1 used stand-in partition views (a port-accurate abstract from a scratch
 floorplan and a Liberty model made from the budgets), so its figures are
@@ -109,7 +112,8 @@ Record                     Decision
 ``top_route_t9r.rst``      Repair after detailed routing, with a full new
                            route and extraction in its own session
 ``top_route_t10.rst``      The top's tree against the partition's views of
-                           global route: the window loop misses by 102 ps
+                           global route (T10, -102.3 ps) and of the routed
+                           partition (T11, +0.1 ps at global route)
 ``signoff_p8b.txt``        First full sign-off run of the partition (P8B)
 ``signoff_t9s.txt``        First full sign-off run of the top (T9S)
 ========================== ===================================================

@@ -1,11 +1,11 @@
 ..
    ==========================================================================
-   top_route_t10.rst : the top's tree against views of the routed partition
+   top_route_t10.rst : the top's tree against later partition views
    ==========================================================================
 
-=====================================================
-Run T10: Top Clock Tree with Later Partition Views
-=====================================================
+=========================================================
+Runs T10 and T11: Top Clock Tree with Later Partition Views
+=========================================================
 
 1. Run
 ======
@@ -75,3 +75,30 @@ stage: at global route the partition's window outputs and pop inputs are
 partition decide whether the window loop closes through the views; the
 flat timing of the whole block on the global-routed databases of T9 and
 P4 gave the loop +61.4 ps (``scripts/check_flat.tcl``).
+
+5. Run T11: Views of the Routed Partition
+========================================
+
+Run T11 builds the top's tree and global route again from T9's placed
+database, as T10 did, with the views and LEF of run P8B's final partition
+(``flow/psrt_part/abstract.tcl``, one corner a session, extracted wires),
+scripts of 4090d7d and 8 threads. T9's placed database still holds the
+partition LEF of P4's tree stage, so only the timing views changed.
+
+=============================== ============= ============= =============
+Figure (SS unless named)        T9            T10           T11
+=============================== ============= ============= =============
+Partition latency in the view   175.8 ps      221.0 ps      203.6 ps
+Top register arrival, tree      427.2-489.7   466.1-528.7   446.6-509.2
+Setup WNS, tree stage           -23.1 ps      -117.6 ps     -12.5 ps
+Setup WNS, global route         -0.7 ps       -102.3 ps     +0.1 ps
+Hold WNS at FF, global route    +10.1 ps      +10.1 ps      +10.1 ps
+Block skew, global route        56.3 ps       57.4 ps       56.3 ps
+=============================== ============= ============= =============
+
+With the routed partition's views the top meets setup and hold at global
+route again (18 hold buffers, 6 setup buffers in the stage). The views of
+the routed partition are close to those of its tree stage and far from
+the global-route estimates, so T10's window-loop miss came from the
+estimates. T11's detailed route was started at the end of the session
+that ran it.

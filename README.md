@@ -29,7 +29,7 @@ gate-level simulation, the RTL-to-netlist match and the mutant score. The
 top misses setup by 32.1 ps on the window paths, static IR drop on VSS and
 the partition LEF check; its LVS, gate-level simulation, RTL match and
 equivalence pass. Figures in this README come from commits a96f1b6 (runs
-P8B, T9S, T10) and earlier commits named in each row.
+P8B, T9S, T10), 4090d7d (run T11) and earlier commits named in each row.
 
 ## Targets and results
 
@@ -54,6 +54,7 @@ figures on a route with 298 open nets, so all are estimates.
 | Partition timing, extracted | no negative slack | setup SS -2.7 ps (1 endpoint), TT +63.7, FF +99.9; hold FF -6.0 ps (5 endpoints), TT +3.0, SS +12.6; shift setup +5.39 ns | `signoff` slack, P8B, a96f1b6 | open |
 | Partition utilization | 54% at start | 53.9% at start, 65.6% final; die 99.8 x 96.1 um | P8B | met |
 | Top timing, extracted, partition views | no negative slack | func SS -32.1 ps (113 endpoints, TNS -1.08 ns), worst `u_part4/win_head_tag[11]` into `u_slot_arbiter`; hold met | `signoff` slack, T9S, a96f1b6 | open |
+| Top timing at global route, routed partition's views | no negative slack | +0.1 ps; hold +33.8 ps (SS), +10.1 ps (FF) | run T11, 4090d7d | met (estimate) |
 | Flat window loop, SS | within 5% (-62 ps) | farthest (`u_part0`) +6.3 ps, nearest (`u_part2`) +233.3 ps; all paths -22.8 ps (out of `u_part4`) | `scripts/check_flat.tcl`, T9S with P8B (2,384 open-net parasitics missing, so the check fails) | met (estimate) |
 | Channels between partitions | at most 12 um | 8.0 um (die 431.9 x 241.4 um) | run T9 | met |
 | SLVT share | at most 35% | 32.5% of the block's 353,609 cells | `scripts/check_slvt.tcl`, T9S and P8B | met |
@@ -104,12 +105,14 @@ Open, each with its figure in `signoff/pending`:
   synthesized one).
 - Top timing through the routed partition's views: T9S misses by 32.1 ps.
   The top's tree was balanced to the partition latency of P4's tree stage
-  (162 ps), and the routed partition's is about 204 ps. A new tree against
-  views of the global-routed partition (run T10) missed the window loop by
-  102 ps at global route, since those views' window arcs are 80 ps slower
-  than the tree stage's; the routed views lie between the two. The top is
-  to be built again from its tree with the routed partition's final views
-  and LEF (`macros` fails on the LEF's new obstruction edges).
+  (162 ps), and the routed partition's is about 204 ps. The tree built
+  again against the routed partition's views meets at global route (run
+  T11, +0.1 ps, hold +10.1 ps at FF); against views of the global-routed
+  partition it missed the window loop by 102 ps (run T10), since those
+  estimates make the window arcs 80 ps slower. The top is to be built
+  again from its floorplan with the routed partition's final LEF
+  (`macros` fails on the LEF's new obstruction edges) and views, then
+  routed, extracted and repaired.
 - Top IR drop on VSS (4.79% against 1.5%) while VDD meets: the VSS grid
   near `place6553` (171.0, 101.5 um) is to be read.
 - Mutant scores: top 24 of 30 (survivors 0, 8, 21, 22 and 26 are argued to
