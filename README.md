@@ -113,8 +113,11 @@ Open, each with its figure in `signoff/pending`:
   again from its floorplan with the routed partition's final LEF
   (`macros` fails on the LEF's new obstruction edges) and views, then
   routed, extracted and repaired.
-- Top IR drop on VSS (4.79% against 1.5%) while VDD meets: the VSS grid
-  near `place6553` (171.0, 101.5 um) is to be read.
+- Top IR drop on VSS (4.79% against 1.5%) while VDD meets. The drop lies
+  on the two VSS rails at y = 101.52 and 139.86 um, exactly on the edge
+  of the partition grid's 1.08 um halo around the partitions, so the M5
+  stripes and their vias likely stop short of them (not yet confirmed by
+  a run).
 - Mutant scores: top 24 of 30 (survivors 0, 8, 21, 22 and 26 are argued to
   change no port with legal traffic, 99 needs `keep = 10`, which the
   interface definition forbids, and 18 changes only how the IDs of batches
