@@ -144,7 +144,7 @@ Yosys with `read_slang`, Verilator, and Rumur (Debian package `rumur`, for
 | `make signoff` | Every level from synthesis to GDS, the `signoff` command on both levels, and the project's own checks |
 | `make handoff` | GDS, netlists, SPEF, SDC, LEF and Liberty of both levels |
 | `make model` | Both Murphi models (about 3.5 minutes) |
-| `make place-part cts-part groute-part route-part final-part gds-part` | Partition flow, one database a stage in `build/psrt_part/` |
+| `make place-part cts-part groute-part route-part eco-part final-part gds-part` | Partition flow, one database a stage in `build/psrt_part/`; `PART_DROUTE_ITERATIONS=N` bounds the detailed route so that it ends and writes its database |
 | `make check-part` | Floorplan, pin, macro, layer and chain targets of the placed partition |
 | `make synth-top place-top cts-top groute-top droute-top repair-top final-top gds-top` | Top flow with the partition views |
 | `make check-own` | Scan shift simulation, flat timing with insertion and skew, SLVT share, four-state reset simulation |
