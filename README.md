@@ -26,9 +26,10 @@ GDS merged with P8B's and timed against P8B's views. The partition fails
 routing, DRC, LVS and parasitics where the route is unfinished, misses
 setup by 2.7 ps and hold by 6.0 ps, and fails the all-ones start of the
 gate-level simulation, the RTL-to-netlist match and the mutant score. The
-top misses setup by 32.1 ps on the window paths, static IR drop on VSS and
-the partition LEF check; its LVS, gate-level simulation, RTL match and
-equivalence pass. Figures in this README come from commits a96f1b6 (runs
+top (22 checks pass) misses setup by 32.1 ps on the window paths, static
+IR drop on VSS, the partition LEF check, port buffers, DRC inside the
+partitions and the level check that waits on the partition; its routing,
+LVS, gate-level simulation, RTL match and equivalence pass. Figures in this README come from commits a96f1b6 (runs
 P8B, T9S, T10), 4090d7d (run T11) and earlier commits named in each row.
 
 ## Targets and results
@@ -63,7 +64,7 @@ figures on a route with 298 open nets, so all are estimates.
 | Scan chains | 18 chains shift | 18 of 18 (26,565 scan flops) on the routed netlists | `scripts/check_scan.sh`, T9S with P8B | met |
 | Detailed routing | no violation | top: 0 (T9R); partition: 653 after 13 iterations (P8B), 286 after 18 (P8R, stopped) | runs T9R, P8B, P8R | open (partition) |
 | Static IR drop | 1.5% a rail at each level (3% in all) | partition 0.71% (4.9 mV); top VDD met, VSS 4.79% (33.5 mV at `place6553`) | `signoff` ir, P8B, T9S | open (top VSS) |
-| DRC, LVS | clean | partition: 51 markers in 5 rules, 77 shorts, 298 opens; top: LVS clean | `signoff` drc, lvs, P8B, T9S | open |
+| DRC, LVS | clean | partition: 51 markers in 5 rules, 77 shorts, 298 opens; top: routing and LVS clean, DRC 43 markers, all inside the partitions | `signoff` drc, lvs, P8B, T9S | open |
 | Power | none set | partition 43.1 mW (register files 33.7 mW by their Liberty) | `signoff` power, P8B | measured |
 
 A CI dry run on a fresh clone of d9b3b5c, with an empty HOME, passed all
