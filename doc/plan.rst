@@ -345,12 +345,17 @@ centred on the spine-facing edge. Every copy has the same pins, so
 centring keeps the farthest partition within about 170 um of the splice on
 either side.
 
-The four macros form a band across the middle of the partition, queue 0 in
-the west half and queue 1 in the east half. A macro's signal pins lie on
-one 33.6 um edge on M4, so each macro is placed R0 or MY with that edge
-facing its queue's logic. A channel is kept in front of every pin edge for
-the hold buffers that the macro inputs need. The macros block M1 to M4,
-and M5 crosses them.
+The four macros stand in two columns against the side edges of the
+partition, queue 0's two banks stacked in the west and queue 1's in the
+east, centred on the partition's height. A macro's signal pins lie on one
+33.6 um edge on M4, so each macro is placed R0 or MY with that edge facing
+the core, where its queue's logic and the hold buffers of its inputs are
+placed. The macros block M1 to M4, and M5 crosses them. A first floorplan
+put the macros in a band across the middle, each queue's logic in a channel
+between its banks. The band cut every horizontal track over a third of the
+height and funnelled the queue wires through the channel mouths, and the
+detailed route did not converge there. The columns leave the core open in
+the middle, which took 14% off the global-routed wire length.
 
 7.4 Spine
 ---------

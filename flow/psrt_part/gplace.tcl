@@ -91,6 +91,16 @@ foreach net [lsort -unique $old_nets] {
 }
 
 # -----------------------------------------------------------------------------
+# Port buffers
+# -----------------------------------------------------------------------------
+
+# Every port except the clock meets one buffer. buffer_ports skips inputs
+# under case analysis, so scan_en gets its buffer by name.
+buffer_ports -inputs -outputs
+insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net scan_en \
+  -buffer_name scan_en_buffer -net_name scan_en_buffered
+
+# -----------------------------------------------------------------------------
 # Repair
 # -----------------------------------------------------------------------------
 

@@ -46,7 +46,9 @@ global_route -end_incremental -allow_congestion \
 
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 5 -repair_tns 100 -verbose
-repair_timing -hold -hold_margin 10 -verbose
+# The register files' write data miss hold at FF by 6 ps after the detailed
+# route with a margin of 10 ps here (run P8B), so the margin is 25 ps.
+repair_timing -hold -hold_margin 25 -verbose
 global_route -start_incremental
 detailed_placement
 

@@ -33,30 +33,30 @@ if {[llength [dict keys $banks]] != 2} {
 }
 
 # -----------------------------------------------------------------------------
-# Band in the middle
+# Columns at the side edges
 # -----------------------------------------------------------------------------
 
-# The macro pins are on the west edge in R0. Each queue's banks stand on
-# either side of a channel that holds its queue logic, with the pin edges
-# facing into it: the outer bank flush with the core edge, so that no short
-# row without taps is left beside it. The channel leaves more than 14 um of
-# row between the keep-outs, enough for taps.
+# Each queue's two banks are stacked in one column against a side edge,
+# queue 0 in the west and queue 1 in the east, with the pin edges facing
+# the core. The macros block M1 to M4, and in a band across the middle
+# (runs P3 to P8) they cut every horizontal track and funnelled the
+# queue wires through the channels between the banks, where detailed
+# routing stalled. The columns leave the middle of the core open and
+# centred on its height.
 set macro_width  8.36
 set macro_height 33.6
-set channel      20.088
 set row_pair     0.54
 
-set band_y [expr {$core_y0 + round(($core_y1 - $core_y0 - $macro_height) / 2 / $row_pair) * $row_pair}]
+set column_y [expr {$core_y0 + round(($core_y1 - $core_y0 - 2 * $macro_height) / 2 / $row_pair) * $row_pair}]
+set upper_y  [expr {$column_y + $macro_height}]
 
-set queue0_outer $core_x0
-set queue0_inner [expr {$core_x0 + $macro_width + $channel}]
-set queue1_outer [expr {$core_x1 - $macro_width}]
-set queue1_inner [expr {$core_x1 - 2 * $macro_width - $channel}]
+set west_x $core_x0
+set east_x [expr {$core_x1 - $macro_width}]
 
-place_macro -macro_name [dict get $banks 0 0] -location [list $queue0_outer $band_y] -orientation MY
-place_macro -macro_name [dict get $banks 0 1] -location [list $queue0_inner $band_y] -orientation R0
-place_macro -macro_name [dict get $banks 1 0] -location [list $queue1_outer $band_y] -orientation R0
-place_macro -macro_name [dict get $banks 1 1] -location [list $queue1_inner $band_y] -orientation MY
+place_macro -macro_name [dict get $banks 0 0] -location [list $west_x $upper_y]  -orientation MY
+place_macro -macro_name [dict get $banks 0 1] -location [list $west_x $column_y] -orientation MY
+place_macro -macro_name [dict get $banks 1 0] -location [list $east_x $upper_y]  -orientation R0
+place_macro -macro_name [dict get $banks 1 1] -location [list $east_x $column_y] -orientation R0
 
 # -----------------------------------------------------------------------------
 # Keep-outs and taps
