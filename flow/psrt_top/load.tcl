@@ -21,12 +21,23 @@ source $platform/setRC.tcl
 
 set block [ord::get_db_block]
 
-# Partition that serves core link k, found from the net of core<k>_valid
+# Partition that serves core link k, found from the net of core<k>_valid,
+# through the port buffer once placement has inserted it
 proc partition_of_core {k} {
   set net [[$::block findBTerm core${k}_valid] getNet]
   foreach iterm [$net getITerms] {
-    if {[[[$iterm getInst] getMaster] getName] eq "psrt_part"} {
-      return [$iterm getInst]
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] getName] eq "psrt_part"} {
+      return $inst
+    }
+    if {![string match BUF* [[$inst getMaster] getName]]} continue
+    foreach output [$inst getITerms] {
+      if {![$output isOutputSignal]} continue
+      foreach load [[$output getNet] getITerms] {
+        if {[[[$load getInst] getMaster] getName] eq "psrt_part"} {
+          return [$load getInst]
+        }
+      }
     }
   }
   error "no psrt_part instance on core${k}_valid"

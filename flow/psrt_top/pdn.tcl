@@ -37,9 +37,12 @@ add_pdn_connect -grid top -layers {M6 M7} -cut_pitch {0.34 0.08}
 # Partitions
 # ----------------------------------------------------------------------------
 
-# The partition supply pins are its M5 straps, joined to the M6 straps above
+# The partition supply pins are its M5 straps, joined to the M6 straps above.
+# The halo stops 0.18 um short of the nearest row edge. At 1.08 um it ended
+# exactly on the spine's outer rails, which then got no via to M5 and
+# dropped 4.8% on VSS (run T9S).
 define_pdn_grid -name partition -voltage_domains CORE -macro -cells psrt_part \
-  -halo {1.0 1.08 1.0 1.08}
+  -halo {1.0 0.9 1.0 0.9}
 add_pdn_connect -grid partition -layers {M5 M6}
 
 pdngen

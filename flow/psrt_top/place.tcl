@@ -15,6 +15,9 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 # At a target density of 0.60 the placer diverges (GPL-0305) on this netlist
 global_placement -timing_driven -density 0.70 -pad_left 1 -pad_right 1
 
+# Every port except the clocks meets one buffer
+buffer_ports -inputs -outputs
+
 # Window wires cross up to half the die, so long nets are buffered every 40 um
 estimate_parasitics -placement
 repair_design -max_wire_length 40 -slew_margin 20
