@@ -48,7 +48,7 @@ PART_STAGE = PART_BUILD=$(PART_BUILD) PART_THREADS=$(PART_THREADS) \
 
 synth-part: $(PART_BUILD)/synth.v
 
-$(PART_SYNTH)/1_synth.odb: $(PART_RTL) $(PART_SDC) $(PART_SCRIPTS)/config.mk
+$(PART_SYNTH)/1_synth.odb: $(PART_RTL) $(PART_SDC) $(PART_SCRIPTS)/config.mk $(PART_SCRIPTS)/synth_arrays.tcl
 	$(PART_ORFS) synth
 
 # The later stages work on a flat netlist, because the resizer cannot buffer

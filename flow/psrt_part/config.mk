@@ -33,3 +33,7 @@ export ASAP7_USE_VT            = LVT RVT SLVT
 # better from gates
 export ADDER_MAP_FILE          =
 export ABC_CLOCK_PERIOD_IN_PS  = 1250
+
+# Register arrays become flops before synthesis, so that every word keeps
+# its RTL name (end_q[31]) and is not folded into a wide memory word
+export SYNTH_CANONICALIZE_TCL  = $(PART_ROOT)/flow/psrt_part/synth_arrays.tcl
