@@ -125,7 +125,10 @@ the run, not in this table.
      - The token waits on its owner while the owner's queue is empty and
        the bin is open.
      - ``test=latency`` starting with the token waiting on an empty owner
-       queue
+       queue. The same run sends chains of batches of one to four records
+       into empty queues of both slots with gaps of up to two cycles, and
+       sweeps the beat spacing of batches that arrive while the slot waits
+       on them.
    * - S1
      - The splice cannot see where the next run ends. Core 0 holds one
        record of tag 0, one of tag 1 and two of tag 3, and core 1 holds
@@ -137,7 +140,10 @@ the run, not in this table.
        next run from one window.
      - ``model/psrt_pipeline.m`` from this state. ``test=short``
        and ``test=consecutive`` with short runs of one core around another
-       core's batch, also with one slot alone.
+       core's batch, also with one slot alone. ``test=consecutive`` also
+       fills the run list of core 0 with batches of one record and starts
+       the next bin with two such batches in the beat that reaches the
+       last entries.
    * - S2
      - Per-slot ready cannot be obeyed within the link budgets. Ready
        reaches the core at about 715 ps into the cycle, and valid must be

@@ -270,8 +270,10 @@ cycle in which its core beat transfers:
 
 Such a record leaves on the replay link at most 9 cycles after its core
 beat transfers, counting the cycle of the core transfer as 0 and the cycle
-of the replay transfer as the latency. The design gives 6 cycles, and 7
-when the other slot holds the link in the splice cycle.
+of the replay transfer as the latency. With both queues empty and the
+link free the design gives 6 cycles. Batches of one to four records sent
+back to back into both slots took up to 8 cycles in the testbench
+(``test=latency``).
 
 6. Reset
 ========

@@ -17,6 +17,7 @@ module psrt_core_agent #(
   import psrt_stim_pkg::*;
 
   logic [1:0] granted;
+  int         sent [2];
 
   initial begin
     valid = 1'b0;
@@ -25,6 +26,7 @@ module psrt_core_agent #(
     last = 1'b0;
     data = 64'd0;
     granted = 2'b00;
+    sent = '{-1000, -1000};
   end
 
   always @(negedge gpu_clk) begin
@@ -44,7 +46,8 @@ module psrt_core_agent #(
 
       // Beat decided from the grant of the previous cycle
       for (int s = 0; s < 2; s++)
-        if (granted[s] && model.beats[CORE][s].size() != 0 && model.gate_open(model.beats[CORE][s][0].gate)) begin
+        if (granted[s] && model.beats[CORE][s].size() != 0 && model.gate_open(model.beats[CORE][s][0].gate)
+            && model.cycle - sent[s] > model.beats[CORE][s][0].gap) begin
           if (model.beats[CORE][s][0].urgent && !urgent) begin
             urgent = 1;
             choice = s;
@@ -63,6 +66,7 @@ module psrt_core_agent #(
         last <= beat.last;
         data <= beat.data;
         model.core_beat(CORE, choice, beat);
+        sent[choice] = model.cycle;
       end else begin
         valid <= 1'b0;
         slot <= 1'(stim.range(0, 1));

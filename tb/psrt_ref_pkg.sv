@@ -4,9 +4,10 @@
 package psrt_ref_pkg;
 
   localparam int END_MARK = -1;
-  // The reset is asserted at once and one register distributes it, so the
-  // registered ports are low two edges after rst_n falls
-  localparam int RESET_SETTLE = 2;
+  // The interface definition, section 6, allows the ports four cycles after
+  // the fall of rst_n before they must be low. The fall lies in cycle
+  // reset_cycle, and model.cycle counts rising edges.
+  localparam int RESET_SETTLE = 4;
   localparam int DST_READY_RISE = 6;
   localparam int CORE_READY_RISE = 13;
   localparam int GRANT_RECORD_LIMIT = 496;
@@ -36,6 +37,7 @@ package psrt_ref_pkg;
     bit        urgent;
     bit [63:0] data;
     gate_t     gate;
+    int        gap;
   } beat_t;
 
   typedef struct packed {

@@ -20,6 +20,7 @@ package psrt_stim_pkg;
     int          p_single;
     int          p_separate_last;
     int          p_core_idle;
+    int          gap_max;
     int          p_dst_idle;
     int          rp_mode;
     int          p_rp_ready;
@@ -98,6 +99,7 @@ package psrt_stim_pkg;
       p_single = 10;
       p_separate_last = 20;
       p_core_idle = 0;
+      gap_max = 0;
       p_dst_idle = 0;
       rp_mode = 0;
       p_rp_ready = 100;
@@ -377,6 +379,7 @@ package psrt_stim_pkg;
         i += take;
         beat.last = i == count && !separate;
         beat.urgent = urgent;
+        beat.gap = gap_max > 0 ? range(0, gap_max) : 0;
         beat.gate = first ? first_gate : open_gate();
         if (beat.last)
           beat.gate = merge(beat.gate, end_gate);
@@ -390,6 +393,7 @@ package psrt_stim_pkg;
         beat.keep = 2'b00;
         beat.last = 1;
         beat.urgent = urgent;
+        beat.gap = gap_max > 0 ? range(0, gap_max) : 0;
         beat.data = {next(), next()};
         beat.gate = first ? merge(first_gate, end_gate) : end_gate;
         if (index == later_beat)
@@ -795,6 +799,107 @@ package psrt_stim_pkg;
       p_separate_last = 50;
       model.measure_latency = 1;
       emit_beats();
+      add_trickle_chains();
+      add_arrival_cases();
+    endfunction
+
+    // Sets the gap before each of the last beats that core_beats queued
+    function void space_beats(int core, int slot, int gaps [$]);
+      int first = model.beats[core][slot].size() - gaps.size();
+      foreach (gaps[i])
+        model.beats[core][slot][first + i].gap = gaps[i];
+    endfunction
+
+    // Arrival cases on both slots, each bin started by core 0 after the
+    // previous bin has left, with its beat spacing swept over the bins.
+    // Case A: core 0 sends batches T1 and T2 of one record in one beat,
+    // then batch T3 of three records, so the slot can take T1 and T2 in one
+    // pop and reaches T3 at each step of its arrival. Case B: core 3
+    // holds batch P while core 0 sends batch T of three records and batch
+    // T' of six at one beat every seven cycles. Core 5 owns one record
+    // between them. The hold is swept, so the pop that ends T meets each
+    // step of the arrival of T'.
+    function void add_arrival_cases();
+      int done [2];
+      int base;
+      int counts [$];
+      int single = p_single;
+      int separate = p_separate_last;
+      int owners [6] = '{3, 0, 0, 0, 5, 0};
+      done[0] = model.bin_list[0].size();
+      done[1] = model.bin_list[1].size();
+      base = new_pass(6, 0);
+      foreach (owners[i])
+        owner_abs[(base + i) % 4096] = owners[i];
+      void'(retire(base, after_bins(done[0], done[1], 2)));
+      announce(base, 6, open_gate());
+      p_single = 0;
+      p_separate_last = 100;
+      for (int b = 0; b < 25; b++)
+        for (int s = 0; s < 2; s++) begin
+          psrt_bin bin;
+          gate_t start;
+          counts = b < 16 ? '{0, 1, 1, 3, 0, 0} : '{4, 3, 0, 0, 1, 6};
+          bin = add_bin(s, 8'hff, base, counts, 8'h00);
+          start = after_bins(s == 0 ? bin.seq : 0, s == 1 ? bin.seq : 0, 2);
+          for (int k = 0; k < 8; k++) begin
+            gate_t first = open_gate();
+            if (k == 0)
+              first = start;
+            if (k == 3 && b >= 16)
+              first = after_bins(s == 0 ? bin.seq : 0, s == 1 ? bin.seq : 0, 10 + 2 * (b - 16));
+            core_beats(k, s, bin.plan[k], first, open_gate(), 0, -1, open_gate());
+          end
+          if (b < 16)
+            space_beats(0, s, '{0, b % 4, 2 + b / 4, 0});
+          else
+            space_beats(0, s, '{0, 6, 6, 6, 6, 6});
+        end
+      p_single = single;
+      p_separate_last = separate;
+    endfunction
+
+    // Trickle chains: one core owns a chain of consecutive batches of one to
+    // four records and sends it on both slots into its empty queues, one beat
+    // at a time with gaps of up to two cycles, after the previous bin of the
+    // slot has left. The slots take the records on arrival, so batch ends
+    // meet every pop count and the slots alternate on the link.
+    function void add_trickle_chains();
+      int tags = 64;
+      int done [2];
+      int base;
+      int single = p_single;
+      int separate = p_separate_last;
+      done[0] = model.bin_list[0].size();
+      done[1] = model.bin_list[1].size();
+      base = new_pass(tags, 0);
+      for (int i = 0; i < tags; i++)
+        owner_abs[(base + i) % 4096] = i / 8;
+      void'(retire(base, after_bins(done[0], done[1], 2)));
+      announce(base, tags, open_gate());
+      p_single = 50;
+      p_separate_last = 50;
+      for (int b = 0; b < 48; b++) begin
+        int core = b % 8;
+        int length = range(3, 8);
+        int counts [$];
+        fill_counts(counts, 8 * core + length, 0);
+        for (int s = 0; s < 2; s++) begin
+          psrt_bin bin;
+          for (int i = 8 * core; i < 8 * core + length; i++)
+            counts[i] = range(1, 4);
+          bin = add_bin(s, 8'hff, base, counts, 8'h00);
+          for (int k = 0; k < 8; k++) begin
+            gap_max = k == core ? 2 : 0;
+            core_beats(k, s, bin.plan[k],
+                       k == core ? after_bins(s == 0 ? bin.seq : 0, s == 1 ? bin.seq : 0, range(1, 6)) : open_gate(),
+                       open_gate(), 0, -1, open_gate());
+          end
+        end
+      end
+      gap_max = 0;
+      p_single = single;
+      p_separate_last = separate;
     endfunction
 
     // Long runs of one core over consecutive batches, and the batch change of two cores.
@@ -840,6 +945,46 @@ package psrt_stim_pkg;
       add_solo_cases();
       add_loose_pairs();
       add_chain_cases();
+      add_fill_chains();
+    endfunction
+
+    // Core 0 fills its run list on slot 0 while core 2 holds the first batch
+    // of a bin. Its list for that bin holds 26 to 29 batches of one record,
+    // and its list for the next bin starts with batches x and y of one
+    // record in one beat, so that beat lands at the far end of a full list.
+    // The next bin then starts with x as the token batch and y as its next
+    // run, followed by four batches of four records of core 0.
+    function void add_fill_chains();
+      for (int phase = 0; phase < 4; phase++) begin
+        int counts [$];
+        int base;
+        int lead = 26 + phase;
+        int done [2];
+        gate_t first [8];
+        gate_t last [8];
+        done[0] = model.bin_list[0].size();
+        done[1] = model.bin_list[1].size();
+        base = new_pass(lead + 7, 0);
+        owner_abs[base % 4096] = 2;
+        for (int i = 1; i < lead + 7; i++)
+          owner_abs[(base + i) % 4096] = 0;
+        void'(retire(base, after_bins(done[0], done[1], 2)));
+        announce(base, lead + 7, open_gate());
+        open_gates(first);
+        open_gates(last);
+        first[0] = after_bins(done[0], done[1], 2);
+        first[2] = after_bins(done[0], done[1], 150);
+        fill_counts(counts, lead + 1, 1);
+        counts[0] = 4;
+        void'(directed_bin(0, 8'hff, base, counts, first, last, 8'h00));
+        open_gates(first);
+        fill_counts(counts, lead + 7, 0);
+        counts[lead + 1] = 1;
+        counts[lead + 2] = 1;
+        for (int i = lead + 3; i < lead + 7; i++)
+          counts[i] = 4;
+        void'(directed_bin(0, 8'hff, base, counts, first, last, 8'h00));
+      end
     endfunction
 
     // Both slots loaded with batches of four to eight records over all cores,
