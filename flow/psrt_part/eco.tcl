@@ -90,4 +90,33 @@ puts "eco: $swapped cells changed flavor"
 
 report_corners eco-after
 report_vt_mix eco
-save_stage 5_3_eco
+
+# -----------------------------------------------------------------------------
+# Swaps on the routed database
+# -----------------------------------------------------------------------------
+
+# The swaps are applied to a fresh copy of the routed database, because
+# ending the global router's incremental mode took the wires off every net
+# of a swapped cell (503 open nets after 177 swaps in run P12). A swap
+# within one footprint needs no new wire.
+set routed [odb::dbDatabase_create]
+odb::read_db $routed $build/5_2_droute.odb
+set routed_block [[$routed getChip] getBlock]
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {$master eq [lindex [dict get $before [$inst getName]] 0]} continue
+  set copy [$routed_block findInst [$inst getName]]
+  if {$copy eq "NULL" || ![$copy swapMaster [$routed findMaster $master]]} {
+    error "eco: [$inst getName] could not take $master in the routed database"
+  }
+}
+set unrouted 0
+foreach net [$routed_block getNets] {
+  if {![$net isSpecial] && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [$net getWire] eq "NULL"} {
+    incr unrouted
+  }
+}
+if {$unrouted > 0} {
+  error "eco: $unrouted nets without wires in the routed database"
+}
+odb::write_db $routed $build/5_3_eco.odb

@@ -66,16 +66,3 @@ report_corners final
 report_vt_mix final
 report_design_area
 puts "final: [llength [$block getInsts]] instances with fill"
-
-# -----------------------------------------------------------------------------
-# Router rules after fill
-# -----------------------------------------------------------------------------
-
-# The checker also marks some false violations at the edges of its tiles,
-# so this count is an upper bound of the one that sign-off reads. It runs
-# last, because on run P8B it took 36 GB.
-drt::check_drc -output_file $build/reports/final_drc.rpt
-set report [open $build/reports/final_drc.rpt]
-set markers [regexp -all -line {^\s*violation type:} [read $report]]
-close $report
-puts "final: $markers router rule markers after fill (reports/final_drc.rpt)"

@@ -38,11 +38,13 @@ foreach inst [$block getInsts] {
 
 # Changed nets are estimated from their global routes, the others keep the
 # extracted values. The margins cover the difference after the new route,
-# which was 28 ps of setup and 6.4 ps of hold in run T9R.
+# which was 28 ps of setup and 6.4 ps of hold in run T9R. The repair sizes
+# and swaps cells only: rebuffering stopped with RSZ-0074 on a buffered net
+# whose global route reached one of its four pins (run T12), and in run
+# T9R it had added 10 buffers against 419 resized cells.
 global_route -start_incremental -allow_congestion
-
 repair_timing -setup -setup_margin 30 -repair_tns 100 -max_passes 200 \
-  -sequence "sizeup,swap,vt_swap,buffer" -skip_gate_cloning -verbose
+  -sequence "sizeup,swap,vt_swap" -skip_gate_cloning -verbose
 repair_timing -hold -hold_margin 15 -verbose
 
 # Only new and resized cells move in legalization
