@@ -38,14 +38,19 @@ report_corners groute-first
 # Repair on routed wires
 # -----------------------------------------------------------------------------
 
-repair_design -verbose
+# Routed nets from the input stage to both register file columns came out
+# up to 30 ps over the 320 ps slew limit (88 pins in run P12E), with none
+# over it at this stage, so slew is repaired with a margin here.
+repair_design -slew_margin 15 -verbose
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -allow_congestion \
   -congestion_report_file $build/reports/groute_congestion.rpt
 
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin 5 -repair_tns 100 -verbose
+# Four window outputs missed their budget by up to 5.6 ps after the route
+# and the flavor ECO (run P12E), so the setup margin is 15 ps.
+repair_timing -setup -setup_margin 15 -repair_tns 100 -verbose
 # The register files' write data miss hold at FF by 6 ps after the detailed
 # route with a margin of 10 ps here (run P8B), so the margin is 25 ps.
 repair_timing -hold -hold_margin 25 -verbose
