@@ -64,7 +64,26 @@ P8C     ``psrt_part`` droute    stopped  n/a       n/a      n/a         n/a    n
 T9S     ``psrt_top``  final     -32.1    -1,080    -8.4     0           0      81,126 um2   a96f1b6
 T11     ``psrt_top``  cts       -12.5    n/a       +10.0    not run     n/a    n/a          4090d7d
 T11     ``psrt_top``  groute    +0.1     0         +10.1    0           n/a    n/a          4090d7d
+P11     ``psrt_part`` dplace    -31.2    -320.8    n/a      not run     n/a    5,878 um2    65f844c
+P11     ``psrt_part`` groute    -13.9    -373.3    +23.9    0           n/a    6,289 um2    65f844c
+P11     ``psrt_part`` droute    stopped  n/a       n/a      0           28,528 n/a          65f844c
+P12     ``psrt_part`` dplace    -28.1    -1,906    n/a      not run     n/a    5,889 um2    e83defc
+P12     ``psrt_part`` cts       -10.5    -102.2    +10.0    not run     n/a    n/a          e83defc
+P12     ``psrt_part`` groute    -17.0    -390.2    +24.0    0           n/a    6,297 um2    e83defc
+P12     ``psrt_part`` droute    -46.4    -2,485    +18.6    0           0      6,297 um2    e83defc
+P12     ``psrt_part`` final     -5.1     -14.6     +4.9     0           0      6,297 um2    e83defc
+T12     ``psrt_top``  place     +0.7     0         not read not run     n/a    80,954 um2   f1e19cf
+T12     ``psrt_top``  cts       -9.5     n/a       +10.0    not run     n/a    81,083 um2   f1e19cf
+T12     ``psrt_top``  groute    +0.1     n/a       +10.0    0           n/a    81,085 um2   f1e19cf
+T12     ``psrt_top``  droute    -89.7    -1,589    +6.2     0           0      81,085 um2   f1e19cf
 ======= ============= ========= ======== ========= ======== =========== ====== ============ ===========
+
+P11, P12 and P12E are described in record ``part_route_p11.rst``. P12E is
+P12's routed database taken through the ECO of 25ee638, which applies the
+swaps to a copy of the routed database, and the final stage again. T12
+was built from its synthesis against P8B's LEF and views, with the grid,
+port buffers and repair of f1e19cf and 25ee638 (record
+``top_route_t12.rst``).
 
 T9S is no new flow run: it is T9R's final top, with its GDS merged with
 P8B's and timed and signed off against P8B's views (``flow/psrt_top/views.tcl``,
