@@ -42,7 +42,8 @@ the run, not in this table.
        pop registered at the partition pin the refill loop holds 12
        records, which leaves one word pair of slack.
      - ``model/psrt_pipeline.m`` with splits of 1, 2 and 3 and odd tails.
-       ``test=workload`` with odd batch starts.
+       ``test=workload`` with odd batch starts. ``test=latency`` with a
+       batch that starts at lane 1 while its later records still arrive.
    * - R2
      - The skip cannot see the token owner's next batch. Batches t and t+2
        belong to core A and t+1 is empty. A's run of t is longer than its
@@ -128,7 +129,8 @@ the run, not in this table.
        queue. The same run sends chains of batches of one to four records
        into empty queues of both slots with gaps of up to two cycles, and
        sweeps the beat spacing of batches that arrive while the slot waits
-       on them.
+       on them. It also starts bins with a batch of one record followed by
+       an open batch of the same core, whose last record arrives later.
    * - S1
      - The splice cannot see where the next run ends. Core 0 holds one
        record of tag 0, one of tag 1 and two of tag 3, and core 1 holds

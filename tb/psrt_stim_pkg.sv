@@ -4,6 +4,10 @@
 package psrt_stim_pkg;
   import psrt_ref_pkg::*;
 
+  localparam int PAUSE_CASES = 20;
+  localparam int PAUSE_HOLD  = 20;
+  localparam int TAIL_CASES  = 4;
+
   class psrt_stim;
     int unsigned state;
     int          next_id;
@@ -84,6 +88,8 @@ package psrt_stim_pkg;
     int          loose_count;
     int          chain_first [2];
     int          chain_count;
+    int          pause_bin [PAUSE_CASES];
+    int          tail_bin [TAIL_CASES];
 
     function new(int seed);
       state = 32'h9e37_79b9 ^ (seed * 32'h85eb_ca6b);
@@ -150,6 +156,10 @@ package psrt_stim_pkg;
       loose_count = 0;
       chain_first = '{-1, -1};
       chain_count = 0;
+      foreach (pause_bin[b])
+        pause_bin[b] = -1;
+      foreach (tail_bin[b])
+        tail_bin[b] = -1;
     endfunction
 
     // ------------------------------------------------------------------------
@@ -801,6 +811,94 @@ package psrt_stim_pkg;
       emit_beats();
       add_trickle_chains();
       add_arrival_cases();
+      add_pause_cases();
+      add_tail_cases();
+    endfunction
+
+    // Pause cases on slot 0 with slot 1 idle. Each case is a lead-in bin, in
+    // which core 2 holds batch S while core 1 queues batch L of five records
+    // of the next bin and core 0 the first six (or, in single beats, five)
+    // records of batch X. The next bin starts with L, and the beat that ends
+    // L has room for three records of X. The rest of X follows in a held beat
+    // whose arrival is swept across that beat, so X is taken while some of
+    // its records are still on their way to the window.
+    function void add_pause_cases();
+      int done [2];
+      int base;
+      int counts [$];
+      int single = p_single;
+      int separate = p_separate_last;
+      done[0] = model.bin_list[0].size();
+      done[1] = model.bin_list[1].size();
+      base = new_pass(3, 0);
+      owner_abs[base % 4096] = 2;
+      owner_abs[(base + 1) % 4096] = 1;
+      owner_abs[(base + 2) % 4096] = 0;
+      void'(retire(base, after_bins(done[0], done[1], 2)));
+      announce(base, 3, open_gate());
+      p_separate_last = 0;
+      for (int b = 0; b < PAUSE_CASES; b++) begin
+        psrt_bin lead;
+        psrt_bin bin;
+        bit split = b % 2 == 1;
+        counts = '{4};
+        lead = add_bin(0, 8'hff, base, counts, 8'h00);
+        counts = '{0, 5, 9};
+        bin = add_bin(0, 8'hff, base, counts, 8'h00);
+        pause_bin[b] = bin.seq;
+        for (int k = 0; k < 8; k++) begin
+          p_single = 0;
+          core_beats(k, 0, lead.plan[k], k == 2 ? after_bins(lead.seq, done[1], PAUSE_HOLD) : open_gate(),
+                     open_gate(), 0, -1, open_gate());
+          p_single = k == 0 && split ? 100 : 0;
+          core_beats(k, 0, bin.plan[k], after_bins(lead.seq, done[1], 2), open_gate(), 0,
+                     k == 0 ? (split ? 5 : 3) : -1, after_bins(lead.seq, done[1], PAUSE_HOLD + 4 + b / 2));
+        end
+      end
+      p_single = single;
+      p_separate_last = separate;
+    endfunction
+
+    // Open-tail cases on slot 1 with slot 0 idle. A lead-in bin holds the
+    // slot while core 0 queues batch A of one record and the first three
+    // records of batch B, and core 1 queues batch C. The next bin starts
+    // with A, which the slot takes alone before the batch after it is known,
+    // so B becomes the head run while it is still open. The last record of
+    // B follows later and must leave ahead of C.
+    function void add_tail_cases();
+      int done [2];
+      int base;
+      int counts [$];
+      int single = p_single;
+      int separate = p_separate_last;
+      done[0] = model.bin_list[0].size();
+      done[1] = model.bin_list[1].size();
+      base = new_pass(4, 0);
+      owner_abs[base % 4096] = 2;
+      owner_abs[(base + 1) % 4096] = 0;
+      owner_abs[(base + 2) % 4096] = 0;
+      owner_abs[(base + 3) % 4096] = 1;
+      void'(retire(base, after_bins(done[0], done[1], 2)));
+      announce(base, 4, open_gate());
+      p_single = 0;
+      p_separate_last = 0;
+      foreach (tail_bin[b]) begin
+        psrt_bin lead;
+        psrt_bin bin;
+        counts = '{4};
+        lead = add_bin(1, 8'hff, base, counts, 8'h00);
+        counts = '{0, 1, 4, 4};
+        bin = add_bin(1, 8'hff, base, counts, 8'h00);
+        tail_bin[b] = bin.seq;
+        for (int k = 0; k < 8; k++) begin
+          core_beats(k, 1, lead.plan[k], k == 2 ? after_bins(done[0], lead.seq, PAUSE_HOLD) : open_gate(),
+                     open_gate(), 0, -1, open_gate());
+          core_beats(k, 1, bin.plan[k], after_bins(done[0], lead.seq, 2), open_gate(), 0,
+                     k == 0 ? 2 : -1, after_bins(done[0], bin.seq, 20 + 4 * b));
+        end
+      end
+      p_single = single;
+      p_separate_last = separate;
     endfunction
 
     // Sets the gap before each of the last beats that core_beats queued
@@ -1427,6 +1525,10 @@ package psrt_stim_pkg;
     function void check_cases();
       case (run_name)
         "full":        check_turns();
+        "latency": begin
+          check_pause_cases();
+          check_tail_cases();
+        end
         "retire":      check_token_cases();
         "empty":       check_ended_case();
         "wrap": begin
@@ -1521,6 +1623,55 @@ package psrt_stim_pkg;
         if (bin.end_cycle[k] >= edge_cycle)
           model.fail($sformatf("C4: core %0d ended bin %0d at %0d, not before core 1", k, edge_bin, bin.end_cycle[k]));
       $display("C4: CORE_EN and the final end of slot 0 bin %0d both at cycle %0d", edge_bin, edge_cycle);
+    endfunction
+
+    // Pause cases: the beat that ends L carries exactly three records of X,
+    // and over the sweep the held beat of X arrives from six or more cycles
+    // before that beat up to the cycle before it or later.
+    function void check_pause_cases();
+      int earliest = 1 << 30;
+      int latest = -(1 << 30);
+      foreach (pause_bin[b]) begin
+        psrt_bin bin;
+        int start;
+        int offset;
+        int lanes [$];
+        int cycles [$];
+        if (!case_left(0, pause_bin[b], "pause case"))
+          return;
+        bin = model.bin_list[0][pause_bin[b]];
+        start = 0;
+        while (tag_of(bin.expected[start]) != tag_of(bin.expected[bin.expected.size() - 1]))
+          start++;
+        offset = bin.arrival[0][b % 2 == 1 ? 5 : 6] - bin.leave[start - 1];
+        if (bin.beat_of[start] != bin.beat_of[start - 1] || bin.beat_of[start + 2] != bin.beat_of[start - 1]
+            || bin.beat_of[start + 3] == bin.beat_of[start - 1]) begin
+          beat_shape(bin, lanes, cycles);
+          model.fail($sformatf("pause case %0d: the beat that ends L does not carry three records of X, beats%s",
+                               b, shape_text(lanes, cycles)));
+        end
+        if (offset < earliest)
+          earliest = offset;
+        if (offset > latest)
+          latest = offset;
+      end
+      $display("pause cases: rest of X arrived %0d to %0d cycles after the beat that ends L", earliest, latest);
+      if (earliest > -6 || latest < -1)
+        model.fail($sformatf("pause cases: rest of X arrived only %0d to %0d cycles after the beat that ends L", earliest, latest));
+    endfunction
+
+    // Open-tail cases: A left in a beat of its own, and the first record of
+    // B left before its last record reached the block.
+    function void check_tail_cases();
+      foreach (tail_bin[b]) begin
+        psrt_bin bin;
+        if (!case_left(1, tail_bin[b], "open-tail case"))
+          return;
+        bin = model.bin_list[1][tail_bin[b]];
+        if (bin.beat_of[0] == bin.beat_of[1] || bin.leave[1] >= bin.arrival[0][4])
+          model.fail($sformatf("open-tail case %0d: A left at cycle %0d, B from %0d, last record of B arrived at %0d",
+                               b, bin.leave[0], bin.leave[1], bin.arrival[0][4]));
+      end
     endfunction
 
     // C6: core 0 ended, then core 1 sent, then core 0 sent its next bin, then
