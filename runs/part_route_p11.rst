@@ -116,3 +116,53 @@ The router's own rule check after fill (``drt::check_drc``) was killed by
 the kernel at 44 GB on this 47 GB machine, after the final database, DEF
 and netlist had been written. It was taken out of the final stage, because
 sign-off's DRC covers the same layout.
+
+6. Flavor ECO and Open Nets
+===========================
+
+P12's first sign-off run found 503 of 42,931 nets open, for example
+``g_queue[0].u_queue.u_runs._06358_ (..._17023_/A on M1 at 31.248 57.978
+um does not reach ..._13888_/A)``, although the router had ended without a
+violation. A comparison of ``5_2_droute.odb`` and ``5_3_eco.odb`` showed
+that exactly 503 nets had lost their wires in the ECO stage, which are the
+nets of the 177 swapped cells: ending the global router's incremental mode
+takes the wires off every net that the swaps touched. P8B's 298 open nets
+after 93 swaps had the same cause and had been put down to the bounded
+route. The ECO now applies its swaps to a fresh copy of the routed
+database and stops if any net of two or more pins is left without wires
+(0 in run P12E, 503 when the check is run on P12's ECO database).
+
+7. Sign-off of P12E
+===================
+
+The full ``signoff`` run on P12E (scripts, RTL and testbench of 94d55f8,
+excerpt in ``signoff_p12e.txt``) ends ``SIGNOFF OPEN psrt_part (not signed
+off): 23 passed; open: mutants, slack, electrical``. Routing, DRC, LVS,
+parasitics, gate-level simulation from every start, the RTL match, IR drop
+and hold at every corner pass.
+
+=============================== =======================================
+Figure                          P12E (sign-off)
+=============================== =======================================
+Setup WNS, func                 SS -5.6 ps (4 of 148 output endpoints,
+                                TNS -16.8 ps), TT +60.6 ps, FF +96.9 ps
+Hold WNS, func and shift        SS +48.8 ps, TT +30.0 ps, FF +17.6 ps
+Setup WNS, shift                SS +5.30 ns
+Slew                            88 pins over 320 ps at SS, worst 349.9 ps
+Cells                           38,251 synthesized, 42,923 placed
+Utilization                     67.1%, cell area 5,137.5 um2
+Wire length                     317,562 um, 604,220 vias
+Clock latency, skew             162.1 ps, 20.6 ps (SS)
+IR drop                         0.39% (2.7 mV)
+Power                           42.9 mW, register files 33.7 mW
+Mutants                         22 of 30 with this testbench
+=============================== =======================================
+
+8. Open
+=======
+
+- Setup on four window outputs (-5.6 ps) and slew on 88 pins (349.9 ps):
+  the global-route stage now repairs with margins (8fb3a58), which needs
+  a new route from the tree stage.
+- The top is to be built against P12E's LEF and views (record
+  ``top_route_t12.rst``).

@@ -76,6 +76,8 @@ T12     ``psrt_top``  place     +0.7     0         not read not run     n/a    8
 T12     ``psrt_top``  cts       -9.5     n/a       +10.0    not run     n/a    81,083 um2   f1e19cf
 T12     ``psrt_top``  groute    +0.1     n/a       +10.0    0           n/a    81,085 um2   f1e19cf
 T12     ``psrt_top``  droute    -89.7    -1,589    +6.2     0           0      81,085 um2   f1e19cf
+P12E    ``psrt_part`` final     -5.6     -16.8     +17.6    0           0      6,297 um2    25ee638
+T12     ``psrt_top``  final     -67.4    -799.1    +9.7     0           1      81,139 um2   25ee638
 ======= ============= ========= ======== ========= ======== =========== ====== ============ ===========
 
 P11, P12 and P12E are described in record ``part_route_p11.rst``. P12E is
@@ -83,7 +85,9 @@ P12's routed database taken through the ECO of 25ee638, which applies the
 swaps to a copy of the routed database, and the final stage again. T12
 was built from its synthesis against P8B's LEF and views, with the grid,
 port buffers and repair of f1e19cf and 25ee638 (record
-``top_route_t12.rst``).
+``top_route_t12.rst``). The final rows of P12E and T12 are sign-off's
+figures, T12's against P12E's views, with one routing marker that the
+detailed router did not report.
 
 T9S is no new flow run: it is T9R's final top, with its GDS merged with
 P8B's and timed and signed off against P8B's views (``flow/psrt_top/views.tcl``,
@@ -135,4 +139,12 @@ Record                     Decision
                            partition (T11, +0.1 ps at global route)
 ``signoff_p8b.txt``        First full sign-off run of the partition (P8B)
 ``signoff_t9s.txt``        First full sign-off run of the top (T9S)
+``part_route_p11.rst``     Register files in columns at the side edges;
+                           the partition routes without violation (P12)
+                           and keeps its wires through the flavor ECO
+                           (P12E)
+``top_route_t12.rst``      Top grid halo feeds the spine rails; port
+                           buffers; repair by sizing only
+``signoff_p12e.txt``       Sign-off run of the partition on P12E
+``signoff_t12.txt``        Sign-off run of the top on T12 with P12E
 ========================== ===================================================
