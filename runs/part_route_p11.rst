@@ -161,8 +161,15 @@ Mutants                         22 of 30 with this testbench
 8. Open
 =======
 
-- Setup on four window outputs (-5.6 ps) and slew on 88 pins (349.9 ps):
-  the global-route stage now repairs with margins (8fb3a58), which needs
-  a new route from the tree stage.
+- Setup on four window outputs (-5.6 ps) and slew on 88 pins (349.9 ps).
+  The global-route stage now repairs with a 15% slew margin and a 15 ps
+  setup margin (8fb3a58). Run P13 took P12's tree stage through it: the
+  slew repair added 191 buffers on 73 nets (86 pins found within the
+  margin), but the worst output path stayed at -17.0 ps, with hold at
+  +15.2 ps (FF) and 44,372 instances. The path runs from
+  ``u_export.pop_select[4]`` (SDFHx1 in LVT, 65 ps to its output) through
+  its fanout buffers and two multiplexer stages to the port buffer (52 ps),
+  282 ps against 265 ps of budget, so it has to be restructured before
+  the next route.
 - The top is to be built against P12E's LEF and views (record
   ``top_route_t12.rst``).

@@ -78,6 +78,7 @@ T12     ``psrt_top``  groute    +0.1     n/a       +10.0    0           n/a    8
 T12     ``psrt_top``  droute    -89.7    -1,589    +6.2     0           0      81,085 um2   f1e19cf
 P12E    ``psrt_part`` final     -5.6     -16.8     +17.6    0           0      6,297 um2    25ee638
 T12     ``psrt_top``  final     -67.4    -799.1    +9.7     0           1      81,139 um2   25ee638
+P13     ``psrt_part`` groute    -17.0    -380.8    +15.2    0           n/a    6,320 um2    8fb3a58
 ======= ============= ========= ======== ========= ======== =========== ====== ============ ===========
 
 P11, P12 and P12E are described in record ``part_route_p11.rst``. P12E is
@@ -87,7 +88,9 @@ was built from its synthesis against P8B's LEF and views, with the grid,
 port buffers and repair of f1e19cf and 25ee638 (record
 ``top_route_t12.rst``). The final rows of P12E and T12 are sign-off's
 figures, T12's against P12E's views, with one routing marker that the
-detailed router did not report.
+detailed router did not report. P13 is P12's tree stage taken through the
+global-route stage of 8fb3a58, with its slew and setup margins, and was
+not routed.
 
 T9S is no new flow run: it is T9R's final top, with its GDS merged with
 P8B's and timed and signed off against P8B's views (``flow/psrt_top/views.tcl``,

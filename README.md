@@ -85,8 +85,12 @@ Open, each with its figure in `signoff/pending`:
   input stage to both register file columns reach 349.9 ps of slew at SS
   (limit 320 ps). Neither showed at global route. The global-route stage
   now repairs with a 15% slew margin and a 15 ps setup margin
-  (8fb3a58), which takes a new route of the partition (about 2 hours from
-  placement on 10 threads).
+  (8fb3a58). Run P13 took P12's tree stage through that global route: the
+  slew repair added 191 buffers on 73 nets, but the output path stayed at
+  -17.0 ps, since its select register fans out through two multiplexer
+  stages to the port buffer (282 ps against 265 ps of budget). That path
+  is to be restructured before the next route (about 2 hours from the tree
+  stage on 10 threads).
 - Top timing against the final partition. T12's tree, repair and route
   were made against P8B's views and LEF while the partition was routed
   again (P12E) in the same session. Against P12E's views the window loop
