@@ -18,11 +18,11 @@ centred on the south edge. The placed partition is in
 `runs/psrt_part_placed.png`, the placed and routed top in
 `runs/psrt_top_placed.png` and `runs/psrt_top_routed.png`.*
 
-The design is **not signed off**. The partition of run P12E routes without
-a violation and passes DRC, LVS, parasitics, gate-level simulation from
+The design is **not signed off**. The partition of run P12E
+(`SIGNOFF OPEN psrt_part`, 23 checks pass) routes without a violation and passes DRC, LVS, parasitics, gate-level simulation from
 every start, the RTL-to-netlist match, IR drop and hold at every corner.
 It misses setup by 5.6 ps on four window outputs against their budget,
-the slew limit by up to 30 ps on 88 pins, and the mutant score. The top of run T12 was built against the earlier partition P8B and signed off against P12E: its routing has one marker that the router did not report, LVS, gate-level simulation and the RTL match pass, and it misses setup by 67.4 ps on the window loop, static IR drop at the partition terminals, the LEF comparison and the slew limit on two pins of the clock multiplexer.
+the slew limit by up to 30 ps on 88 pins, and the mutant score. The top of run T12 was built against the earlier partition P8B and signed off against P12E (`SIGNOFF FAIL psrt_top`, 20 checks pass): LVS, gate-level simulation and the RTL match pass, and it misses setup by 67.4 ps on the window loop, static IR drop at the partition terminals, the LEF comparison, the slew limit on two pins of the clock multiplexer and one M4 spacing marker that the router did not report.
 Figures in this README come from commits 25ee638 and 94d55f8 (runs P12,
 P12E, T12) and earlier commits named in each row.
 
@@ -58,7 +58,7 @@ figures are estimates.
 | Scan chains | 18 chains shift | 18 of 18 (26,565 scan flops) on the routed netlists | `scripts/check_scan.sh`, T12 with P12E | met |
 | Detailed routing | no violation | partition: 0 after 13 iterations (P12, 1 h 17 min on 10 threads); top: 0 by the router after 13 iterations (T12) | runs P12, T12 | met |
 | Static IR drop | 1.5% a rail at each level (3% in all) | partition 0.39% (2.7 mV); top VDD 3.61%, VSS 3.65% at the partition terminals, spine rails about 1 mV | `signoff` ir, P12E, T12 | open (top) |
-| DRC, LVS | clean | partition: DRC and LVS clean; top: LVS clean, one router marker (M4 spacing, VDD to `net11523`), DRC still running at this commit | `signoff` drc, lvs, routing, P12E, T12 | open (top) |
+| DRC, LVS | clean | partition: DRC and LVS clean; top: LVS clean, one router marker (M4 spacing, VDD to `net11523`), DRC 2 markers of M4 spacing at that spot | `signoff` drc, lvs, routing, P12E, T12 | open (top) |
 | Power | none set | partition 42.9 mW (register files 33.7 mW by their Liberty) | `signoff` power, P12E | measured |
 
 A CI dry run on a fresh clone of 25ee638, with an empty HOME, passed all
@@ -102,9 +102,10 @@ Open, each with its figure in `signoff/pending`:
   eight partition instances (limit 1.5%). The spine rails that dropped
   33.5 mV in T9S read about 1 mV since the halo change (f1e19cf). The rise
   at the partition terminals from T9S's 0.31% has not been explained.
-- Top routing: one marker (M4 spacing between VDD and a signal wire) that
-  the detailed router did not report, and the slew limit on two pins of
-  the clock multiplexer (370.9 ps at SS).
+- Top routing: one marker (M4 spacing between VDD and a signal wire at
+  82.08, 138.53 um, also two DRC markers) that the detailed router did
+  not report, and the slew limit on two pins of the clock multiplexer
+  (370.9 ps at SS).
 - Mutant scores, both 23 of 30 against a bar of 26 (testbench of
   b6d4384). Partition survivors 5, 16, 18, 21 and 25 are argued to change
   no port with legal traffic, 9 needs a run in the run list's last entry
