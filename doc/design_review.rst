@@ -145,7 +145,9 @@ the run, not in this table.
        core's batch, also with one slot alone. ``test=consecutive`` also
        fills the run list of core 0 with batches of one record and starts
        the next bin with two such batches in the beat that reaches the
-       last entries.
+       last entries, once at the start of that bin and once behind three
+       full beats of another core, so that one beat takes both batches
+       from one window.
    * - S2
      - Per-slot ready cannot be obeyed within the link budgets. Ready
        reaches the core at about 715 ps into the cycle, and valid must be

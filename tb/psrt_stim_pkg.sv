@@ -1051,12 +1051,15 @@ package psrt_stim_pkg;
     // and its list for the next bin starts with batches x and y of one
     // record in one beat, so that beat lands at the far end of a full list.
     // The next bin then starts with x as the token batch and y as its next
-    // run, followed by four batches of four records of core 0.
+    // run, followed by four batches of four records of core 0. In the last
+    // four phases the next bin opens with three full beats of core 2, so x
+    // and y are known as the token and the following batch when x starts a
+    // beat, and that beat takes x and y from one window and nothing more.
     function void add_fill_chains();
-      for (int phase = 0; phase < 4; phase++) begin
+      for (int phase = 0; phase < 8; phase++) begin
         int counts [$];
         int base;
-        int lead = 26 + phase;
+        int lead = 26 + phase % 4;
         int done [2];
         gate_t first [8];
         gate_t last [8];
@@ -1077,6 +1080,8 @@ package psrt_stim_pkg;
         void'(directed_bin(0, 8'hff, base, counts, first, last, 8'h00));
         open_gates(first);
         fill_counts(counts, lead + 7, 0);
+        if (phase >= 4)
+          counts[0] = 12;
         counts[lead + 1] = 1;
         counts[lead + 2] = 1;
         for (int i = lead + 3; i < lead + 7; i++)
