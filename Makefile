@@ -292,7 +292,7 @@ TOP_ROUTE_LOAD := $(TOP_SCRIPTS)/corners.tcl $(TOP_SDC) $(TOP_PART_LIBS)
 $(TOP_BUILD)/7_cts.odb: $(TOP_BUILD)/6_place.odb $(TOP_SCRIPTS)/cts.tcl $(TOP_ROUTE_LOAD) $(TOP_PART_LEF)
 	$(call TOP_ROUTE_STAGE,cts)
 
-$(TOP_BUILD)/8_groute.odb: $(TOP_BUILD)/7_cts.odb $(TOP_SCRIPTS)/groute.tcl $(TOP_ROUTE_LOAD)
+$(TOP_BUILD)/8_groute.odb: $(TOP_BUILD)/7_cts.odb $(TOP_SCRIPTS)/groute.tcl $(TOP_ROUTE_LOAD) $(TOP_PART_LEF)
 	$(call TOP_ROUTE_STAGE,groute)
 
 $(TOP_BUILD)/9_droute.odb: $(TOP_BUILD)/8_groute.odb $(TOP_SCRIPTS)/droute.tcl $(TOP_ROUTE_LOAD)
@@ -302,7 +302,7 @@ $(TOP_BUILD)/9_droute.spef: $(TOP_BUILD)/9_droute.odb $(TOP_SCRIPTS)/extract.tcl
 	TOP_EXTRACT=9_droute $(call TOP_ROUTE_STAGE,extract,extract_9_droute)
 
 # Setup and hold repair on extracted wires, then a new detailed route
-$(TOP_BUILD)/9_1_repair.odb: $(TOP_BUILD)/9_droute.odb $(TOP_BUILD)/9_droute.spef $(TOP_SCRIPTS)/repair.tcl $(TOP_ROUTE_LOAD)
+$(TOP_BUILD)/9_1_repair.odb: $(TOP_BUILD)/9_droute.odb $(TOP_BUILD)/9_droute.spef $(TOP_SCRIPTS)/repair.tcl $(TOP_ROUTE_LOAD) $(TOP_PART_LEF)
 	$(call TOP_ROUTE_STAGE,repair)
 
 $(TOP_BUILD)/final.odb: $(TOP_BUILD)/9_1_repair.odb $(TOP_SCRIPTS)/final.tcl $(TOP_ROUTE_LOAD)
@@ -380,9 +380,9 @@ OWN_TOP_SPEF_FF  ?= $(OWN_TOP_SPEF_SS)
 FLAT_OUT  := build/checks/flat
 FLAT_RUNS := func-SS shift-SS func-FF shift-FF
 
-.PHONY: check-own check-scan check-flat check-slvt $(addprefix check-flat-,$(FLAT_RUNS))
+.PHONY: check-own check-scan check-flat check-slvt check-ir $(addprefix check-flat-,$(FLAT_RUNS))
 
-check-own: check-scan check-flat check-slvt xcheck
+check-own: check-scan check-flat check-slvt check-ir xcheck
 
 # Shift through all 18 chains on the final netlists (Verilator)
 check-scan:
@@ -403,6 +403,20 @@ $(addprefix check-flat-,$(FLAT_RUNS)): check-flat-%:
 	  grep "^FLAT\|^insertion\|^skew\|^setup\|^hold" $(FLAT_OUT)/$*.log; \
 	  echo "report: $(FLAT_OUT)/$*.log"; \
 	  [ $$status -eq 0 ] && grep -q "^FLAT PASS" $(FLAT_OUT)/$*.log
+
+# Static drop of the top grid with each partition's current on the feed
+# points of its own analysis. Sign-off's analysis hands a partition's whole
+# current to the centre of each of its pin straps. The figures come from
+# the sign-off runs of both levels.
+IR_PART_OUT ?= build/signoff/psrt_part
+IR_TOP_OUT  ?= build/signoff/psrt_top
+
+check-ir:
+	@mkdir -p build/checks/ir
+	TOP_IR_DB=$(OWN_TOP_DB) TOP_IR_OUT=build/checks/ir \
+	  TOP_IR_PART_MW=$$(python3 -c "import json; print(json.load(open('$(IR_PART_OUT)/report.json'))['figures']['power_mw'])") \
+	  TOP_IR_POWER_FILE=$(IR_TOP_OUT)/power/instances.tsv TOP_IR_PART_FEEDS=$(IR_PART_OUT)/ir \
+	  $(OPENROAD) -exit -no_init -threads 2 scripts/check_top_ir.tcl
 
 # SLVT share over the top and eight partitions
 check-slvt:

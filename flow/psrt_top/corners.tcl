@@ -49,16 +49,21 @@ proc free_scan_enable {} {
 }
 
 # The placed database holds the partition abstract that synthesis read. The
-# tree stage swaps in the current one, so that routing sees the partition's
-# present pins and obstructions. It is read from a copy, because a LEF
-# library takes the name of its file and psrt_part is taken.
+# tree, global route and repair stages swap in the current one, so that
+# routing sees the partition's present pins and obstructions. It is read
+# from a copy, because a LEF library takes the name of its file and
+# psrt_part is taken.
 proc load_partition_view {} {
   global build
   set lef $::env(TOP_PART_LEF)
   set old [[ord::get_db] findMaster psrt_part]
-  file copy -force $lef $build/psrt_part_view.lef
-  read_lef -library $build/psrt_part_view.lef
-  set new [[[ord::get_db] findLib psrt_part_view] findMaster psrt_part]
+  set library psrt_part_view
+  for {set copy 2} {[[ord::get_db] findLib $library] ne "NULL"} {incr copy} {
+    set library psrt_part_view$copy
+  }
+  file copy -force $lef $build/$library.lef
+  read_lef -library $build/$library.lef
+  set new [[[ord::get_db] findLib $library] findMaster psrt_part]
   foreach inst [[ord::get_db_block] getInsts] {
     if {[$inst getMaster] eq $old && ![$inst swapMaster $new]} {
       error "[$inst getName] does not take the abstract of $lef"
@@ -219,4 +224,64 @@ proc write_reports {stage} {
   report_checks -path_delay min -group_path_count 10 -format full_clock_expanded \
     -fields {slew cap fanout} -digits 1 > $reports/${stage}_hold.rpt
   report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/${stage}_electrical.rpt
+}
+
+# ----------------------------------------------------------------------------
+# Partition clock pins
+# ----------------------------------------------------------------------------
+
+# The tree reaches the partitions beside the root up to 63 ps before the
+# end partitions (run T8), and a window loop path from a late partition
+# into an early one loses that skew. Each early partition pin gets a buffer
+# in front of it, one a round, until it is within 8 ps of the latest.
+# Arrivals are read at SS on the estimate that the stage names (placement
+# or global routing). Returns the number of buffers added.
+proc partition_arrivals {estimate} {
+  estimate_parasitics $estimate
+  find_timing_paths -path_delay max
+  set arrivals {}
+  foreach pin [get_pins u_part*/clk] {
+    dict set arrivals [get_full_name $pin] [dict get [clock_arrival $pin max] SS]
+  }
+  return $arrivals
+}
+
+proc balance_partition_clocks {prefix estimate} {
+  set block    [ord::get_db_block]
+  set micron   [$block getDbUnitsPerMicron]
+  set spine_y  [expr {[[$block getDieArea] yCenter] / double($micron)}]
+  set routed   [expr {$estimate eq "-global_routing"}]
+  # insert_buffer legalizes its buffer, and crashes in the detailed
+  # placer's pointOffMacro unless the placer has run once in the session
+  detailed_placement
+  set arrivals [partition_arrivals $estimate]
+  set balance  0
+  # The target stays the latest pin of the first reading, because a buffer
+  # (about 25 ps) can overshoot it and would otherwise raise it each round
+  set latest   [tcl::mathfunc::max {*}[dict values $arrivals]]
+  for {set round 0} {$round < 6} {incr round} {
+    set early  [dict filter $arrivals script {name arrival} {expr {$latest - $arrival >= 8.0}}]
+    puts [format "balance: round %d, partition pins %.1f to %.1f ps, %d early" $round \
+      [tcl::mathfunc::min {*}[dict values $arrivals]] [tcl::mathfunc::max {*}[dict values $arrivals]] [dict size $early]]
+    if {![dict size $early]} break
+    if {$routed} {
+      global_route -start_incremental
+    }
+    foreach name [dict keys $early] {
+      set iterm [$block findITerm $name]
+      set box   [$iterm getBBox]
+      set x     [expr {[$box xCenter] / double($micron)}]
+      set y     [expr {[$box yCenter] / double($micron)}]
+      set y     [expr {$y > $spine_y ? $y - 1.5 : $y + 1.5}]
+      insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [get_pins $name] \
+        -location [list $x $y] -buffer_name ${prefix}_$balance -net_name ${prefix}_net_$balance
+      incr balance
+    }
+    detailed_placement
+    if {$routed} {
+      global_route -end_incremental
+    }
+    set arrivals [partition_arrivals $estimate]
+  }
+  return $balance
 }

@@ -37,42 +37,7 @@ repair_clock_nets -max_wire_length 60
 set_propagated_clock [all_clocks]
 
 # Partition pins balanced
-# The tree reaches the partitions beside the root up to 63 ps before the
-# end partitions (run T8), and a window loop path from an end partition
-# into a middle one loses that skew. Each early partition pin gets buffers
-# in front of it, one a round, until it is within 8 ps of the latest.
-proc partition_arrivals {} {
-  estimate_parasitics -placement
-  find_timing_paths -path_delay max
-  set arrivals {}
-  foreach pin [get_pins u_part*/clk] {
-    dict set arrivals [get_full_name $pin] [dict get [clock_arrival $pin max] SS]
-  }
-  return $arrivals
-}
-
-set block    [ord::get_db_block]
-set micron   [$block getDbUnitsPerMicron]
-set spine_y  [expr {[[$block getDieArea] yCenter] / double($micron)}]
-set arrivals [partition_arrivals]
-set latest   [tcl::mathfunc::max {*}[dict values $arrivals]]
-set balance  0
-for {set round 0} {$round < 6} {incr round} {
-  set early [dict filter $arrivals script {name arrival} {expr {$latest - $arrival >= 8.0}}]
-  if {![dict size $early]} break
-  foreach name [dict keys $early] {
-    set iterm [$block findITerm $name]
-    set box   [$iterm getBBox]
-    set x     [expr {[$box xCenter] / double($micron)}]
-    set y     [expr {[$box yCenter] / double($micron)}]
-    set y     [expr {$y > $spine_y ? $y - 1.5 : $y + 1.5}]
-    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [get_pins $name] \
-      -location [list $x $y] -buffer_name clk_balance_$balance -net_name clk_balance_net_$balance
-    incr balance
-  }
-  detailed_placement
-  set arrivals [partition_arrivals]
-}
+set balance [balance_partition_clocks clk_balance -placement]
 puts "cts: $balance balance buffers at the partition pins"
 
 estimate_parasitics -placement

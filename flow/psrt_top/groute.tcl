@@ -4,7 +4,7 @@
 
 source [file dirname [info script]]/corners.tcl
 set ::clock_tree_built 1
-open_stage 7_cts {SS FF}
+open_stage 7_cts {SS FF} 1
 
 set reports $build/reports
 file mkdir $reports
@@ -32,8 +32,19 @@ global_route -congestion_iterations 50 -verbose -resistance_aware \
   -congestion_report_file $reports/groute_congestion.rpt
 
 estimate_parasitics -global_routing
-report_tree groute {SS FF}
-report_slack groute {SS FF}
+report_tree groute-first {SS FF}
+report_slack groute-first {SS FF}
+
+# ----------------------------------------------------------------------------
+# Partition clock pins
+# ----------------------------------------------------------------------------
+
+# The tree balanced the partition pins on placement estimates. On global
+# routes the end partitions came out up to 26 ps earlier than those beside
+# the root, and 37 ps after detailed routing (run T12), so they are
+# balanced again here.
+set balance [balance_partition_clocks clk_route_balance -global_routing]
+puts "groute: $balance balance buffers at the partition pins"
 
 # ----------------------------------------------------------------------------
 # Repair on routed parasitics

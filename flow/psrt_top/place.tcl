@@ -15,8 +15,19 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 # At a target density of 0.60 the placer diverges (GPL-0305) on this netlist
 global_placement -timing_driven -density 0.70 -pad_left 1 -pad_right 1
 
-# Every port except the clocks meets one buffer
+# Every port except the clocks meets one buffer. buffer_ports skips inputs
+# under case analysis, so the mode inputs get theirs by name.
 buffer_ports -inputs -outputs
+foreach port {scan_mode scan_en} {
+  set cells {}
+  foreach pin [get_pins -quiet -of_objects [get_nets $port] -filter "direction == input"] {
+    lappend cells [get_property [get_cells -of_objects $pin] ref_name]
+  }
+  if {[llength $cells] != 1 || ![string match BUF* [lindex $cells 0]]} {
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [get_nets $port] \
+      -buffer_name ${port}_buffer -net_name ${port}_buffered
+  }
+}
 
 # Window wires cross up to half the die, so long nets are buffered every 40 um
 estimate_parasitics -placement

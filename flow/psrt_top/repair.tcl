@@ -4,7 +4,7 @@
 
 source [file dirname [info script]]/corners.tcl
 set ::clock_tree_built 1
-open_stage 9_droute {SS FF}
+open_stage 9_droute {SS FF} 1
 
 set block   [ord::get_db_block]
 set reports $build/reports
@@ -43,6 +43,22 @@ foreach inst [$block getInsts] {
 # whose global route reached one of its four pins (run T12), and in run
 # T9R it had added 10 buffers against 419 resized cells.
 global_route -start_incremental -allow_congestion
+
+# Mode input buffers
+# Case analysis kept buffer_ports off scan_mode, whose port then drove two
+# clock multiplexer pins with 371 ps of slew (run T12). A database placed
+# since has these buffers already.
+foreach port {scan_mode scan_en} {
+  set cells {}
+  foreach pin [get_pins -quiet -of_objects [get_nets $port] -filter "direction == input"] {
+    lappend cells [get_property [get_cells -of_objects $pin] ref_name]
+  }
+  if {[llength $cells] != 1 || ![string match BUF* [lindex $cells 0]]} {
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [get_nets $port] \
+      -buffer_name ${port}_buffer -net_name ${port}_buffered
+  }
+}
+
 repair_timing -setup -setup_margin 30 -repair_tns 100 -max_passes 200 \
   -sequence "sizeup,swap,vt_swap" -skip_gate_cloning -verbose
 repair_timing -hold -hold_margin 15 -verbose
