@@ -305,7 +305,7 @@ $(TOP_BUILD)/9_droute.spef: $(TOP_BUILD)/9_droute.odb $(TOP_SCRIPTS)/extract.tcl
 $(TOP_BUILD)/9_1_repair.odb: $(TOP_BUILD)/9_droute.odb $(TOP_BUILD)/9_droute.spef $(TOP_SCRIPTS)/repair.tcl $(TOP_ROUTE_LOAD) $(TOP_PART_LEF)
 	$(call TOP_ROUTE_STAGE,repair)
 
-$(TOP_BUILD)/final.odb: $(TOP_BUILD)/9_1_repair.odb $(TOP_SCRIPTS)/final.tcl $(TOP_ROUTE_LOAD)
+$(TOP_BUILD)/final.odb: $(TOP_BUILD)/9_1_repair.odb $(TOP_SCRIPTS)/final.tcl $(TOP_ROUTE_LOAD) $(TOP_PART_LEF)
 	$(call TOP_ROUTE_STAGE,final)
 
 $(TOP_BUILD)/final.def $(TOP_BUILD)/final.v $(TOP_BUILD)/final.spef: $(TOP_BUILD)/final.odb
