@@ -76,9 +76,8 @@ figures are estimates.
 | DRC, LVS | clean | partition and top: DRC and LVS clean, no routing marker | `signoff` drc, lvs, routing, P12E, T13, 434d24e | met |
 | Power | none set | partition 42.9 mW (register files 33.7 mW by their Liberty) | `signoff` power, P12E | measured |
 
-A CI dry run on a fresh clone of 434d24e, with an empty HOME, passed all
-7 steps in 20 min, beside the top's detailed route on 6 threads. Later
-commits change run records, the README and the pending list only.
+A CI dry run on a fresh clone of 8ba93c8, with an empty HOME, passed all
+7 steps in about 20 min. Later commits change the README only.
 
 ## What is closed and what is open
 
