@@ -47,6 +47,8 @@ module psrt_part_export (
   logic [1:0][4:0] export_select_q;
   logic [1:0][4:0] id_select_d;
   logic [1:0][4:0] id_select_q;
+  logic [1:0][4:0] head_select_q;
+  logic [1:0][4:0] next_select_q;
   logic [4:0]      count_onehot;
 
   always_comb
@@ -80,14 +82,29 @@ module psrt_part_export (
   always_ff @(posedge clk)
     if (!rst_n) begin
       export_q        <= 1'b0;
-      pop_select      <= {5'd1, 5'd1};
       export_select_q <= {5'd0, 5'd1};
       id_select_q     <= {5'd0, 5'd1};
     end else begin
       export_q        <= pop_slot;
-      pop_select      <= pop_select_d;
       export_select_q <= export_select_d;
       id_select_q     <= id_select_d;
+    end
+
+  // The window outputs select with their own copies of pop_select, one for
+  // the head terms and one for the next terms, so that pop_select drives
+  // only the run logic. keep stops synthesis from merging the three equal
+  // registers. It must cover pop_select too, because synthesis merges a
+  // register without keep into a kept copy.
+  (* keep *)
+  always_ff @(posedge clk)
+    if (!rst_n) begin
+      pop_select    <= {5'd1, 5'd1};
+      head_select_q <= {5'd1, 5'd1};
+      next_select_q <= {5'd1, 5'd1};
+    end else begin
+      pop_select    <= pop_select_d;
+      head_select_q <= pop_select_d;
+      next_select_q <= pop_select_d;
     end
 
   // ==========================================================================
@@ -97,19 +114,21 @@ module psrt_part_export (
   // One AND term per slot and pop count
   localparam int TERMS = 10;
 
-  logic [9:0]  head_tag_term [TERMS];
-  logic [9:0]  next_tag_term [TERMS];
-  logic [3:0]  flag_term     [TERMS];
-  logic [7:0]  length_term   [TERMS];
-  logic [87:0] id_term       [TERMS];
+  logic [9:0]  head_tag_term  [TERMS];
+  logic [9:0]  next_tag_term  [TERMS];
+  logic [1:0]  head_flag_term [TERMS];
+  logic [1:0]  next_flag_term [TERMS];
+  logic [7:0]  length_term    [TERMS];
+  logic [87:0] id_term        [TERMS];
 
   for (genvar s = 0; s < 2; s++) begin : g_slot
     for (genvar k = 0; k < 5; k++) begin : g_term
-      assign head_tag_term[5*s+k] = pop_select[s][k] ? head_tag[s][k] : 10'd0;
-      assign next_tag_term[5*s+k] = pop_select[s][k] ? next_tag[s][k] : 10'd0;
-      assign flag_term[5*s+k]     = pop_select[s][k] ? {next_end[s][k], head_end[s][k], next_valid[s][k], head_valid[s][k]} : 4'd0;
-      assign length_term[5*s+k]   = export_select_q[s][k] ? {window_records[s][k], head_length[s][k], next_length[s][k]} : 8'd0;
-      assign id_term[5*s+k]       = id_select_q[s][k] ? {head_id[s][k+3], head_id[s][k+2], head_id[s][k+1], head_id[s][k]} : 88'd0;
+      assign head_tag_term[5*s+k]  = head_select_q[s][k] ? head_tag[s][k] : 10'd0;
+      assign next_tag_term[5*s+k]  = next_select_q[s][k] ? next_tag[s][k] : 10'd0;
+      assign head_flag_term[5*s+k] = head_select_q[s][k] ? {head_end[s][k], head_valid[s][k]} : 2'd0;
+      assign next_flag_term[5*s+k] = next_select_q[s][k] ? {next_end[s][k], next_valid[s][k]} : 2'd0;
+      assign length_term[5*s+k]    = export_select_q[s][k] ? {window_records[s][k], head_length[s][k], next_length[s][k]} : 8'd0;
+      assign id_term[5*s+k]        = id_select_q[s][k] ? {head_id[s][k+3], head_id[s][k+2], head_id[s][k+1], head_id[s][k]} : 88'd0;
     end
   end
 
@@ -129,10 +148,10 @@ module psrt_part_export (
       win_next_tag[9:0]   |= next_tag_term[t];
       win_head_tag[19:10] |= head_tag_term[t+5];
       win_next_tag[19:10] |= next_tag_term[t+5];
-      win_head_valid      |= {flag_term[t+5][0], flag_term[t][0]};
-      win_next_valid      |= {flag_term[t+5][1], flag_term[t][1]};
-      win_head_end        |= {flag_term[t+5][2], flag_term[t][2]};
-      win_next_end        |= {flag_term[t+5][3], flag_term[t][3]};
+      win_head_valid      |= {head_flag_term[t+5][0], head_flag_term[t][0]};
+      win_next_valid      |= {next_flag_term[t+5][0], next_flag_term[t][0]};
+      win_head_end        |= {head_flag_term[t+5][1], head_flag_term[t][1]};
+      win_next_end        |= {next_flag_term[t+5][1], next_flag_term[t][1]};
     end
   end
 
