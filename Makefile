@@ -29,10 +29,12 @@ PART_ORFS := $(MAKE) -f $(FLOW_HOME)/Makefile \
              DONT_USE_CELLS="$(PART_DONT_USE)"
 
 # The width stays near 100 um to keep the window pins close to the splice.
-# The floorplan stage sizes the height from the synthesized cell area at 54%,
-# until PART_HEIGHT freezes it.
+# The floorplan stage sizes the height from the synthesized cell area at 54%
+# unless PART_HEIGHT is given. It is frozen at the height of run P12E, so
+# that the abstract and the top floorplan stay as they are when the
+# partition netlist changes.
 PART_WIDTH  := 99.792
-PART_HEIGHT :=
+PART_HEIGHT := 96.12
 
 PART_RTL := $(wildcard rtl/part/*.sv)
 PART_SDC := constraints/psrt_part_func.sdc constraints/psrt_part_shift.sdc

@@ -47,6 +47,7 @@ module psrt_part_export (
   logic [1:0][4:0] export_select_q;
   logic [1:0][4:0] id_select_d;
   logic [1:0][4:0] id_select_q;
+  logic [1:0][4:0] id_upper_select_q;
   logic [1:0][4:0] head_select_q;
   logic [1:0][4:0] next_select_q;
   logic [4:0]      count_onehot;
@@ -83,11 +84,23 @@ module psrt_part_export (
     if (!rst_n) begin
       export_q        <= 1'b0;
       export_select_q <= {5'd0, 5'd1};
-      id_select_q     <= {5'd0, 5'd1};
     end else begin
       export_q        <= pop_slot;
       export_select_q <= export_select_d;
-      id_select_q     <= id_select_d;
+    end
+
+  // The identifier terms select with two copies of id_select, one for the
+  // lower and one for the upper 44 bits of win_id, which halves the fanout
+  // of each select flop (88 AND terms each before). keep stops synthesis
+  // from merging the two equal registers.
+  (* keep *)
+  always_ff @(posedge clk)
+    if (!rst_n) begin
+      id_select_q       <= {5'd0, 5'd1};
+      id_upper_select_q <= {5'd0, 5'd1};
+    end else begin
+      id_select_q       <= id_select_d;
+      id_upper_select_q <= id_select_d;
     end
 
   // The window outputs select with their own copies of pop_select, one for
@@ -128,7 +141,8 @@ module psrt_part_export (
       assign head_flag_term[5*s+k] = head_select_q[s][k] ? {head_end[s][k], head_valid[s][k]} : 2'd0;
       assign next_flag_term[5*s+k] = next_select_q[s][k] ? {next_end[s][k], next_valid[s][k]} : 2'd0;
       assign length_term[5*s+k]    = export_select_q[s][k] ? {window_records[s][k], head_length[s][k], next_length[s][k]} : 8'd0;
-      assign id_term[5*s+k]        = id_select_q[s][k] ? {head_id[s][k+3], head_id[s][k+2], head_id[s][k+1], head_id[s][k]} : 88'd0;
+      assign id_term[5*s+k][43:0]  = id_select_q[s][k] ? {head_id[s][k+1], head_id[s][k]} : 44'd0;
+      assign id_term[5*s+k][87:44] = id_upper_select_q[s][k] ? {head_id[s][k+3], head_id[s][k+2]} : 44'd0;
     end
   end
 
