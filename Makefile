@@ -286,7 +286,7 @@ TOP_ROUTE_STAGE = TOP_BUILD=$(TOP_BUILD) TOP_THREADS=$(TOP_THREADS) TOP_PART_LEF
                   $(OPENROAD) -exit -no_init -threads $(TOP_THREADS) \
                   -log $(TOP_BUILD)/logs/$(or $(2),$(1)).log $(TOP_SCRIPTS)/$(1).tcl
 
-.PHONY: cts-top groute-top droute-top repair-top final-top gds-top views-top image-routed-top handoff-top
+.PHONY: cts-top groute-top droute-top repair-top eco-top final-top gds-top views-top image-routed-top handoff-top
 
 # Every later stage loads the corners and constraints through corners.tcl
 TOP_ROUTE_LOAD := $(TOP_SCRIPTS)/corners.tcl $(TOP_SDC) $(TOP_PART_LIBS)
@@ -307,7 +307,14 @@ $(TOP_BUILD)/9_droute.spef: $(TOP_BUILD)/9_droute.odb $(TOP_SCRIPTS)/extract.tcl
 $(TOP_BUILD)/9_1_repair.odb: $(TOP_BUILD)/9_droute.odb $(TOP_BUILD)/9_droute.spef $(TOP_SCRIPTS)/repair.tcl $(TOP_ROUTE_LOAD) $(TOP_PART_LEF)
 	$(call TOP_ROUTE_STAGE,repair)
 
-$(TOP_BUILD)/final.odb: $(TOP_BUILD)/9_1_repair.odb $(TOP_SCRIPTS)/final.tcl $(TOP_ROUTE_LOAD) $(TOP_PART_LEF)
+$(TOP_BUILD)/9_1_repair.spef: $(TOP_BUILD)/9_1_repair.odb $(TOP_SCRIPTS)/extract.tcl $(TOP_ROUTE_LOAD)
+	TOP_EXTRACT=9_1_repair $(call TOP_ROUTE_STAGE,extract,extract_9_1_repair)
+
+# Setup repair by flavor swaps only, which needs no new route
+$(TOP_BUILD)/9_2_eco.odb: $(TOP_BUILD)/9_1_repair.odb $(TOP_BUILD)/9_1_repair.spef $(TOP_SCRIPTS)/eco.tcl $(TOP_ROUTE_LOAD) $(TOP_PART_LEF)
+	$(call TOP_ROUTE_STAGE,eco)
+
+$(TOP_BUILD)/final.odb: $(TOP_BUILD)/9_2_eco.odb $(TOP_SCRIPTS)/final.tcl $(TOP_ROUTE_LOAD) $(TOP_PART_LEF)
 	$(call TOP_ROUTE_STAGE,final)
 
 $(TOP_BUILD)/final.def $(TOP_BUILD)/final.v $(TOP_BUILD)/final.spef: $(TOP_BUILD)/final.odb
@@ -355,6 +362,7 @@ cts-top:    $(TOP_BUILD)/7_cts.odb
 groute-top: $(TOP_BUILD)/8_groute.odb
 droute-top: $(TOP_BUILD)/9_droute.odb
 repair-top: $(TOP_BUILD)/9_1_repair.odb
+eco-top:    $(TOP_BUILD)/9_2_eco.odb
 final-top:  $(TOP_BUILD)/final.odb
 gds-top:    $(TOP_BUILD)/final.gds
 views-top:  $(TOP_TIMING) $(foreach mode,$(TOP_MODES),$(TOP_BUILD)/final_$(mode).sdc)
