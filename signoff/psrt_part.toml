@@ -26,6 +26,13 @@ sdc  = ["constraints/psrt_part_shift.sdc"]
 name  = "fakeregfile_128x64"
 model = ["rtl/sram/fakeregfile_128x64.sv"]
 
+# Partition testbench, with the legal pops that the top never sends
+
+[[extra_bench]]
+top      = "psrt_part_tb"
+files    = ["tb/part/psrt_part_ref_pkg.sv", "tb/part/psrt_part_tb.sv"]
+plusargs = ["+test=directed", "+test=random +seed=1", "+test=random +seed=2"]
+
 # Port budgets, derived from the top's budgets in the plan
 
 [[timing.port]]
