@@ -22,6 +22,35 @@ set_thread_count $::env(PART_THREADS)
 set_routing_layers -signal M2-M5 -clock M4-M5
 file mkdir $build/reports
 
+proc reroute_marked_nets {report iterations} {
+  set block [ord::get_db_block]
+  set file [open $report]
+  set names {}
+  foreach {match name} [regexp -all -inline {net:(\S+)} [read $file]] {
+    lappend names [string map {\\ {}} $name]
+  }
+  close $file
+  set cleared 0
+  foreach name [lsort -unique $names] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      error "droute: marker on $name, which is no net of the block"
+    }
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr cleared
+    }
+  }
+  if {$cleared == 0} {
+    error "droute: no signal net to route again under the markers of $report"
+  }
+  puts "droute: $cleared nets under markers routed again"
+  detailed_route \
+    -output_drc $report \
+    -droute_end_iter $iterations \
+    -verbose 1
+}
+
 # The router writes its database only when it ends, so PART_DROUTE_ITERATIONS
 # can bound a trial run that would not end within the machine's session
 set iterations 64
@@ -36,6 +65,14 @@ detailed_route \
   -verbose 1
 
 set violations [drt::detailed_route_num_drvs]
+
+# A marker that the last passes leave standing is cleared by routing its
+# nets again from their guides. In run P15 one V4 cut spacing marker on a
+# single net stood through passes 25 to 64.
+if {$violations > 0} {
+  reroute_marked_nets $build/reports/droute_drc.rpt $iterations
+  set violations [drt::detailed_route_num_drvs]
+}
 
 # -----------------------------------------------------------------------------
 # Antennas
