@@ -18,61 +18,63 @@ centred on the south edge. The placed partition is in
 `runs/psrt_part_placed.png`, the placed and routed top in
 `runs/psrt_top_placed.png` and `runs/psrt_top_routed.png`.*
 
-The design is **not signed off**. The partition of run P12E
-(`SIGNOFF OPEN psrt_part`, 25 checks pass) routes without a violation and
-passes DRC, LVS, parasitics, gate-level simulation from every start, the
+The design is **not signed off**. The RTL is frozen at 4d39593 (see
+below). The partition signed off last is run P12E, built from the RTL of
+5e92806 (`SIGNOFF OPEN psrt_part`, 25 checks pass). It routes without a
+violation and passes DRC, LVS, parasitics, gate-level simulation, the
 RTL-to-netlist match, IR drop and hold at every corner. It misses setup
-by 5.6 ps on four window outputs against their budget, the slew limit by
-up to 30 ps on 88 pins, and the mutant score (24 of 30, bar 26). The top
-of run T13 was built and signed off against P12E: routing, DRC, LVS, the
-LEF comparison, gate-level simulation, the RTL match and the slew limits
-pass. Its full run read `SIGNOFF FAIL psrt_top` with 21 checks passing,
-because the pending rows of T12's routing, DRC, LEF and slew misses were
-still listed although nothing failed under them; with the rows removed,
-the macros, routing and electrical checks pass again
-(`runs/signoff_t13.txt`). Its partition clock pins now lie within 8.8 ps of
-each other, and the window loop meets its budget against the partition
-views. It misses setup by 27.2 ps in the slot arbiter, flat timing by
-31.5 ps on window paths into `u_part4`, the mutant score (23 of 30), and
+by 5.6 ps on four window outputs and the slew limit by up to 30 ps on 88
+pins. The frozen RTL gives the window outputs their own select register
+copies; its partition (run P15) reached +6.4 ps on the window outputs at
+global route and one router marker in detailed route, and has not yet
+been finished or signed off. With the partition's own testbench the
+partition's mutant score is 26 of 30 (bar met). The top of run T14 is
+T13's routed database with a flavor ECO, signed off against P12E's views
+(`runs/signoff_t14.txt`): 24 checks pass, among them routing, LVS,
+gate-level simulation, the RTL match, the slew limits, clocks and power.
+It misses setup by 13.0 ps on one window loop endpoint
+(`u_part0/win_head_tag[12]` into `u_part4/pop_count[0]`), flat timing by
+27.2 ps on window paths into `u_part4`, the mutant score (23 of 30), and
 sign-off's IR drop, which hands each partition's whole current to the
 middle of its pin straps (the project's own check with the partition's
 real feed points reads 1.47%, limit 1.5%).
-Figures in this README come from commit 434d24e (runs P12E and T13,
-sign-off runs of both levels at that commit) and earlier commits named in
-each row.
+Figures in this README come from commit c98d13a (run T14 with P12E, the
+mutant and coverage runs of the frozen RTL) and from 434d24e (run P12E,
+sign-off of the partition at that commit), as each row names.
 
 ## Targets and results
 
 The table compares each target of the block implementation specification
 with the latest measured figure. Every figure names its run and the commit
 it came from. Runs are listed in `runs/runs.rst`; the sign-off reports are
-excerpted in `runs/signoff_p12e.txt` and `runs/signoff_t13.txt`. All
+excerpted in `runs/signoff_p12e.txt`, `runs/signoff_t13.txt` and
+`runs/signoff_t14.txt`. All
 timing rests on the register files' typical-only model, so all timing
 figures are estimates.
 
 | Target | Limit | Measured | Run, commit | State |
 |---|---|---|---|---|
-| Replay throughput | at least 3.95 IDs a cycle | 3.99 | `signoff` bench, T13, 434d24e | met |
-| Latency, current record | at most 9 cycles | 8 | `signoff` bench, T13, 434d24e | met |
+| Replay throughput | at least 3.95 IDs a cycle | 3.99 | `signoff` bench, T14, c98d13a | met |
+| Latency, current record | at most 9 cycles | 8 | `signoff` bench, T14, c98d13a | met |
 | One core's turn of 64 four-record batches (review S6) | plan, section 6.3 | 3.20 IDs a cycle with the other slot idle, 4.00 with it loaded | `signoff --only bench`, full run, 1db48ce | as planned |
-| Testbench runs | 12 runs pass | 12 of 12 at both levels; seeds 1 to 30 of every run pass | `signoff`, P12E and T13, 434d24e; `scripts/bench_sweep.sh`, f59aeeb | met |
-| Gate-level simulation | every run, every start | partition: 24 of 24 from every start, synthesized and final netlist; top: 24 of 24 | `signoff` gatesim, P12E, T13, 434d24e | met |
-| RTL coverage | 90% lines and branches | 100% and 100% | `signoff` coverage, P12E, T13, 434d24e | met |
-| Mutants caught | 26 of 30, 14 of 20 control | partition: 24 of 30, 18 of 20 control; top: 23 of 30, 19 of 20 control | `signoff` mutants, testbench of f59aeeb, 434d24e | open |
-| RTL to final netlist | matched | partition: 146 of 146 outputs, every register; top: 6 of 6 | `signoff` rtl, P12E, T13, 434d24e | met |
+| Testbench runs | 12 runs pass | top testbench 12 of 12 at both levels, partition testbench 3 of 3; seeds 1 to 30 of every top testbench run pass | `signoff` bench, T14, c98d13a; `scripts/bench_sweep.sh`, 6e65976 | met |
+| Gate-level simulation | every run, every start | partition (RTL of 5e92806): 24 of 24 from every start, synthesized and final netlist; top: 24 of 24 | `signoff` gatesim, P12E, 434d24e; T14, c98d13a | met |
+| RTL coverage | 90% lines and branches | partition with both testbenches: 403 of 403 lines, 177 of 177 branches; top: 100% and 100% | `signoff` coverage, c98d13a | met |
+| Mutants caught | 26 of 30, 14 of 20 control | partition: 26 of 30, 19 of 20 control; top: 23 of 30, 19 of 20 control | `signoff` mutants on the frozen RTL, testbenches of 6e65976 | partition met, top open |
+| RTL to final netlist | matched | partition (RTL of 5e92806): 146 of 146 outputs, every register; top: 6 of 6 | `signoff` rtl, P12E, 434d24e; T14, c98d13a | met |
 | Partition cells | estimate 22,000, ceiling 44,000 | 38,251 synthesized, 42,923 placed (33,696 logic) | `signoff` size, P12E | within ceiling |
 | Partition timing, extracted | no negative slack | setup SS -5.6 ps (4 window outputs, TNS -16.8 ps), TT +60.6, FF +96.9; hold SS +48.8, TT +30.0, FF +17.6 ps; shift setup +5.30 ns | `signoff` slack, P12E, 434d24e | open |
 | Partition slew | at most 320 ps | 349.9 ps on 88 pins (SS) | `signoff` electrical, P12E, 434d24e | open |
 | Partition utilization | 54% at start | 53.9% at start, 67.1% final; die 99.8 x 96.1 um | P12E | met |
-| Top timing, extracted, partition views | no negative slack | func SS -27.2 ps (44 endpoints, TNS -0.51 ns), worst `gen_slot[0].u_slot.cursor[5]` into `u_slot_arbiter.select_a[7]`; window loop met; hold FF +8.5 ps func, +3.3 ps shift | `signoff` slack, T13 with P12E, 434d24e | open |
-| Flat window loop, SS | within 5% (-62 ps) | all paths -31.5 ps (`u_part5` into `u_part4`); window loop of `u_part4` -22.8 ps, crossings into `u_part4` -20.1 to -31.5 ps; func FF, shift SS and shift FF pass (hold +5.6, +17.8, +1.2 ps) | `scripts/check_flat.tcl`, T13 with P12E, 434d24e | open |
+| Top timing, extracted, partition views | no negative slack | func SS -13.0 ps on 1 of 4,955 endpoints (`u_part0/win_head_tag[12]` into `u_part4/pop_count[0]`), slot arbiter +15.2 ps after 96 flavor swaps (T13: -27.2 ps); hold +6.0 ps worst (FF) | `signoff` slack, T14 with P12E, c98d13a | open |
+| Flat window loop, SS | within 5% (-62 ps) | all paths -27.2 ps (`u_part5` into `u_part4`, TNS -0.26 ns); window loop of `u_part4` -22.8 ps, crossings into `u_part4` -9.2 to -27.2 ps; func FF, shift SS and shift FF pass (hold +5.6, +17.8, +1.2 ps) | `scripts/check_flat.tcl`, T14 with P12E, c98d13a | open |
 | Channels between partitions | at most 12 um | 8.0 um (die 431.9 x 241.4 um) | runs T12, T13 | met |
-| SLVT share | at most 35% | 30.9% of the block's 376,161 cells | `scripts/check_slvt.tcl`, T13 and P12E, 434d24e | met |
-| Clock insertion | at most 595 ps | 557.3 ps flat (shift, SS), 483.8 ps (func, SS) | `scripts/check_flat.tcl`, T13 with P12E, 434d24e | met |
-| Clock skew | at most 100 ps | 68.3 ps flat (SS), 53.4 ps (FF); partition alone 20.6 ps | `scripts/check_flat.tcl`, T13 with P12E; `signoff` clocks, P12E | met |
-| Scan chains | 18 chains shift | 18 of 18 (26,565 scan flops) on the routed netlists | `scripts/check_scan.sh`, T13 with P12E, 434d24e | met |
-| Detailed routing | no violation | partition: 0 after 13 iterations (P12, 1 h 17 min on 10 threads); top: 0 after 14 iterations and after the repair's new route (T13), and none at sign-off | runs P12, T13 | met |
-| Static IR drop | 1.5% a rail at each level (3% in all) | partition 0.39% (2.7 mV); top by sign-off VDD 3.61%, VSS 3.65% at the partition instances; top with the partitions' real feed points VDD 1.451%, VSS 1.471% | `signoff` ir, P12E, T13; `scripts/check_top_ir.tcl`, T13, 434d24e | open (tool) |
+| SLVT share | at most 35% | 30.9% of the block's 376,161 cells (116,181) | `scripts/check_slvt.tcl`, T14 and P12E, c98d13a | met |
+| Clock insertion | at most 595 ps | 557.3 ps flat (shift, SS), 483.8 ps (func, SS) | `scripts/check_flat.tcl`, T14 with P12E, c98d13a | met |
+| Clock skew | at most 100 ps | 68.3 ps flat (SS), 53.4 ps (FF); partition alone 20.6 ps | `scripts/check_flat.tcl`, T14 with P12E, c98d13a; `signoff` clocks, P12E | met |
+| Scan chains | 18 chains shift | 18 of 18 (26,565 scan flops) on the routed netlists | `scripts/check_scan.sh`, T14 with P12E, c98d13a | met |
+| Detailed routing | no violation | partition: 0 after 13 iterations (P12, 1 h 17 min on 10 threads); P15 of the frozen RTL: 1 marker from pass 25 on, not finished; top: 0 after 14 iterations and after the repair's new route (T13), none at sign-off of T14 | runs P12, P15, T13; `signoff` routing, T14, c98d13a | met for P12 and T14, open for P15 |
+| Static IR drop | 1.5% a rail at each level (3% in all) | partition 0.39% (2.7 mV); top by sign-off VDD 3.61%, VSS 3.65% at the partition instances; top with the partitions' real feed points VDD 1.451%, VSS 1.471% | `signoff` ir, P12E, 434d24e, and T14, c98d13a; `scripts/check_top_ir.tcl`, T14, c98d13a | open (tool) |
 | DRC, LVS | clean | partition and top: DRC and LVS clean, no routing marker | `signoff` drc, lvs, routing, P12E, T13, 434d24e | met |
 | Power | none set | partition 42.9 mW (register files 33.7 mW by their Liberty) | `signoff` power, P12E | measured |
 
@@ -90,40 +92,48 @@ constraints of both levels in both modes, the four-state reset simulation
 the flow scripts of both levels from synthesis to GDS and hand-off views,
 the detailed route, LVS, gate-level simulation and RTL match of both
 levels, the partition's DRC, the top's clock balance, LEF comparison and
-slew limits, and full `signoff` runs of both levels.
+slew limits, the flavor ECO stage of the routed top, the partition's own
+testbench and its mutant score, and full `signoff` runs of both levels.
 
 Open, each with its figure in `signoff/pending`:
 
-- Partition setup and slew. Four window outputs miss their budget by up
-  to 5.6 ps, and 88 pins on nets from the input stage to both register
-  file columns reach 349.9 ps of slew at SS (limit 320 ps). Neither showed
-  at global route. The global-route stage repairs with a 15% slew margin
-  and a 15 ps setup margin since 8fb3a58: run P13 took P12's tree stage
-  through it, and the slew repair added 191 buffers on 73 nets, but the
-  window outputs stayed at -17.0 ps. A repair of the routed partition with
-  new buffers (runs P14 and P14B) did not converge in detailed route. The
-  window outputs need a shorter select path in the RTL: the candidate on
-  branch `rtl-window-select` (0e6a6e5) gives the output multiplexer its own
-  copies of the select registers, and reaches +7.9 ps on the window
-  outputs at global route (worst path -2.7 ps, on `win_id` and the pop
-  inputs), with both benches passing. It has not been routed.
-- Top setup in the slot arbiter, -27.2 ps on 44 endpoints (T13): the scan
-  flop `gen_slot[0].u_slot.cursor[5]` drives 9.5 fF in 114.5 ps. The
-  repair after detailed routing sizes logic only, since every scan flop is
-  barred, and is to allow the larger scan flops (SDFHx2 to SDFHx4).
-- Flat timing in func at SS, -31.5 ps into `u_part4` (T13 with P12E),
-  although the top meets the window loop against the partition views.
-- Top IR drop by sign-off, 3.61% and 3.65%. Sign-off's analysis hands
-  each partition instance's whole current to one node tied to the middle
-  of each of its M5 pin straps, and reads 2.36% even with the top's V5 to
-  M7 made ideal. The project's own check (`make check-ir`,
-  `scripts/check_top_ir.tcl`) puts each partition's current on the feed
-  points of the partition's own analysis and reads 1.451% on VDD and
-  1.471% on VSS (limit 1.5%), with little margin. The item is listed as a
-  `tool:` row.
-- Mutant scores, 24 of 30 at the partition and 23 of 30 at the top (bar
-  26). Every survivor is argued to change no port with legal traffic,
-  with the reasons in `signoff/pending`. None is proved.
+- Partition setup and slew (P12E, RTL of 5e92806). Four window outputs
+  miss their budget by up to 5.6 ps, and 88 pins on nets from the input
+  stage to both register file columns reach 349.9 ps of slew at SS (limit
+  320 ps). The frozen RTL gives the window output multiplexer its own
+  copies of the select registers, and `win_id` two copies of its select.
+  Its run P15 (global route with a 15% slew margin and a 15 ps setup
+  margin) reached -3.5 ps at global route, on two register paths from the
+  input stage, with the window outputs at +6.4 ps. Its detailed route kept
+  one V4 cut spacing marker on one net from pass 25 on, and had not ended
+  when these figures were taken; the detailed route stage now routes the
+  nets under such markers again from their guides. P15 has no sign-off
+  run yet.
+- Top setup, -13.0 ps on one window loop endpoint (T14 with P12E's
+  views). The flavor ECO stage after the repair's new route took the slot
+  arbiter from -27.2 ps to +15.2 ps with 96 swaps and no new wire
+  (`runs/top_eco_t14.rst`). The path left ends in a top gate that drives
+  32.8 fF of wire, which only a new repair and route can mend, or the
+  partition's shorter window outputs. T14 has not been timed against
+  P15's views, and its DRC was run on its own (see `runs/signoff_t14.txt`).
+- Flat timing in func at SS, -27.2 ps (T14 with P12E): the window loop
+  of `u_part4` -22.8 ps and the crossings from `u_part0`, `u_part1`,
+  `u_part3`, `u_part5` into `u_part4` -9.2 to -27.2 ps, although the top
+  times the window loop within 13 ps against the partition views.
+- Top IR drop by sign-off, 3.61% and 3.65%, the same with signoff 1.6d.
+  Sign-off's analysis hands each partition instance's whole current to
+  one node tied to the middle of each of its M5 pin straps, and reads
+  2.36% even with the top's V5 to M7 made ideal. The project's own check
+  (`make check-ir`, `scripts/check_top_ir.tcl`) puts each partition's
+  current on the feed points of the partition's own analysis and reads
+  1.451% on VDD and 1.471% on VSS (limit 1.5%), with little margin. The
+  item is listed as a `tool:` row.
+- Top mutant score, 23 of 30 (bar 26). Every survivor is argued to change
+  no port with legal traffic, with the reasons in `signoff/pending`. None
+  is proved. The partition's score is met only with its own testbench
+  (`tb/part`), which drives the pops of the interface definition, section
+  8.3, that the top never sends. Sign-off counts that second testbench for
+  coverage and mutants, but not at a release.
 - In the three cycles after a bin end, the other slot may send a partial
   beat between two consecutive batches of one core (interface definition,
   section 5.4). Throughput over the workload is not affected.
@@ -131,10 +141,19 @@ Open, each with its figure in `signoff/pending`:
   cycles) has not been traced.
 - The ECO revision and the hand-off of both revisions.
 
-The RTL on `main` has not changed since 5e92806, and both levels were
-built and signed off from it. The freeze is not declared, because the
-partition's window outputs call for the select register change above,
-which would then go through a full route of both levels.
+### RTL freeze
+
+The RTL is frozen at 4d39593. Its last two changes, both in
+`rtl/part/psrt_part_export.sv`, answer report lines of the partition
+runs: the window outputs missed their budget by 5.6 ps in sign-off of
+P12E (`u_export.pop_select[4]` to `win_next_tag[5]`), so the window
+multiplexer got its own select register copies (1d9eb33), and `win_id`
+was then the worst window path at global route, -2.7 ps behind select
+flops that drove 88 terms each, so it got two copies of its select
+(4d39593). The top RTL has not changed since 5e92806. Any later RTL
+change needs a reason from a report, a review finding or a failing test,
+named in its commit. Coverage runs in CI at both levels from the freeze
+on.
 
 ## Building
 
@@ -151,7 +170,7 @@ Yosys with `read_slang`, Verilator, and Rumur (Debian package `rumur`, for
 | `make model` | Both Murphi models (about 3.5 minutes) |
 | `make place-part cts-part groute-part route-part eco-part final-part gds-part` | Partition flow, one database a stage in `build/psrt_part/`; `PART_DROUTE_ITERATIONS=N` bounds the detailed route so that it ends and writes its database |
 | `make check-part` | Floorplan, pin, macro, layer and chain targets of the placed partition |
-| `make synth-top place-top cts-top groute-top droute-top repair-top final-top gds-top` | Top flow with the partition views |
+| `make synth-top place-top cts-top groute-top droute-top repair-top eco-top final-top gds-top` | Top flow with the partition views |
 | `make check-own` | Scan shift simulation, flat timing with insertion and skew, SLVT share, top IR drop with the partitions' feed points, four-state reset simulation |
 | `scripts/bench_sweep.sh -o build/bench_sweep -j 3` | Every testbench run over seeds 1 to 30 |
 | `signoff run signoff/psrt_top.toml --only lock,design,bench` | Testbench on the RTL |
