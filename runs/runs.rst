@@ -85,7 +85,7 @@ T13     ``psrt_top``  groute    -9.5     -17.5     +10.0    0           n/a    8
 T13     ``psrt_top``  droute    -96.2    n/a       +1.2     0           0      81,086 um2   444063d
 T13     ``psrt_top``  final     -27.2    -511.0    +3.3     0           0      81,137 um2   434d24e
 P15     ``psrt_part`` groute    -3.5     -5.7      +24.5    0           n/a    6,315 um2    4d39593
-P15     ``psrt_part`` droute    not done n/a       n/a      0           1      n/a          4d39593
+P15     ``psrt_part`` droute    stopped  n/a       n/a      0           1      n/a          4d39593
 T14     ``psrt_top``  eco       -13.0    -13.0     +6.0     0           n/a    81,137 um2   79d180e
 ======= ============= ========= ======== ========= ======== =========== ====== ============ ===========
 
@@ -109,8 +109,9 @@ hold at FF in shift mode.
 
 P15 is the first run of the frozen RTL, from synthesis, with the
 partition height held at P12E's 96.12 um. Its detailed route had one
-marker left after pass 25 and was still in its later passes when these
-figures were taken. T14 is T13's repaired database taken through the
+marker left after pass 25 and was stopped in pass 53, in which one tile
+had not finished after 55 minutes; it was started again with 30 passes
+and the reroute of the nets under markers of c98d13a. T14 is T13's repaired database taken through the
 flavor ECO stage of 79d180e and the final stage, against P12E's views
 (record ``top_eco_t14.rst``); its row is sign-off's, with hold at FF in
 shift mode.

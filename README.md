@@ -78,8 +78,9 @@ figures are estimates.
 | DRC, LVS | clean | partition and top: DRC and LVS clean, no routing marker | `signoff` drc, lvs, routing, P12E, T13, 434d24e | met |
 | Power | none set | partition 42.9 mW (register files 33.7 mW by their Liberty) | `signoff` power, P12E | measured |
 
-A CI dry run on a fresh clone of 8ba93c8, with an empty HOME, passed all
-7 steps in about 20 min. Later commits change the README only.
+A CI dry run on a fresh clone of 4d0f798, with an empty HOME, passed all
+7 steps in about 26 min, beside a partition route on 10 threads. Later
+commits change documents and records only.
 
 ## What is closed and what is open
 
@@ -105,10 +106,11 @@ Open, each with its figure in `signoff/pending`:
   Its run P15 (global route with a 15% slew margin and a 15 ps setup
   margin) reached -3.5 ps at global route, on two register paths from the
   input stage, with the window outputs at +6.4 ps. Its detailed route kept
-  one V4 cut spacing marker on one net from pass 25 on, and had not ended
-  when these figures were taken; the detailed route stage now routes the
-  nets under such markers again from their guides. P15 has no sign-off
-  run yet.
+  one V4 cut spacing marker on one net from pass 25 on, and was stopped in
+  pass 53, in which one tile had not finished after 55 minutes. The
+  detailed route stage now routes the nets under such markers again from
+  their guides, and the route was started again with 30 passes
+  (`PART_DROUTE_ITERATIONS=30`). P15 has no sign-off run yet.
 - Top setup, -13.0 ps on one window loop endpoint (T14 with P12E's
   views). The flavor ECO stage after the repair's new route took the slot
   arbiter from -27.2 ps to +15.2 ps with 96 swaps and no new wire
