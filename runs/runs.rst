@@ -86,7 +86,7 @@ T13     ``psrt_top``  droute    -96.2    n/a       +1.2     0           0      8
 T13     ``psrt_top``  final     -27.2    -511.0    +3.3     0           0      81,137 um2   434d24e
 P15     ``psrt_part`` groute    -3.5     -5.7      +24.5    0           n/a    6,315 um2    4d39593
 P15     ``psrt_part`` droute    stopped  n/a       n/a      0           1      n/a          4d39593
-T14     ``psrt_top``  eco       -13.0    -13.0     +6.0     0           n/a    81,137 um2   79d180e
+T14     ``psrt_top``  eco       -13.0    -13.0     +6.0     0           0      81,137 um2   79d180e
 ======= ============= ========= ======== ========= ======== =========== ====== ============ ===========
 
 P11, P12 and P12E are described in record ``part_route_p11.rst``. P12E is

@@ -75,7 +75,7 @@ figures are estimates.
 | Scan chains | 18 chains shift | 18 of 18 (26,565 scan flops) on the routed netlists | `scripts/check_scan.sh`, T14 with P12E, c98d13a | met |
 | Detailed routing | no violation | partition: 0 after 13 iterations (P12, 1 h 17 min on 10 threads); P15 of the frozen RTL: 1 marker from pass 25 on, not finished; top: 0 after 14 iterations and after the repair's new route (T13), none at sign-off of T14 | runs P12, P15, T13; `signoff` routing, T14, c98d13a | met for P12 and T14, open for P15 |
 | Static IR drop | 1.5% a rail at each level (3% in all) | partition 0.39% (2.7 mV); top by sign-off VDD 3.61%, VSS 3.65% at the partition instances; top with the partitions' real feed points VDD 1.451%, VSS 1.471% | `signoff` ir, P12E, 434d24e, and T14, c98d13a; `scripts/check_top_ir.tcl`, T14, c98d13a | open (tool) |
-| DRC, LVS | clean | partition and top: DRC and LVS clean, no routing marker | `signoff` drc, lvs, routing, P12E, T13, 434d24e | met |
+| DRC, LVS | clean | partition (P12E) and top (T14): DRC and LVS clean, no routing marker | `signoff` drc, lvs, routing, P12E, 434d24e; T14, c98d13a (drc in a run of its own) | met |
 | Power | none set | partition 42.9 mW (register files 33.7 mW by their Liberty) | `signoff` power, P12E | measured |
 
 A CI dry run on a fresh clone of 4d0f798, with an empty HOME, passed all
@@ -117,7 +117,7 @@ Open, each with its figure in `signoff/pending`:
   (`runs/top_eco_t14.rst`). The path left ends in a top gate that drives
   32.8 fF of wire, which only a new repair and route can mend, or the
   partition's shorter window outputs. T14 has not been timed against
-  P15's views, and its DRC was run on its own (see `runs/signoff_t14.txt`).
+  P15's views. Its DRC, run on its own, is clean (`runs/signoff_t14.txt`).
 - Flat timing in func at SS, -27.2 ps (T14 with P12E): the window loop
   of `u_part4` -22.8 ps and the crossings from `u_part0`, `u_part1`,
   `u_part3`, `u_part5` into `u_part4` -9.2 to -27.2 ps, although the top
