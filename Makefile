@@ -13,7 +13,8 @@ model:
 # Partition flow
 # -----------------------------------------------------------------------------
 
-PART_THREADS := 6
+# The router's result depends on the thread count: run P15 was built on 10
+PART_THREADS := 10
 PART_BUILD   := build/psrt_part
 PART_SCRIPTS := flow/psrt_part
 PART_SYNTH   := $(PART_BUILD)/results/asap7/psrt_part/base

@@ -51,9 +51,12 @@ proc reroute_marked_nets {report iterations} {
     -verbose 1
 }
 
-# The router writes its database only when it ends, so PART_DROUTE_ITERATIONS
-# can bound a trial run that would not end within the machine's session
-set iterations 64
+# The router writes its database only when it ends. In run P15 the 64
+# passes of the default stopped in pass 53, where one tile had not ended
+# after 55 minutes, while the markers left after pass 25 stood unchanged;
+# 30 passes and the reroute below end in a bounded time.
+# PART_DROUTE_ITERATIONS can set another bound for a trial run.
+set iterations 30
 if {[info exists ::env(PART_DROUTE_ITERATIONS)] && $::env(PART_DROUTE_ITERATIONS) ne ""} {
   set iterations $::env(PART_DROUTE_ITERATIONS)
 }
