@@ -13,7 +13,8 @@ model:
 # Partition flow
 # -----------------------------------------------------------------------------
 
-# The router's result depends on the thread count: run P15 was built on 10
+# A router's result depends on the thread count: run P15 was built on 10
+# (its detailed route on 14, below)
 PART_THREADS := 10
 PART_BUILD   := build/psrt_part
 PART_SCRIPTS := flow/psrt_part
@@ -98,6 +99,9 @@ $(PART_BUILD)/4_1_cts.odb: $(PART_BUILD)/3_2_dplace.odb $(PART_SCRIPTS)/cts.tcl
 $(PART_BUILD)/5_1_groute.odb: $(PART_BUILD)/4_1_cts.odb $(PART_SCRIPTS)/groute.tcl
 	$(call PART_STAGE,groute)
 
+# The detailed route of run P15 ran on 14 threads, the other stages on 10
+PART_DROUTE_THREADS := 14
+$(PART_BUILD)/5_2_droute.odb: PART_THREADS = $(PART_DROUTE_THREADS)
 $(PART_BUILD)/5_2_droute.odb: $(PART_BUILD)/5_1_groute.odb $(PART_SCRIPTS)/droute.tcl
 	$(call PART_STAGE,droute)
 

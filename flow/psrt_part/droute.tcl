@@ -27,10 +27,12 @@ proc reroute_marked_nets {report iterations} {
   set file [open $report]
   set names {}
   foreach {match name} [regexp -all -inline {net:(\S+)} [read $file]] {
-    lappend names [string map {\\ {}} $name]
+    lappend names $name
   }
   close $file
   set cleared 0
+  # The report writes a net's name as the database holds it, with its
+  # brackets escaped (g_queue\[0\].u_queue.u_runs._00081_ in run P15)
   foreach name [lsort -unique $names] {
     set net [$block findNet $name]
     if {$net eq "NULL"} {
@@ -68,6 +70,11 @@ detailed_route \
   -verbose 1
 
 set violations [drt::detailed_route_num_drvs]
+
+# The route is written at once, so that a failure in the steps after it
+# does not lose it (run P15 lost two and a half hours to an error in the
+# marker reroute below)
+write_db $build/5_2_droute_first.odb
 
 # A marker that the last passes leave standing is cleared by routing its
 # nets again from their guides. In run P15 one V4 cut spacing marker on a
