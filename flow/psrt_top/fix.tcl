@@ -1,0 +1,184 @@
+# ============================================================================
+# fix.tcl : repeaters on long failing nets of the routed top
+# ============================================================================
+
+# After the flavor ECO, the window loop of run T15 ended 12.8 ps short in
+# one top gate (gen_pop[4].u_pop_slice/_213_, AO221x2 in SLVT) that drives
+# 117 um of wire to one buffer, with 150 ps of slew: no flavor or size
+# mends that. This stage splits each such net with a repeater at the
+# midpoint between its driver and its load, routes only the changed nets
+# again and leaves every other cell and wire in place.
+#
+# A net is split when its driver is a top cell (not a partition), its
+# driver pin misses setup at SS, it has one load, and driver and load stand
+# more than FIX_MIN_SPAN um apart (80 by default).
+
+source [file dirname [info script]]/corners.tcl
+set ::clock_tree_built 1
+open_stage 9_2_eco {SS FF} 1
+
+set block [ord::get_db_block]
+
+# The flavor ECO changes no wire, so the repaired route's extraction holds
+foreach corner {SS FF} {
+  read_spef -corner $corner $build/9_1_repair.spef
+}
+report_slack fix-before {SS FF}
+
+set min_span 80.0
+if {[info exists ::env(FIX_MIN_SPAN)] && $::env(FIX_MIN_SPAN) ne ""} {
+  set min_span $::env(FIX_MIN_SPAN)
+}
+set repeater BUFx6f_ASAP7_75t_SL
+
+proc iterm_xy {iterm} {
+  lassign [$iterm getAvgXY] ok x y
+  if {!$ok} {
+    set box [[$iterm getInst] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  return [list $x $y]
+}
+
+# ----------------------------------------------------------------------------
+# Nets to split
+# ----------------------------------------------------------------------------
+
+set splits {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} continue
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] eq "CLOCK"} continue
+    set loads {}
+    foreach other [$net getITerms] {
+      if {[$other isInputSignal]} { lappend loads $other }
+    }
+    if {[llength $loads] != 1 || [llength [$net getBTerms]] > 0} continue
+    set pin [get_pins -quiet [$inst getName]/[[$iterm getMTerm] getName]]
+    if {$pin eq ""} continue
+    set slack [get_property $pin slack_max]
+    if {$slack eq "INF" || $slack >= 0} continue
+    lassign [iterm_xy $iterm] x0 y0
+    lassign [iterm_xy [lindex $loads 0]] x1 y1
+    set span [expr {[ord::dbu_to_microns [expr {abs($x1 - $x0) + abs($y1 - $y0)}]]}]
+    if {$span <= $min_span} continue
+    set load [lindex $loads 0]
+    lappend splits [list [$inst getName] [$net getName] \
+      [[$load getInst] getName]/[[$load getMTerm] getName] $slack $span \
+      [ord::dbu_to_microns [expr {($x0 + $x1) / 2}]] [ord::dbu_to_microns [expr {($y0 + $y1) / 2}]]]
+  }
+}
+if {[llength $splits] == 0} {
+  error "fix: no failing net longer than $min_span um with one load"
+}
+
+# ----------------------------------------------------------------------------
+# Repeaters
+# ----------------------------------------------------------------------------
+
+# Only the fill within 3 um of each repeater's place is taken out. Taking
+# out all fill and placing it again (run T16) changed the pin access of an
+# untouched flop, and the router stopped with DRT-1231.
+set dbu [$block getDbUnitsPerMicron]
+set removed 0
+foreach inst [$block getInsts] {
+  if {![regexp {^(FILLER|DECAP)} [[$inst getMaster] getName]]} continue
+  set box [$inst getBBox]
+  foreach split $splits {
+    set x [expr {round([lindex $split 5] * $dbu)}]
+    set y [expr {round([lindex $split 6] * $dbu)}]
+    if {[$box xMax] > $x - 3 * $dbu && [$box xMin] < $x + 3 * $dbu
+        && [$box yMax] > $y - 3 * $dbu && [$box yMin] < $y + 3 * $dbu} {
+      odb::dbInst_destroy $inst
+      incr removed
+      break
+    }
+  }
+}
+puts "fix: $removed fill cells taken out"
+
+set placed [dict create]
+foreach inst [$block getInsts] {
+  dict set placed [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+}
+
+global_route -start_incremental -allow_congestion
+
+set count 0
+foreach split $splits {
+  lassign $split driver net load slack span x y
+  puts [format "fix: %s drives %s over %.1f um to %s, slack %.1f ps" $driver $net $span $load $slack]
+  set load_pin [get_pins -quiet $load]
+  if {[llength $load_pin] != 1} {
+    error "fix: load pin $load not found"
+  }
+  insert_buffer -buffer_cell $repeater -load_pins $load_pin -location [list $x $y] \
+    -buffer_name fix_repeater_$count -net_name fix_net_$count
+  incr count
+}
+puts "fix: $count repeaters"
+
+# Only the repeaters move in legalization
+set locked {}
+foreach inst [$block getInsts] {
+  if {![dict exists $placed [$inst getName]] || [$inst getPlacementStatus] ne "PLACED"} continue
+  $inst setPlacementStatus LOCKED
+  lappend locked $inst
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $placed $name]
+      && [dict get $placed $name] ne [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]} {
+    error "fix: $name moved or changed"
+  }
+}
+
+# Ending the incremental mode takes the wires off the changed nets, which
+# the detailed router then routes along their new guides
+global_route -end_incremental -allow_congestion
+
+set fillers {}
+foreach kind {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+  foreach flavor {R L SL} {
+    lappend fillers ${kind}_ASAP7_75t_$flavor
+  }
+}
+filler_placement $fillers
+check_placement -verbose
+global_connect
+
+set unrouted {}
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [$net getWire] eq "NULL"} {
+    lappend unrouted [$net getName]
+  }
+}
+puts "fix: [llength $unrouted] nets to route: [lrange $unrouted 0 9]"
+
+set reports $build/reports
+file mkdir $reports
+set_thread_count $::env(TOP_THREADS)
+detailed_route \
+  -output_drc           $reports/fix_drc.rpt \
+  -droute_end_iter      30 \
+  -verbose              1
+
+set violations [drt::detailed_route_num_drvs]
+puts "fix: $violations routing violations"
+check_antennas -report_file $reports/fix_antennas.rpt
+if {![design_is_routed]} {
+  error "fix: the design has unrouted nets"
+}
+
+report_design_area
+write_db $build/9_3_fix.odb

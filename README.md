@@ -11,7 +11,7 @@ splice and the replay link.
 
 ![Routed partition](runs/psrt_part_routed.png)
 
-*The routed partition of run P12E: the four register files stand in two
+*The routed partition of run P15 (frozen RTL): the four register files stand in two
 columns against the side edges, queue 0 in the west and queue 1 in the
 east, with the core link pins on the north edge and the window pins
 centred on the south edge. The placed partition is in
@@ -19,36 +19,35 @@ centred on the south edge. The placed partition is in
 `runs/psrt_top_placed.png` and `runs/psrt_top_routed.png`.*
 
 The design is **not signed off**. The RTL is frozen at 4d39593 (see
-below). The partition signed off last is run P12E, built from the RTL of
-5e92806 (`SIGNOFF OPEN psrt_part`, 25 checks pass). It routes without a
-violation and passes DRC, LVS, parasitics, gate-level simulation, the
-RTL-to-netlist match, IR drop and hold at every corner. It misses setup
-by 5.6 ps on four window outputs and the slew limit by up to 30 ps on 88
-pins. The frozen RTL gives the window outputs their own select register
-copies; its partition (run P15) reached +6.4 ps on the window outputs at
-global route and one router marker in detailed route, and has not yet
-been finished or signed off. With the partition's own testbench the
-partition's mutant score is 26 of 30 (bar met). The top of run T14 is
-T13's routed database with a flavor ECO, signed off against P12E's views
-(`runs/signoff_t14.txt`): 24 checks pass, among them routing, LVS,
-gate-level simulation, the RTL match, the slew limits, clocks and power.
-It misses setup by 13.0 ps on one window loop endpoint
-(`u_part0/win_head_tag[12]` into `u_part4/pop_count[0]`), flat timing by
-27.2 ps on window paths into `u_part4`, the mutant score (23 of 30), and
-sign-off's IR drop, which hands each partition's whole current to the
-middle of its pin straps (the project's own check with the partition's
-real feed points reads 1.47%, limit 1.5%).
-Figures in this README come from commit c98d13a (run T14 with P12E, the
-mutant and coverage runs of the frozen RTL) and from 434d24e (run P12E,
-sign-off of the partition at that commit), as each row names.
+below). The partition of the frozen RTL, run P15, meets timing at every
+corner and mode and passes 25 checks of its sign-off
+(`runs/signoff_p15.txt`): setup +6.7 ps at SS, hold +20.3 ps at FF, DRC,
+LVS, routing, parasitics, gate-level simulation, the RTL match, IR drop
+and its mutant score (26 of 30, with its own testbench). It misses only
+the slew limit, by up to 14 ps on 5 pins (was 88 pins in P12E). Its
+detailed router left two markers in queue 0 that sign-off's DRC does not
+find. The top of run T14 is T13's routed database with a flavor ECO,
+signed off against P12E's views (`runs/signoff_t14.txt`): 24 checks
+pass, among them routing, DRC, LVS, gate-level simulation, the RTL
+match, the slew limits, clocks and power. It misses setup by 13.0 ps on
+one window loop endpoint, the mutant score (23 of 30), and sign-off's IR
+drop, which hands each partition's whole current to the middle of its
+pin straps (the project's own check with the partition's real feed
+points reads 1.47%, limit 1.5%). Against P15's views the same top (run
+T15) misses by 12.8 ps at sign-off, since the miss lies in a top wire of
+117 um; T15's sign-off run had not ended at landing. Flat timing missed the window loop by 27.2 ps on T14 with
+P12E. Figures in this README come from commit d2fbe42 (runs P15 and
+T15, sign-off of P15), c98d13a (run T14 with P12E, the mutant and
+coverage runs of the frozen RTL) and 434d24e (run P12E), as each row
+names.
 
 ## Targets and results
 
 The table compares each target of the block implementation specification
 with the latest measured figure. Every figure names its run and the commit
 it came from. Runs are listed in `runs/runs.rst`; the sign-off reports are
-excerpted in `runs/signoff_p12e.txt`, `runs/signoff_t13.txt` and
-`runs/signoff_t14.txt`. All
+excerpted in `runs/signoff_p12e.txt`, `runs/signoff_t13.txt`,
+`runs/signoff_t14.txt` and `runs/signoff_p15.txt`. All
 timing rests on the register files' typical-only model, so all timing
 figures are estimates.
 
@@ -58,29 +57,30 @@ figures are estimates.
 | Latency, current record | at most 9 cycles | 8 | `signoff` bench, T14, c98d13a | met |
 | One core's turn of 64 four-record batches (review S6) | plan, section 6.3 | 3.20 IDs a cycle with the other slot idle, 4.00 with it loaded | `signoff --only bench`, full run, 1db48ce | as planned |
 | Testbench runs | 12 runs pass | top testbench 12 of 12 at both levels, partition testbench 3 of 3; seeds 1 to 30 of every top testbench run pass | `signoff` bench, T14, c98d13a; `scripts/bench_sweep.sh`, 6e65976 | met |
-| Gate-level simulation | every run, every start | partition (RTL of 5e92806): 24 of 24 from every start, synthesized and final netlist; top: 24 of 24 | `signoff` gatesim, P12E, 434d24e; T14, c98d13a | met |
+| Gate-level simulation | every run, every start | partition (frozen RTL): 24 of 24 from every start, synthesized and final netlist; top: 24 of 24 | `signoff` gatesim, P15, d2fbe42; T14, c98d13a | met |
 | RTL coverage | 90% lines and branches | partition with both testbenches: 403 of 403 lines, 177 of 177 branches; top: 100% and 100% | `signoff` coverage, c98d13a | met |
 | Mutants caught | 26 of 30, 14 of 20 control | partition: 26 of 30, 19 of 20 control; top: 23 of 30, 19 of 20 control | `signoff` mutants on the frozen RTL, testbenches of 6e65976 | partition met, top open |
-| RTL to final netlist | matched | partition (RTL of 5e92806): 146 of 146 outputs, every register; top: 6 of 6 | `signoff` rtl, P12E, 434d24e; T14, c98d13a | met |
-| Partition cells | estimate 22,000, ceiling 44,000 | 38,251 synthesized, 42,923 placed (33,696 logic) | `signoff` size, P12E | within ceiling |
-| Partition timing, extracted | no negative slack | setup SS -5.6 ps (4 window outputs, TNS -16.8 ps), TT +60.6, FF +96.9; hold SS +48.8, TT +30.0, FF +17.6 ps; shift setup +5.30 ns | `signoff` slack, P12E, 434d24e | open |
-| Partition slew | at most 320 ps | 349.9 ps on 88 pins (SS) | `signoff` electrical, P12E, 434d24e | open |
-| Partition utilization | 54% at start | 53.9% at start, 67.1% final; die 99.8 x 96.1 um | P12E | met |
-| Top timing, extracted, partition views | no negative slack | func SS -13.0 ps on 1 of 4,955 endpoints (`u_part0/win_head_tag[12]` into `u_part4/pop_count[0]`), slot arbiter +15.2 ps after 96 flavor swaps (T13: -27.2 ps); hold +6.0 ps worst (FF) | `signoff` slack, T14 with P12E, c98d13a | open |
+| RTL to final netlist | matched | partition (frozen RTL): 146 of 146 outputs, 3,080 of 3,080 registers, 584 of 584 macro inputs; top: 6 of 6 | `signoff` rtl, P15, d2fbe42; T14, c98d13a | met |
+| Partition cells | estimate 22,000, ceiling 44,000 | 38,074 synthesized, 42,939 placed (33,467 logic, buffers and ties aside) | `signoff` size, P15, d2fbe42 | within ceiling |
+| Partition timing, extracted | no negative slack | setup SS +6.7 ps, TT +78.7, FF +118.5; hold SS +51.9, TT +33.6, FF +20.3 ps; shift setup +5.27 ns (P12E: SS -5.6 ps on 4 window outputs) | `signoff` slack, P15, d2fbe42 | met |
+| Partition slew | at most 320 ps | 334.2 ps on 5 pins (SS), into queue 1's register file column (P12E: 349.9 ps on 88) | `signoff` electrical, P15, d2fbe42 | open |
+| Partition utilization | 54% at start | 54.1% at start, 67.3% final; die 99.8 x 96.1 um | P15 floorplan stage; `signoff` placement, P15 | met |
+| Top timing, extracted, partition views | no negative slack | func SS -13.0 ps on 1 of 4,955 endpoints (`u_part0/win_head_tag[12]` into `u_part4/pop_count[0]`), slot arbiter +15.2 ps after 96 flavor swaps (T13: -27.2 ps); hold +6.0 ps worst (FF). With P15's views (T15): -12.8 ps on 2 endpoints (TNS -12.9 ps), u_part4's own window loop (`win_next_end[1]`) through the same top wire | `signoff` slack, T14 with P12E, c98d13a; T15 with P15, d2fbe42 | open |
 | Flat window loop, SS | within 5% (-62 ps) | all paths -27.2 ps (`u_part5` into `u_part4`, TNS -0.26 ns); window loop of `u_part4` -22.8 ps, crossings into `u_part4` -9.2 to -27.2 ps; func FF, shift SS and shift FF pass (hold +5.6, +17.8, +1.2 ps) | `scripts/check_flat.tcl`, T14 with P12E, c98d13a | open |
 | Channels between partitions | at most 12 um | 8.0 um (die 431.9 x 241.4 um) | runs T12, T13 | met |
-| SLVT share | at most 35% | 30.9% of the block's 376,161 cells (116,181) | `scripts/check_slvt.tcl`, T14 and P12E, c98d13a | met |
+| SLVT share | at most 35% | 33.6% of the block's 376,289 cells (126,523; partition 34.6%, top 23.3%) | `scripts/check_slvt.tcl`, T15 and P15, d2fbe42 | met |
 | Clock insertion | at most 595 ps | 557.3 ps flat (shift, SS), 483.8 ps (func, SS) | `scripts/check_flat.tcl`, T14 with P12E, c98d13a | met |
-| Clock skew | at most 100 ps | 68.3 ps flat (SS), 53.4 ps (FF); partition alone 20.6 ps | `scripts/check_flat.tcl`, T14 with P12E, c98d13a; `signoff` clocks, P12E | met |
-| Scan chains | 18 chains shift | 18 of 18 (26,565 scan flops) on the routed netlists | `scripts/check_scan.sh`, T14 with P12E, c98d13a | met |
-| Detailed routing | no violation | partition: 0 after 13 iterations (P12, 1 h 17 min on 10 threads); P15 of the frozen RTL: 1 marker from pass 25 on, not finished; top: 0 after 14 iterations and after the repair's new route (T13), none at sign-off of T14 | runs P12, P15, T13; `signoff` routing, T14, c98d13a | met for P12 and T14, open for P15 |
-| Static IR drop | 1.5% a rail at each level (3% in all) | partition 0.39% (2.7 mV); top by sign-off VDD 3.61%, VSS 3.65% at the partition instances; top with the partitions' real feed points VDD 1.451%, VSS 1.471% | `signoff` ir, P12E, 434d24e, and T14, c98d13a; `scripts/check_top_ir.tcl`, T14, c98d13a | open (tool) |
-| DRC, LVS | clean | partition (P12E) and top (T14): DRC and LVS clean, no routing marker | `signoff` drc, lvs, routing, P12E, 434d24e; T14, c98d13a (drc in a run of its own) | met |
-| Power | none set | partition 42.9 mW (register files 33.7 mW by their Liberty) | `signoff` power, P12E | measured |
+| Clock skew | at most 100 ps | 68.3 ps flat (SS), 53.4 ps (FF); partition alone 16.0 ps (P15) | `scripts/check_flat.tcl`, T14 with P12E, c98d13a; `signoff` clocks, P15, d2fbe42 | met |
+| Scan chains | 18 chains shift | 18 of 18 (26,805 scan flops) on the routed netlists | `scripts/check_scan.sh`, T15 with P15, d2fbe42 | met |
+| Detailed routing | no violation | partition P15: the router's count 2 after 30 passes and a reroute of the marked nets (2 h 13 min on 14 threads), 0 router violations and a clean DRC at sign-off; top: 0 after 14 iterations and after the repair's new route (T13), none at sign-off of T14 | runs P15, T13; `signoff` routing and drc, P15, d2fbe42, and T14, c98d13a | met at sign-off; two router markers in P15 open |
+| Static IR drop | 1.5% a rail at each level (3% in all) | partition 0.388% (2.7 mV, P15); top by sign-off VDD 3.61%, VSS 3.65% at the partition instances; top with the partitions' real feed points VDD 1.451%, VSS 1.471% | `signoff` ir, P15, d2fbe42, and T14, c98d13a; `scripts/check_top_ir.tcl`, T14, c98d13a | open (tool) |
+| DRC, LVS | clean | partition (P15) and top (T14): DRC and LVS clean, no routing marker at sign-off | `signoff` drc, lvs, routing, P15, d2fbe42; T14, c98d13a (drc in a run of its own) | met |
+| Power | none set | partition 43.1 mW (register files 33.7 mW by their Liberty); top 352.4 mW (T14 with P12E) | `signoff` power, P15, d2fbe42; T14, c98d13a | measured |
 
-A CI dry run on a fresh clone of 4d0f798, with an empty HOME, passed all
-7 steps in about 26 min, beside a partition route on 10 threads. Later
-commits change documents and records only.
+A CI dry run on a fresh clone of ed958a1, with an empty HOME, passed all
+7 steps beside a partition route on 10 threads. The later commits change
+the detailed route stage, add the top's repeater stage (not yet in
+`make`) and change documents and records.
 
 ## What is closed and what is open
 
@@ -94,34 +94,48 @@ the flow scripts of both levels from synthesis to GDS and hand-off views,
 the detailed route, LVS, gate-level simulation and RTL match of both
 levels, the partition's DRC, the top's clock balance, LEF comparison and
 slew limits, the flavor ECO stage of the routed top, the partition's own
-testbench and its mutant score, and full `signoff` runs of both levels.
+testbench and its mutant score, full `signoff` runs of both levels, and
+the partition's timing at every corner and mode (P15).
 
 Open, each with its figure in `signoff/pending`:
 
-- Partition setup and slew (P12E, RTL of 5e92806). Four window outputs
-  miss their budget by up to 5.6 ps, and 88 pins on nets from the input
-  stage to both register file columns reach 349.9 ps of slew at SS (limit
-  320 ps). The frozen RTL gives the window output multiplexer its own
-  copies of the select registers, and `win_id` two copies of its select.
-  Its run P15 (global route with a 15% slew margin and a 15 ps setup
-  margin) reached -3.5 ps at global route, on two register paths from the
-  input stage, with the window outputs at +6.4 ps. Its detailed route kept
-  one V4 cut spacing marker on one net from pass 25 on, and was stopped in
-  pass 53, in which one tile had not finished after 55 minutes. The
-  detailed route stage now routes the nets under such markers again from
-  their guides, and the route was started again with 30 passes
-  (`PART_DROUTE_ITERATIONS=30`). P15 has no sign-off run yet.
+- Partition slew (P15): 5 pins on nets into queue 1's register file
+  column reach 334.2 ps at SS (limit 320 ps). A sizing ECO of their
+  drivers on the routed database is next.
+- Two markers of P15's detailed router (an M3 spacing to VSS and a V4
+  cut spacing, within 2 um of each other among port and hold buffers in
+  queue 0's run list, `runs/part_route_p15.rst`). Routing the two nets
+  again from their guides left them; sign-off's router count and DRC do
+  not find them. Moving the cells apart is the next step.
 - Top setup, -13.0 ps on one window loop endpoint (T14 with P12E's
-  views). The flavor ECO stage after the repair's new route took the slot
+  views), and -12.8 ps in the flow's timing of T15 against P15's views.
+  The flavor ECO stage after the repair's new route took the slot
   arbiter from -27.2 ps to +15.2 ps with 96 swaps and no new wire
-  (`runs/top_eco_t14.rst`). The path left ends in a top gate that drives
-  32.8 fF of wire, which only a new repair and route can mend, or the
-  partition's shorter window outputs. T14 has not been timed against
-  P15's views. Its DRC, run on its own, is clean (`runs/signoff_t14.txt`).
+  (`runs/top_eco_t14.rst`). The path left ends in a top gate
+  (`gen_pop[4].u_pop_slice/_213_`, AO221x2 in SLVT) that drives 117 um
+  of wire (32.8 fF, 150 ps of slew) to one buffer, which a swap cannot
+  mend; P15's faster window outputs do not reach it, since its output
+  `win_head_tag[12]` is as fast as in P12E (T15's sign-off: -12.8 ps on
+  2 endpoints, `u_part4/win_next_end[1]` into `u_part4/pop_count[0]`). A stage that splits such nets
+  with a repeater at their midpoint and routes only them again
+  (`flow/psrt_top/fix.tcl`) is written but not yet part of `make`: its
+  first trial (T16) stopped in detailed route with DRT-1231 on the pin of
+  an untouched flop, after all fill had been taken out and placed again;
+  it now takes out only the fill around each repeater.
 - Flat timing in func at SS, -27.2 ps (T14 with P12E): the window loop
   of `u_part4` -22.8 ps and the crossings from `u_part0`, `u_part1`,
   `u_part3`, `u_part5` into `u_part4` -9.2 to -27.2 ps, although the top
-  times the window loop within 13 ps against the partition views.
+  times the window loop within 13 ps against the partition views. The
+  views hold the reason: `write_timing_model` gives each input's setup
+  and hold check as one value, taken without OCV, and the top's 5% derate
+  reaches only the views' delay arcs. Into `u_part4/pop_count[0]` the
+  flat path asks about 86 ps from the partition's clock pin (199 ps of
+  logic to the register, 21 ps of setup, less 134 ps of clock latency),
+  where the view gives 67.8 ps. A top that passes against the views
+  therefore does not prove the window loop; the flat check judges it.
+  Views written with the partition's derates would carry OCV into the
+  checks but count it twice on the clock-to-output arcs; neither way is
+  in the flow yet. Flat timing of T15 with P15 had not run at landing.
 - Top IR drop by sign-off, 3.61% and 3.65%, the same with signoff 1.6d.
   Sign-off's analysis hands each partition instance's whole current to
   one node tied to the middle of each of its M5 pin straps, and reads
@@ -142,6 +156,14 @@ Open, each with its figure in `signoff/pending`:
 - The cause of the 8-cycle latency cases of `test=latency` (bound 9
   cycles) has not been traced.
 - The ECO revision and the hand-off of both revisions.
+- Thread counts: results of the router and placer depend on the thread
+  count. The partition flow is pinned at P15's 10 threads, its detailed
+  route at 14 (`Makefile`). The top's stages of T12 and T13 ran on 4 to
+  8 threads (as their logs show), while `TOP_THREADS` is 4, so a rebuild
+  of the top from committed files need not repeat T13's route exactly.
+  T15 is T13's repaired route (built against P12E's views) taken through
+  the flavor ECO against P15's views; a rebuild repairs against P15's
+  views from the start.
 
 ### RTL freeze
 
