@@ -167,11 +167,51 @@ puts "fix: [llength $unrouted] nets to route: [lrange $unrouted 0 9]"
 
 set reports $build/reports
 file mkdir $reports
-set_thread_count $::env(TOP_THREADS)
-detailed_route \
-  -output_drc           $reports/fix_drc.rpt \
-  -droute_end_iter      30 \
-  -verbose              1
+# The router stopped twice (run T16) with DRT-1231 on the scan enable pin
+# of an untouched flop (u_owner_table.entry_valid[2][27]). The nets of the
+# pins that it names in the stage's log lose their wires and the route runs
+# again, up to three times.
+proc route_fix {reports} {
+  global build
+  set_thread_count $::env(TOP_THREADS)
+  for {set attempt 1} {1} {incr attempt} {
+    if {![catch {
+      detailed_route \
+        -output_drc           $reports/fix_drc.rpt \
+        -droute_end_iter      30 \
+        -verbose              1
+    } message]} {
+      return
+    }
+    if {$attempt == 3 || ![string match *DRT-1231* $message]} {
+      error "fix: detailed route failed: $message"
+    }
+    set file [open $build/logs/fix.log]
+    set pins {}
+    foreach {match pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read $file]] {
+      lappend pins $pin
+    }
+    close $file
+    set cleared 0
+    foreach pin [lsort -unique $pins] {
+      set split [string last / $pin]
+      set inst [[ord::get_db_block] findInst [string range $pin 0 [expr {$split - 1}]]]
+      if {$inst eq "NULL"} {
+        error "fix: DRT-1231 names $pin, whose instance is not in the block"
+      }
+      set net [[$inst findITerm [string range $pin [expr {$split + 1}] end]] getNet]
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr cleared
+        puts "fix: wires of [$net getName] taken off for $pin"
+      }
+    }
+    if {$cleared == 0} {
+      error "fix: DRT-1231 again with no wire left to take off"
+    }
+  }
+}
+route_fix $reports
 
 set violations [drt::detailed_route_num_drvs]
 puts "fix: $violations routing violations"

@@ -118,10 +118,13 @@ Open, each with its figure in `signoff/pending`:
   `win_head_tag[12]` is as fast as in P12E (T15's sign-off: -12.8 ps on
   2 endpoints, `u_part4/win_next_end[1]` into `u_part4/pop_count[0]`). A stage that splits such nets
   with a repeater at their midpoint and routes only them again
-  (`flow/psrt_top/fix.tcl`) is written but not yet part of `make`: its
-  first trial (T16) stopped in detailed route with DRT-1231 on the pin of
-  an untouched flop, after all fill had been taken out and placed again;
-  it now takes out only the fill around each repeater.
+  (`flow/psrt_top/fix.tcl`) is written but not yet part of `make`. Its
+  trials on T15 (T16) placed the one repeater and stopped in detailed
+  route with DRT-1231 on the scan enable pin of an untouched flop
+  (`u_owner_table.entry_valid[2][27]`), both when all fill was placed
+  again and when only the fill around the repeater was taken out. The
+  stage now takes the wires off the nets of the pins that DRT-1231 names
+  and routes again; that version had not ended at landing.
 - Flat timing in func at SS, -27.2 ps (T14 with P12E): the window loop
   of `u_part4` -22.8 ps and the crossings from `u_part0`, `u_part1`,
   `u_part3`, `u_part5` into `u_part4` -9.2 to -27.2 ps, although the top
