@@ -34,8 +34,10 @@ one window loop endpoint, the mutant score (23 of 30), and sign-off's IR
 drop, which hands each partition's whole current to the middle of its
 pin straps (the project's own check with the partition's real feed
 points reads 1.47%, limit 1.5%). Against P15's views the same top (run
-T15) misses by 12.8 ps at sign-off, since the miss lies in a top wire of
-117 um; T15's sign-off run had not ended at landing. Flat timing missed the window loop by 27.2 ps on T14 with
+T15, `runs/signoff_t15.txt`, every check but DRC) passes 24 checks and
+misses setup by 12.8 ps on 2 endpoints, since the miss lies in a top
+wire of 117 um; hold +6.0 ps, power 353.5 mW; its DRC had not ended at
+landing. Flat timing missed the window loop by 27.2 ps on T14 with
 P12E. Figures in this README come from commit d2fbe42 (runs P15 and
 T15, sign-off of P15), c98d13a (run T14 with P12E, the mutant and
 coverage runs of the frozen RTL) and 434d24e (run P12E), as each row
@@ -47,7 +49,7 @@ The table compares each target of the block implementation specification
 with the latest measured figure. Every figure names its run and the commit
 it came from. Runs are listed in `runs/runs.rst`; the sign-off reports are
 excerpted in `runs/signoff_p12e.txt`, `runs/signoff_t13.txt`,
-`runs/signoff_t14.txt` and `runs/signoff_p15.txt`. All
+`runs/signoff_t14.txt`, `runs/signoff_p15.txt` and `runs/signoff_t15.txt`. All
 timing rests on the register files' typical-only model, so all timing
 figures are estimates.
 
@@ -73,9 +75,9 @@ figures are estimates.
 | Clock skew | at most 100 ps | 68.3 ps flat (SS), 53.4 ps (FF); partition alone 16.0 ps (P15) | `scripts/check_flat.tcl`, T14 with P12E, c98d13a; `signoff` clocks, P15, d2fbe42 | met |
 | Scan chains | 18 chains shift | 18 of 18 (26,805 scan flops) on the routed netlists | `scripts/check_scan.sh`, T15 with P15, d2fbe42 | met |
 | Detailed routing | no violation | partition P15: the router's count 2 after 30 passes and a reroute of the marked nets (2 h 13 min on 14 threads), 0 router violations and a clean DRC at sign-off; top: 0 after 14 iterations and after the repair's new route (T13), none at sign-off of T14 | runs P15, T13; `signoff` routing and drc, P15, d2fbe42, and T14, c98d13a | met at sign-off; two router markers in P15 open |
-| Static IR drop | 1.5% a rail at each level (3% in all) | partition 0.388% (2.7 mV, P15); top by sign-off VDD 3.61%, VSS 3.65% at the partition instances; top with the partitions' real feed points VDD 1.451%, VSS 1.471% | `signoff` ir, P15, d2fbe42, and T14, c98d13a; `scripts/check_top_ir.tcl`, T14, c98d13a | open (tool) |
+| Static IR drop | 1.5% a rail at each level (3% in all) | partition 0.388% (2.7 mV, P15); top by sign-off VDD 3.61%, VSS 3.65% at the partition instances (T15 with P15: 3.62%, 3.67%); top with the partitions' real feed points VDD 1.451%, VSS 1.471% | `signoff` ir, P15, d2fbe42, and T14, c98d13a; `scripts/check_top_ir.tcl`, T14, c98d13a | open (tool) |
 | DRC, LVS | clean | partition (P15) and top (T14): DRC and LVS clean, no routing marker at sign-off | `signoff` drc, lvs, routing, P15, d2fbe42; T14, c98d13a (drc in a run of its own) | met |
-| Power | none set | partition 43.1 mW (register files 33.7 mW by their Liberty); top 352.4 mW (T14 with P12E) | `signoff` power, P15, d2fbe42; T14, c98d13a | measured |
+| Power | none set | partition 43.1 mW (register files 33.7 mW by their Liberty); top 353.5 mW (T15 with P15) | `signoff` power, P15 and T15, d2fbe42 | measured |
 
 A CI dry run on a fresh clone of ed958a1, with an empty HOME, passed all
 7 steps beside a partition route on 10 threads. The later commits change
@@ -139,7 +141,8 @@ Open, each with its figure in `signoff/pending`:
   Views written with the partition's derates would carry OCV into the
   checks but count it twice on the clock-to-output arcs; neither way is
   in the flow yet. Flat timing of T15 with P15 had not run at landing.
-- Top IR drop by sign-off, 3.61% and 3.65%, the same with signoff 1.6d.
+- Top IR drop by sign-off, 3.61% and 3.65%, the same with signoff 1.6d
+  (3.62% and 3.67% on T15 with P15's higher power).
   Sign-off's analysis hands each partition instance's whole current to
   one node tied to the middle of each of its M5 pin straps, and reads
   2.36% even with the top's V5 to M7 made ideal. The project's own check
