@@ -27,7 +27,7 @@ and its mutant score (26 of 30, with its own testbench). It misses only
 the slew limit, by up to 14 ps on 5 pins (was 88 pins in P12E). Its
 detailed router left two markers in queue 0 that sign-off's DRC does not
 find. The top of run T14 is T13's routed database with a flavor ECO,
-signed off against P12E's views (`runs/signoff_t14.txt`): 24 checks
+run through sign-off against P12E's views (`runs/signoff_t14.txt`): 24 checks
 pass, among them routing, DRC, LVS, gate-level simulation, the RTL
 match, the slew limits, clocks and power. It misses setup by 13.0 ps on
 one window loop endpoint, the mutant score (23 of 30), and sign-off's IR
@@ -37,9 +37,9 @@ points reads 1.47%, limit 1.5%). Against P15's views the same top (run
 T15, `runs/signoff_t15.txt`, every check but DRC) passes 24 checks and
 misses setup by 12.8 ps on 2 endpoints, since the miss lies in a top
 wire of 117 um; hold +6.0 ps, power 353.5 mW; its DRC had not ended at
-landing. Flat timing missed the window loop by 27.2 ps on T14 with
-P12E. Figures in this README come from commit d2fbe42 (runs P15 and
-T15, sign-off of P15), c98d13a (run T14 with P12E, the mutant and
+landing. Flat timing of T15 with P15 misses by 28.0 ps at SS (T14 with
+P12E: 27.2 ps). Figures in this README come from commit d2fbe42 (runs P15 and
+T15, their sign-off runs and own checks), c98d13a (run T14 with P12E, the mutant and
 coverage runs of the frozen RTL) and 434d24e (run P12E), as each row
 names.
 
@@ -68,11 +68,11 @@ figures are estimates.
 | Partition slew | at most 320 ps | 334.2 ps on 5 pins (SS), into queue 1's register file column (P12E: 349.9 ps on 88) | `signoff` electrical, P15, d2fbe42 | open |
 | Partition utilization | 54% at start | 54.1% at start, 67.3% final; die 99.8 x 96.1 um | P15 floorplan stage; `signoff` placement, P15 | met |
 | Top timing, extracted, partition views | no negative slack | func SS -13.0 ps on 1 of 4,955 endpoints (`u_part0/win_head_tag[12]` into `u_part4/pop_count[0]`), slot arbiter +15.2 ps after 96 flavor swaps (T13: -27.2 ps); hold +6.0 ps worst (FF). With P15's views (T15): -12.8 ps on 2 endpoints (TNS -12.9 ps), u_part4's own window loop (`win_next_end[1]`) through the same top wire | `signoff` slack, T14 with P12E, c98d13a; T15 with P15, d2fbe42 | open |
-| Flat window loop, SS | within 5% (-62 ps) | all paths -27.2 ps (`u_part5` into `u_part4`, TNS -0.26 ns); window loop of `u_part4` -22.8 ps, crossings into `u_part4` -9.2 to -27.2 ps; func FF, shift SS and shift FF pass (hold +5.6, +17.8, +1.2 ps) | `scripts/check_flat.tcl`, T14 with P12E, c98d13a | open |
+| Flat window loop, SS | within 5% (-62 ps) | T15 with P15: all paths -28.0 ps (TNS -0.69 ns), window loop of `u_part4` -17.8 ps, `u_part4` into `u_part7` -21.4 ps, `u_part5` into `u_part4` -13.5 ps, 7 failing groups; T14 with P12E: -27.2 ps; func FF, shift SS and shift FF passed on T14 (hold +5.6, +17.8, +1.2 ps) | `scripts/check_flat.tcl`, T15 with P15, d2fbe42; T14 with P12E, c98d13a | open |
 | Channels between partitions | at most 12 um | 8.0 um (die 431.9 x 241.4 um) | runs T12, T13 | met |
 | SLVT share | at most 35% | 33.6% of the block's 376,289 cells (126,523; partition 34.6%, top 23.3%) | `scripts/check_slvt.tcl`, T15 and P15, d2fbe42 | met |
-| Clock insertion | at most 595 ps | 557.3 ps flat (shift, SS), 483.8 ps (func, SS) | `scripts/check_flat.tcl`, T14 with P12E, c98d13a | met |
-| Clock skew | at most 100 ps | 68.3 ps flat (SS), 53.4 ps (FF); partition alone 16.0 ps (P15) | `scripts/check_flat.tcl`, T14 with P12E, c98d13a; `signoff` clocks, P15, d2fbe42 | met |
+| Clock insertion | at most 595 ps | 483.8 ps flat (func, SS, T15 with P15); T14 with P12E 557.3 ps (shift, SS), 483.8 ps (func, SS) | `scripts/check_flat.tcl`, T15, d2fbe42, and T14, c98d13a | met |
+| Clock skew | at most 100 ps | 71.2 ps flat (func SS, T15 with P15); T14 with P12E 68.3 ps (SS), 53.4 ps (FF); partition alone 16.0 ps (P15) | `scripts/check_flat.tcl`, T15, d2fbe42, and T14, c98d13a; `signoff` clocks, P15, d2fbe42 | met |
 | Scan chains | 18 chains shift | 18 of 18 (26,805 scan flops) on the routed netlists | `scripts/check_scan.sh`, T15 with P15, d2fbe42 | met |
 | Detailed routing | no violation | partition P15: the router's count 2 after 30 passes and a reroute of the marked nets (2 h 13 min on 14 threads), 0 router violations and a clean DRC at sign-off; top: 0 after 14 iterations and after the repair's new route (T13), none at sign-off of T14 | runs P15, T13; `signoff` routing and drc, P15, d2fbe42, and T14, c98d13a | met at sign-off; two router markers in P15 open |
 | Static IR drop | 1.5% a rail at each level (3% in all) | partition 0.388% (2.7 mV, P15); top by sign-off VDD 3.61%, VSS 3.65% at the partition instances (T15 with P15: 3.62%, 3.67%); top with the partitions' real feed points VDD 1.451%, VSS 1.471% | `signoff` ir, P15, d2fbe42, and T14, c98d13a; `scripts/check_top_ir.tcl`, T14, c98d13a | open (tool) |
@@ -127,10 +127,10 @@ Open, each with its figure in `signoff/pending`:
   again and when only the fill around the repeater was taken out. The
   stage now takes the wires off the nets of the pins that DRT-1231 names
   and routes again; that version had not ended at landing.
-- Flat timing in func at SS, -27.2 ps (T14 with P12E): the window loop
-  of `u_part4` -22.8 ps and the crossings from `u_part0`, `u_part1`,
-  `u_part3`, `u_part5` into `u_part4` -9.2 to -27.2 ps, although the top
-  times the window loop within 13 ps against the partition views. The
+- Flat timing in func at SS, -28.0 ps (T15 with P15; T14 with P12E
+  -27.2 ps): the window loop of `u_part4` -17.8 ps, `u_part4` into
+  `u_part7` -21.4 ps, `u_part5` into `u_part4` -13.5 ps, although the top
+  times the window loop within 12.8 ps against the partition views. The
   views hold the reason: `write_timing_model` gives each input's setup
   and hold check as one value, taken without OCV, and the top's 5% derate
   reaches only the views' delay arcs. Into `u_part4/pop_count[0]` the
@@ -140,7 +140,8 @@ Open, each with its figure in `signoff/pending`:
   therefore does not prove the window loop; the flat check judges it.
   Views written with the partition's derates would carry OCV into the
   checks but count it twice on the clock-to-output arcs; neither way is
-  in the flow yet. Flat timing of T15 with P15 had not run at landing.
+  in the flow yet. Flat timing of T15 at shift SS and at FF had not run
+  at landing.
 - Top IR drop by sign-off, 3.61% and 3.65%, the same with signoff 1.6d
   (3.62% and 3.67% on T15 with P15's higher power).
   Sign-off's analysis hands each partition instance's whole current to
