@@ -126,7 +126,10 @@ Open, each with its figure in `signoff/pending`:
   (`u_owner_table.entry_valid[2][27]`), both when all fill was placed
   again and when only the fill around the repeater was taken out. The
   stage now takes the wires off the nets of the pins that DRT-1231 names
-  and routes again; that version had not ended at landing.
+  and routes again, but its one trial stopped with "no wire left to take
+  off": either the stage's log did not yet hold the router's message
+  when it was read, or that pin's net had no wire. Which of the two is
+  not known.
 - Flat timing in func at SS, -28.0 ps (T15 with P15; T14 with P12E
   -27.2 ps): the window loop of `u_part4` -17.8 ps, `u_part4` into
   `u_part7` -21.4 ps, `u_part5` into `u_part4` -13.5 ps, although the top
