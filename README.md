@@ -79,10 +79,9 @@ figures are estimates.
 | DRC, LVS | clean | partition (P15) and top (T14): DRC and LVS clean, no routing marker at sign-off | `signoff` drc, lvs, routing, P15, d2fbe42; T14, c98d13a (drc in a run of its own) | met |
 | Power | none set | partition 43.1 mW (register files 33.7 mW by their Liberty); top 353.5 mW (T15 with P15) | `signoff` power, P15 and T15, d2fbe42 | measured |
 
-A CI dry run on a fresh clone of ed958a1, with an empty HOME, passed all
-7 steps beside a partition route on 10 threads. The later commits change
-the detailed route stage, add the top's repeater stage (not yet in
-`make`) and change documents and records.
+A CI dry run on a fresh clone of 431f056, with an empty HOME, passed all
+7 steps in about 24 min, beside the top's DRC and flat timing runs. The
+later commits change documents only.
 
 ## What is closed and what is open
 
