@@ -68,11 +68,11 @@ figures are estimates.
 | Partition slew | at most 320 ps | 334.2 ps on 5 pins (SS), into queue 1's register file column (P12E: 349.9 ps on 88) | `signoff` electrical, P15, d2fbe42 | open |
 | Partition utilization | 54% at start | 54.1% at start, 67.3% final; die 99.8 x 96.1 um | P15 floorplan stage; `signoff` placement, P15 | met |
 | Top timing, extracted, partition views | no negative slack | func SS -13.0 ps on 1 of 4,955 endpoints (`u_part0/win_head_tag[12]` into `u_part4/pop_count[0]`), slot arbiter +15.2 ps after 96 flavor swaps (T13: -27.2 ps); hold +6.0 ps worst (FF). With P15's views (T15): -12.8 ps on 2 endpoints (TNS -12.9 ps), u_part4's own window loop (`win_next_end[1]`) through the same top wire | `signoff` slack, T14 with P12E, c98d13a; T15 with P15, d2fbe42 | open |
-| Flat window loop, SS | within 5% (-62 ps) | T15 with P15: all paths -28.0 ps (TNS -0.69 ns), window loop of `u_part4` -17.8 ps, `u_part4` into `u_part7` -21.4 ps, `u_part5` into `u_part4` -13.5 ps, 7 failing groups; T14 with P12E: -27.2 ps; func FF, shift SS and shift FF passed on T14 (hold +5.6, +17.8, +1.2 ps) | `scripts/check_flat.tcl`, T15 with P15, d2fbe42; T14 with P12E, c98d13a | open |
+| Flat window loop, SS | within 5% (-62 ps) | T15 with P15: all paths -28.0 ps (TNS -0.69 ns), window loop of `u_part4` -17.8 ps, `u_part4` into `u_part7` -21.4 ps, `u_part5` into `u_part4` -13.5 ps, 7 failing groups; shift SS and func FF pass (hold +16.6, +4.5 ps); shift FF misses hold by 0.6 ps on port `dst_data[0]`, whose input delay refers to a register inside `u_part5` in the flat netlist; T14 with P12E: -27.2 ps, shift FF +1.2 ps | `scripts/check_flat.tcl`, T15 with P15, d2fbe42; T14 with P12E, c98d13a | open |
 | Channels between partitions | at most 12 um | 8.0 um (die 431.9 x 241.4 um) | runs T12, T13 | met |
 | SLVT share | at most 35% | 33.6% of the block's 376,289 cells (126,523; partition 34.6%, top 23.3%) | `scripts/check_slvt.tcl`, T15 and P15, d2fbe42 | met |
-| Clock insertion | at most 595 ps | 483.8 ps flat (func, SS, T15 with P15); T14 with P12E 557.3 ps (shift, SS), 483.8 ps (func, SS) | `scripts/check_flat.tcl`, T15, d2fbe42, and T14, c98d13a | met |
-| Clock skew | at most 100 ps | 71.2 ps flat (func SS, T15 with P15); T14 with P12E 68.3 ps (SS), 53.4 ps (FF); partition alone 16.0 ps (P15) | `scripts/check_flat.tcl`, T15, d2fbe42, and T14, c98d13a; `signoff` clocks, P15, d2fbe42 | met |
+| Clock insertion | at most 595 ps | 557.3 ps flat (shift, SS), 483.8 ps (func, SS), 303.9 ps (func, FF), T15 with P15 | `scripts/check_flat.tcl`, T15, d2fbe42 | met |
+| Clock skew | at most 100 ps | 71.2 ps flat (SS), 53.4 ps (FF), T15 with P15; partition alone 16.0 ps (P15) | `scripts/check_flat.tcl`, T15, d2fbe42; `signoff` clocks, P15, d2fbe42 | met |
 | Scan chains | 18 chains shift | 18 of 18 (26,805 scan flops) on the routed netlists | `scripts/check_scan.sh`, T15 with P15, d2fbe42 | met |
 | Detailed routing | no violation | partition P15: the router's count 2 after 30 passes and a reroute of the marked nets (2 h 13 min on 14 threads), 0 router violations and a clean DRC at sign-off; top: 0 after 14 iterations and after the repair's new route (T13), none at sign-off of T14 | runs P15, T13; `signoff` routing and drc, P15, d2fbe42, and T14, c98d13a | met at sign-off; two router markers in P15 open |
 | Static IR drop | 1.5% a rail at each level (3% in all) | partition 0.388% (2.7 mV, P15); top by sign-off VDD 3.61%, VSS 3.65% at the partition instances (T15 with P15: 3.62%, 3.67%); top with the partitions' real feed points VDD 1.451%, VSS 1.471% | `signoff` ir, P15, d2fbe42, and T14, c98d13a; `scripts/check_top_ir.tcl`, T14, c98d13a | open (tool) |
@@ -142,8 +142,10 @@ Open, each with its figure in `signoff/pending`:
   therefore does not prove the window loop; the flat check judges it.
   Views written with the partition's derates would carry OCV into the
   checks but count it twice on the clock-to-output arcs; neither way is
-  in the flow yet. Flat timing of T15 at shift SS and at FF had not run
-  at landing.
+  in the flow yet. In shift mode at FF the flat check misses hold by
+  0.6 ps on port `dst_data[0]`: the SDC refers its input delay to the
+  register nearest the mean clock arrival, which in the flat netlist is
+  a flop inside `u_part5`, not a top register.
 - Top IR drop by sign-off, 3.61% and 3.65%, the same with signoff 1.6d
   (3.62% and 3.67% on T15 with P15's higher power).
   Sign-off's analysis hands each partition instance's whole current to
