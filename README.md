@@ -36,8 +36,8 @@ pin straps (the project's own check with the partition's real feed
 points reads 1.47%, limit 1.5%). Against P15's views the same top (run
 T15, `runs/signoff_t15.txt`, every check but DRC) passes 24 checks and
 misses setup by 12.8 ps on 2 endpoints, since the miss lies in a top
-wire of 117 um; hold +6.0 ps, power 353.5 mW; its DRC had not ended at
-landing. Flat timing of T15 with P15 misses by 28.0 ps at SS (T14 with
+wire of 117 um; hold +6.0 ps, power 353.5 mW; its DRC, run on its own,
+is clean (220 windows). Flat timing of T15 with P15 misses by 28.0 ps at SS (T14 with
 P12E: 27.2 ps). Figures in this README come from commit d2fbe42 (runs P15 and
 T15, their sign-off runs and own checks), c98d13a (run T14 with P12E, the mutant and
 coverage runs of the frozen RTL) and 434d24e (run P12E), as each row
@@ -76,7 +76,7 @@ figures are estimates.
 | Scan chains | 18 chains shift | 18 of 18 (26,805 scan flops) on the routed netlists | `scripts/check_scan.sh`, T15 with P15, d2fbe42 | met |
 | Detailed routing | no violation | partition P15: the router's count 2 after 30 passes and a reroute of the marked nets (2 h 13 min on 14 threads), 0 router violations and a clean DRC at sign-off; top: 0 after 14 iterations and after the repair's new route (T13), none at sign-off of T14 | runs P15, T13; `signoff` routing and drc, P15, d2fbe42, and T14, c98d13a | met at sign-off; two router markers in P15 open |
 | Static IR drop | 1.5% a rail at each level (3% in all) | partition 0.388% (2.7 mV, P15); top by sign-off VDD 3.61%, VSS 3.65% at the partition instances (T15 with P15: 3.62%, 3.67%); top with the partitions' real feed points VDD 1.451%, VSS 1.471% (T14 and T15 alike) | `signoff` ir, P15, d2fbe42, and T14, c98d13a; `scripts/check_top_ir.tcl`, T14, c98d13a, and T15, d2fbe42 | open (tool) |
-| DRC, LVS | clean | partition (P15) and top (T14): DRC and LVS clean, no routing marker at sign-off | `signoff` drc, lvs, routing, P15, d2fbe42; T14, c98d13a (drc in a run of its own) | met |
+| DRC, LVS | clean | partition (P15) and top (T15 with P15, and T14): DRC and LVS clean, no routing marker at sign-off | `signoff` drc, lvs, routing, P15 and T15, d2fbe42 (the top's drc in a run of its own); T14, c98d13a | met |
 | Power | none set | partition 43.1 mW (register files 33.7 mW by their Liberty); top 353.5 mW (T15 with P15) | `signoff` power, P15 and T15, d2fbe42 | measured |
 
 A CI dry run on a fresh clone of 431f056, with an empty HOME, passed all
