@@ -31,3 +31,9 @@ uncertainty_ns = [0.010, 0.035]
 [[timing.clock]]
 name = ["*"]
 uncertainty_ns = [0.010, 0.035]
+
+# Outline at RTL freeze (Floorplan: partitions start at 54% utilization)
+
+[[goal]]
+figure = "die_area_um2"            # 99.792 x 96.12 um = 9,592 um2
+max = 9600

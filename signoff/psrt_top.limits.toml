@@ -80,3 +80,9 @@ min = 3.95                         # four IDs per cycle, less partial groups at 
 [[goal]]
 figure = "bench_max_latency_cycles"   # FIGURE latency_cycles, longest over all runs
 max = 9
+
+# Outline at RTL freeze (Floorplan: two rows of four partitions at 54%, channels of at most 12 um, spine)
+
+[[goal]]
+figure = "die_area_um2"            # 431.9 x 241.4 um = 104,263 um2
+max = 104300
