@@ -202,9 +202,31 @@ four can leave lanes empty. Order is never traded for throughput.
 ---------
 
 The block implementation specification estimates 22,000 cells per
-partition and 16,000 in the top, 192,000 in all. The registers of a
-partition are estimated below, so that the first outline and the scan
-chains can be sized before synthesis.
+partition and 16,000 in the top, 192,000 in all. Synthesis of the frozen
+RTL with ``HEAD_WINDOW`` at 8 words, the smallest value that keeps four
+IDs a cycle (section 6.2), gives 38,074 cells per partition and 26,067 in
+the top, so the planned size is corrected to those counts, 330,659 cells
+in all. Neither function is padded nor cut to reach the estimate. The
+partition's cells are distributed over its units as follows (synthesis
+statistics of the hierarchical netlist).
+
+========================= ============ ====== =================================
+Unit                      Cells        Share  Main content
+========================= ============ ====== =================================
+Run lists (2)             26,731       70%    32 entries a queue, tag compare
+                                              and end search over every entry
+Head windows (2)          8,898        23%    8 words of 64 bits, lane select
+                                              for four IDs a cycle
+Export                    946          2%     status, count and ID outputs
+Queue control (2)         1,299        3%     pointers, write path, refill
+Input stage               197          1%     link register and steering
+SRAM banks                4 macros     n/a    ``fakeregfile_128x64``
+========================= ============ ====== =================================
+
+The run lists take most of the cells because every entry compares its tag
+and its end position in the same cycle, which the estimate counted as
+registers only. A partition holds 3,080 flip-flops against the 2,650
+estimated below, and 42,939 cells once placed, 33,467 of them logic.
 
 ========================= ======================== ===============
 Register group            Size                     Flip-flops
@@ -217,8 +239,10 @@ Total                                              about 2,650
 ========================= ======================== ===============
 
 At 0.36 um2 for a scan flip-flop (``SDFHx1``) and about 0.075 um2 for
-the other 19,400 cells, a partition holds about 2,400 um2 of cells. The
-top's registers are mostly the owner table (256 x 6 bits) and reach about
+the other cells, the estimate gave a partition about 2,400 um2 of cells.
+Synthesis gives 5,155 um2 of standard cells once placed and routed, and
+the outline of section 7.1 was sized from the synthesized area. The top's
+registers are mostly the owner table (256 x 6 bits) and reach about
 2,200. A run-list entry holds a tag and the queue position where the run
 ends (10 bits each) and a few flags.
 

@@ -60,6 +60,88 @@ repair_timing -setup -setup_margin 10 -sequence "vt_swap" -repair_tns 100 -max_p
   -skip_pin_swap -skip_gate_cloning -skip_buffering -skip_buffer_removal \
   -skip_size_down -skip_last_gasp -match_cell_footprint -verbose
 
+# Slew. Global route repairs slew with a 15% margin, yet a few routed nets
+# still end over the 320 ps limit of the Liberty files: in run P15 one net,
+# u_input.beat_data[4], whose INVx1 in RVT drives 78 um of wire (19.5 fF)
+# to both queues' register-file columns, gave 334.2 ps at SS. A faster
+# flavor of the driver keeps the cell's layout and wires. Each net whose
+# worst pin slew is above 90% of the limit gets its driver one flavor
+# faster (R to L, L to SL) until it fits, as long as every pin that the
+# driver reaches keeps 20 ps of hold slack at both corners.
+set slew_limit  320.0
+set slew_target [expr {0.9 * $slew_limit}]
+proc net_worst_slew {net} {
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    set pin [get_pins -quiet [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    if {$pin eq ""} continue
+    set slew [get_property $pin slew_max]
+    if {$slew ne "INF" && $slew > $worst} { set worst $slew }
+  }
+  return $worst
+}
+proc faster_flavor {master} {
+  if {[regexp {^(.*)_ASAP7_75t_R$} $master -> base]} { return ${base}_ASAP7_75t_L }
+  if {[regexp {^(.*)_ASAP7_75t_L$} $master -> base]} { return ${base}_ASAP7_75t_SL }
+  return ""
+}
+# With two corners loaded, each master has a Liberty cell in both corners'
+# libraries. The cell of the first (slow) corner's library must be given,
+# or the slow scene times the swapped cell with fast data.
+proc slow_lib_cell {master} {
+  foreach cell [get_lib_cells */$master] {
+    if {[string match *_SS_* [get_name [get_property $cell library]]]} { return $cell }
+  }
+  error "eco: no slow-corner Liberty cell for $master"
+}
+proc driver_hold_slack {inst} {
+  set worst INF
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set slack [get_property [get_pins [$inst getName]/[[$iterm getMTerm] getName]] slack_min]
+    if {$slack ne "INF" && ($worst eq "INF" || $slack < $worst)} { set worst $slack }
+  }
+  return $worst
+}
+set slew_fixed 0
+set slew_left 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] ne "SIGNAL"} continue
+  set worst [net_worst_slew $net]
+  if {$worst <= $slew_target} continue
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+  }
+  if {$driver ne "" && [$driver isDoNotTouch]} {
+    puts [format "eco: slew %.1f ps on %s, its driver keeps its flavor for hold" $worst [$net getName]]
+    incr slew_left
+    continue
+  }
+  if {$driver eq "" || [[$driver getMaster] isBlock]} {
+    puts [format "eco: slew %.1f ps on %s, no cell drives it" $worst [$net getName]]
+    incr slew_left
+    continue
+  }
+  set start [[$driver getMaster] getName]
+  while {$worst > $slew_target} {
+    set master [[$driver getMaster] getName]
+    set next [faster_flavor $master]
+    if {$next eq ""} break
+    replace_cell [get_cells [$driver getName]] [slow_lib_cell $next]
+    set hold [driver_hold_slack $driver]
+    if {$hold ne "INF" && $hold < 20} {
+      replace_cell [get_cells [$driver getName]] [slow_lib_cell $master]
+      break
+    }
+    set worst [net_worst_slew $net]
+  }
+  puts [format "eco: slew of %s now %.1f ps, driver %s from %s to %s" [$net getName] $worst \
+    [$driver getName] $start [[$driver getMaster] getName]]
+  if {$worst > $slew_target} { incr slew_left } else { incr slew_fixed }
+}
+puts "eco: $slew_fixed nets brought under [format %.0f $slew_target] ps by flavor, $slew_left left over it"
+
 global_route -end_incremental -allow_congestion
 
 # Any other change than a flavor in place would need a new route
@@ -88,6 +170,13 @@ if {[llength [$block getInsts]] != [dict size $before] || [llength [$block getNe
 }
 puts "eco: $swapped cells changed flavor"
 
+# The session's own figures after the swaps come from the extracted wires
+# again: in run P16 the parasitics that were left after the slew swaps
+# and the end of incremental routing read -292.9 ps at SS, where the
+# final stage's new extraction of the same swaps read +10.1 ps.
+foreach corner {SS FF} {
+  read_spef -corner $corner $build/5_2_droute.spef
+}
 report_corners eco-after
 report_vt_mix eco
 
