@@ -7,9 +7,9 @@ psrt_part,core_area_um2,9381.59
 psrt_part,die_area_um2,9592.01
 psrt_part,excepted_endpoints,0
 psrt_part,exceptions,2
-psrt_part,hold_slack_ns,0.020316
+psrt_part,hold_slack_ns,0.020375
 psrt_part,period_ns,1.25
-psrt_part,power_mw,43.0634
+psrt_part,power_mw,43.0638
 psrt_part,setup_slack_ns,0.006738
 psrt_part,synth_cells,38074
 psrt_part,timed_endpoints,13768
