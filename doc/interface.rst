@@ -123,8 +123,8 @@ never dropped.
 3.3 Reset
 ---------
 
-Both ready bits of every core are low while the block is in reset, and rise
-within 8 cycles after the internal reset ends when the queues are empty.
+Both ready bits of every core are low while the block is in reset. With
+empty queues they rise together with ``dst_ready`` (section 6).
 
 4. Distributor Link
 ===================
@@ -279,14 +279,35 @@ back to back into both slots took up to 8 cycles in the testbench
 ========
 
 ``rst_n`` is asynchronous at the pin and is synchronized inside the block
-to ``gpu_clk``. The whole block is one reset domain. The internal reset
-ends at most 4 ``gpu_clk`` cycles after ``rst_n`` rises. The minimum
-length of a reset pulse on ``rst_n`` is 16 ``gpu_clk`` cycles.
+to ``gpu_clk``. The whole block is one reset domain. A fall of ``rst_n``
+clears the reset synchronizer at once, also while ``gpu_clk`` is stopped,
+and the internal reset is asserted at the next rising edge of
+``gpu_clk``. A rise of ``rst_n`` passes both synchronizer stages, so the
+internal reset is released at the third rising edge after it, or at the
+fourth when the rise falls within the setup window of the first stage.
+The minimum length of a reset pulse on ``rst_n`` is 16 ``gpu_clk``
+cycles in which the clock runs.
 
-``core<k>_ready``, ``dst_ready`` and ``rp_valid`` are low from at most 4
-cycles after ``rst_n`` falls until the internal reset ends. ``dst_ready``
-rises in the first cycle after the internal reset ends. The
-reset clears the pointers, run lists, owner table valid bits, tokens, bin
+The ports change around a reset as listed below. Edges are rising edges
+of ``gpu_clk``, and the first edge after the fall or rise of ``rst_n`` is
+edge 1. The release is the edge at which the internal reset is released.
+
+================= ======================== ===================================
+Port              Low from                 High again
+================= ======================== ===================================
+``core<k>_ready`` Edge 2 after the fall    Both bits at the edge after the
+                                           release, when the queues are empty
+``dst_ready``     Edge 2 after the fall    At the edge after the release
+``rp_valid``      Edge 2 after the fall    Not before the edge after the
+                                           release
+================= ======================== ===================================
+
+The edge after the release is edge 4 or 5 after the rise of ``rst_n``.
+When ``rst_n`` is low from power-up, the ports are low from edge 3 of the
+running clock. A reset that falls while ``gpu_clk`` is stopped is seen at
+the ports at edge 2 once the clock runs again.
+
+The reset clears the pointers, run lists, owner table valid bits, tokens, bin
 numbers, pending CORE_EN and the replay buffer. The oldest tag becomes 0
 and the core masks ``8'hFF``. The SRAM contents are not cleared. Records,
 packets and beats in flight when reset is asserted are lost, and the cores,

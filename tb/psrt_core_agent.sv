@@ -37,7 +37,7 @@ module psrt_core_agent #(
       last <= 1'b0;
       data <= 64'd0;
       granted = 2'b00;
-      if (model.cycle - model.reset_cycle >= RESET_SETTLE && ready != 2'b00)
+      if (model.reset_settled() && ready != 2'b00)
         model.fail($sformatf("core %0d: ready %02b during reset", CORE, ready));
     end else begin
       automatic int choice = -1;
@@ -75,9 +75,15 @@ module psrt_core_agent #(
         data <= {stim.next(), stim.next()};
       end
 
+      // Grants low until the internal reset ends, then both high on empty queues
+      if (model.epoch_cycle() < RELEASE_LOW && ready != 2'b00)
+        model.fail($sformatf("core %0d: ready %02b %0d cycles after rst_n rose", CORE, ready, model.epoch_cycle()));
+      if (model.epoch_cycle() == READY_RISE && ready != 2'b11)
+        model.fail($sformatf("core %0d: ready %02b %0d cycles after rst_n rose", CORE, ready, model.epoch_cycle()));
+
       // Grant held while the slot has room
       model.release_held();
-      if (model.epoch_cycle() >= CORE_READY_RISE)
+      if (model.epoch_cycle() >= READY_RISE)
         for (int s = 0; s < 2; s++)
           if (!ready[s]) begin
             model.grant_low_cycles[CORE][s]++;

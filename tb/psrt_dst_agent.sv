@@ -25,7 +25,7 @@ module psrt_dst_agent (
       dst_valid <= 1'b0;
       dst_data <= 16'd0;
       holding = 0;
-      if (model.cycle - model.reset_cycle >= RESET_SETTLE && dst_ready)
+      if (model.reset_settled() && dst_ready)
         model.fail("dst_ready high during reset");
     end else begin
 
@@ -44,7 +44,9 @@ module psrt_dst_agent (
         holding = 0;
       end
 
-      if (model.epoch_cycle() >= DST_READY_RISE && !dst_ready)
+      if (model.epoch_cycle() < RELEASE_LOW && dst_ready)
+        model.fail($sformatf("dst_ready high %0d cycles after rst_n rose", model.epoch_cycle()));
+      if (model.epoch_cycle() >= READY_RISE && !dst_ready)
         model.fail("dst_ready low outside reset");
     end
   end

@@ -4,12 +4,15 @@
 package psrt_ref_pkg;
 
   localparam int END_MARK = -1;
-  // The interface definition, section 6, allows the ports four cycles after
-  // the fall of rst_n before they must be low. The fall lies in cycle
-  // reset_cycle, and model.cycle counts rising edges.
-  localparam int RESET_SETTLE = 4;
-  localparam int DST_READY_RISE = 6;
-  localparam int CORE_READY_RISE = 13;
+  // Port state around a reset, in rising edges. The fall of rst_n lies in
+  // cycle reset_cycle and its rise in cycle epoch_start. The ports are low
+  // from the second edge after a fall, or the third when rst_n is low from
+  // power-up, and stay low until the edge after the release of the internal
+  // reset, which is the third or fourth edge after the rise.
+  localparam int RESET_SETTLE = 2;
+  localparam int POWER_UP_SETTLE = 3;
+  localparam int RELEASE_LOW = 4;
+  localparam int READY_RISE = 5;
   localparam int GRANT_RECORD_LIMIT = 496;
   localparam int GRANT_ENTRY_LIMIT = 23;
   localparam int RELEASE_LAG = 4;
@@ -249,6 +252,11 @@ package psrt_ref_pkg;
 
     function int epoch_cycle();
       return cycle - epoch_start;
+    endfunction
+
+    // Ports must be low from here to the end of the reset
+    function bit reset_settled();
+      return cycle - reset_cycle >= (reset_cycle == 0 ? POWER_UP_SETTLE : RESET_SETTLE);
     endfunction
 
     // ------------------------------------------------------------------------

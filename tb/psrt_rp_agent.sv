@@ -28,10 +28,13 @@ module psrt_rp_agent (
     if (!rst_n) begin
       rp_ready <= 1'b0;
       waiting = 0;
-      if (model.cycle - model.reset_cycle >= RESET_SETTLE && rp_valid)
+      if (model.reset_settled() && rp_valid)
         model.fail("rp_valid high during reset");
     end else begin
       automatic bit ready_now;
+
+      if (model.epoch_cycle() < RELEASE_LOW && rp_valid)
+        model.fail($sformatf("rp_valid high %0d cycles after rst_n rose", model.epoch_cycle()));
 
       // Beat held until taken
       if (waiting && (!rp_valid || held_beat != {rp_slot, rp_last, rp_keep, rp_first, rp_id}))

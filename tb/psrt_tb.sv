@@ -22,6 +22,7 @@ module psrt_tb;
   real         half_period = 0.625;
   bit          scan_running = 0;
   bit          pulse_enable = 1;
+  bit          gpu_stop = 0;
 
   logic        core_valid [8];
   logic [1:0]  core_ready [8];
@@ -168,7 +169,11 @@ module psrt_tb;
       period_ns = 1.25;
     gpu_half_period = period_ns / 2.0;
     half_period = gpu_half_period;
-    forever #(gpu_half_period) gpu_clk = ~gpu_clk;
+    forever begin
+      #(gpu_half_period);
+      if (!gpu_stop || gpu_clk)
+        gpu_clk = ~gpu_clk;
+    end
   end
 
   initial begin
@@ -227,6 +232,21 @@ module psrt_tb;
     model.reset_cycle = model.cycle;
     if (to_scan)
       select_scan_clock();
+    repeat (cycles - 1)
+      next_cycle();
+  endtask
+
+  // The synchronizer takes the fall of rst_n without a clock, so the ports
+  // must go low at the second edge once gpu_clk runs again. The pulse is
+  // counted in running cycles.
+  task automatic assert_reset_stopped(int cycles);
+    gpu_stop = 1;
+    @(negedge gpu_clk);
+    #(5 * gpu_half_period);
+    rst_n = 1'b0;
+    model.reset_cycle = model.cycle;
+    #(5 * gpu_half_period);
+    gpu_stop = 0;
     repeat (cycles - 1)
       next_cycle();
   endtask
@@ -336,9 +356,14 @@ module psrt_tb;
       if (epoch < epochs && !done && model.errors == 0) begin
         $display("reset at cycle %0d, %0d cycles into epoch %0d", model.cycle, model.epoch_cycle(), epoch);
         // With +scan_mode=1 the last epoch is clocked by scan_clk
-        assert_reset(16, scan_epoch != 0 && epoch + 1 == epochs);
+        if (epoch == 4)
+          assert_reset_stopped(16);
+        else
+          assert_reset(16, scan_epoch != 0 && epoch + 1 == epochs);
         if (scan_mode)
           $display("scan_mode set, scan_clk at %0.1f ns", SCAN_PERIOD_NS);
+        if (epoch == 4)
+          $display("rst_n fell with gpu_clk stopped");
         begin_epoch(epoch + 1);
         release_reset();
       end else if (epoch < epochs) begin
