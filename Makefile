@@ -395,9 +395,13 @@ OWN_TOP_SPEF_FF  ?= $(OWN_TOP_SPEF_SS)
 FLAT_OUT  := build/checks/flat
 FLAT_RUNS := func-SS shift-SS func-FF shift-FF
 
-.PHONY: check-own check-scan check-flat check-slvt check-ir $(addprefix check-flat-,$(FLAT_RUNS))
+.PHONY: check-own check-scan check-flat check-slvt check-ir check-windows $(addprefix check-flat-,$(FLAT_RUNS))
 
-check-own: check-scan check-flat check-slvt check-ir xcheck
+check-own: check-scan check-flat check-slvt check-ir xcheck check-windows
+
+# Every top testbench run with the window checks bound to the eight partitions
+check-windows:
+	scripts/bench_sweep.sh -o build/checks/windows -s 1-1
 
 # Shift through all 18 chains on the final netlists (Verilator)
 check-scan:

@@ -27,6 +27,9 @@ read_design() {
 }
 rtl=$(read_design 'd["files"]')
 bench=$(read_design 'd["bench"]["files"]')
+# The partition window checks reach inside the design, so they stay out of
+# the sign-off bench and are bound here, where the partitions are RTL
+watch="tb/part/psrt_part_ref_pkg.sv tb/psrt_part_watch.sv"
 mapfile -t runs < <(read_design 'd["bench"]["plusargs"]')
 period=$(read_design '[str(d["clocks"][0]["period_ns"])]')
 if [ ${#runs[@]} -eq 0 ]; then
@@ -40,7 +43,7 @@ mkdir -p "$out/logs"
 if ! verilator --binary --timing --timescale 1ns/1ps -j "$jobs" \
         -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY \
         --Mdir "$out/obj" --top-module psrt_tb -o bench \
-        rtl/sram/fakeregfile_128x64.sv $rtl $bench > "$out/build.log" 2>&1; then
+        rtl/sram/fakeregfile_128x64.sv $rtl $bench $watch > "$out/build.log" 2>&1; then
     tail -20 "$out/build.log"
     echo "bench_sweep: build failed, see $out/build.log"
     exit 1
@@ -70,7 +73,7 @@ run_one() {
     local log="$OUT/logs/$name.$seed.log"
     # A run that hangs or crashes leaves no BENCH PASS line and fails
     # shellcheck disable=SC2068
-    timeout 120 "$OUT/obj/bench" $@ "+seed=$seed" "+period_ns=$PERIOD" > "$log" 2>&1 || true
+    timeout 120 "$OUT/obj/bench" $@ "+seed=$seed" +windows "+period_ns=$PERIOD" > "$log" 2>&1 || true
     if [ "$(grep -v '^\s*$' "$log" | grep -v '^- ' | tail -1)" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" "$log"; then
         echo "PASS $name $seed"
     else

@@ -283,6 +283,12 @@ module psrt_tb;
   // Figures and coverage of the run
   // ==========================================================================
   task automatic report();
+    // +windows names a build with the partition window checks bound
+    if ($test$plusargs("windows")) begin
+      $display("window checks bound to %0d partitions", watched_partitions);
+      if (watched_partitions != 8)
+        model.fail($sformatf("window checks bound to %0d partitions, expected 8", watched_partitions));
+    end
     if (test == "workload") begin
       int first;
       int final_cycle;

@@ -206,8 +206,9 @@ Yosys with `read_slang`, Verilator, and Rumur (Debian package `rumur`, for
 | `make place-part cts-part groute-part route-part eco-part final-part gds-part` | Partition flow, one database a stage in `build/psrt_part/`; `PART_DROUTE_ITERATIONS=N` bounds the detailed route so that it ends and writes its database |
 | `make check-part` | Floorplan, pin, macro, layer and chain targets of the placed partition |
 | `make synth-top place-top cts-top groute-top droute-top repair-top eco-top final-top gds-top` | Top flow with the partition views |
-| `make check-own` | Scan shift simulation, flat timing with insertion and skew, SLVT share, top IR drop with the partitions' feed points, four-state reset simulation |
-| `scripts/bench_sweep.sh -o build/bench_sweep -j 3` | Every testbench run over seeds 1 to 30 |
+| `make check-own` | Scan shift simulation, flat timing with insertion and skew, SLVT share, top IR drop with the partitions' feed points, four-state reset simulation, top testbench with the partition window checks |
+| `scripts/bench_sweep.sh -o build/bench_sweep -j 3` | Every top testbench run over seeds 1 to 30, with the window checks of the interface definition, sections 8.1 and 8.2, bound to each partition |
+| `make check-windows` | The same runs for seed 1 |
 | `signoff run signoff/psrt_top.toml --only lock,design,bench` | Testbench on the RTL |
 
 `build/` may be a link to a folder outside the checkout. Every result is
