@@ -7,6 +7,8 @@ package psrt_stim_pkg;
   localparam int PAUSE_CASES = 20;
   localparam int PAUSE_HOLD  = 20;
   localparam int TAIL_CASES  = 4;
+  localparam int SKIP_CASES  = 4;
+  localparam int SKIP_EMPTY [SKIP_CASES] = '{8, 35, 36, 255};
 
   class psrt_stim;
     int unsigned state;
@@ -90,6 +92,7 @@ package psrt_stim_pkg;
     int          chain_count;
     int          pause_bin [PAUSE_CASES];
     int          tail_bin [TAIL_CASES];
+    int          skip_bin [SKIP_CASES];
 
     function new(int seed);
       state = 32'h9e37_79b9 ^ (seed * 32'h85eb_ca6b);
@@ -160,6 +163,8 @@ package psrt_stim_pkg;
         pause_bin[b] = -1;
       foreach (tail_bin[b])
         tail_bin[b] = -1;
+      foreach (skip_bin[b])
+        skip_bin[b] = -1;
     endfunction
 
     // ------------------------------------------------------------------------
@@ -813,6 +818,7 @@ package psrt_stim_pkg;
       add_arrival_cases();
       add_pause_cases();
       add_tail_cases();
+      add_skip_cases();
     endfunction
 
     // Pause cases on slot 0 with slot 1 idle. Each case is a lead-in bin, in
@@ -895,6 +901,52 @@ package psrt_stim_pkg;
                      open_gate(), 0, -1, open_gate());
           core_beats(k, 1, bin.plan[k], after_bins(done[0], lead.seq, 2), open_gate(), 0,
                      k == 0 ? 2 : -1, after_bins(done[0], bin.seq, 20 + 4 * b));
+        end
+      end
+      p_single = single;
+      p_separate_last = separate;
+    endfunction
+
+    // Skip cases on slot 0 with slot 1 idle. Each case bin opens with
+    // SKIP_EMPTY[c] empty batches of cores 1 to 6, which ended the bin long
+    // before, followed by batch T of two records from core 0. An empty
+    // lead-in bin holds the slot until core 7 ends it, long enough for every
+    // BATCH of the case, and core 0 sends T one cycle after the lead-in bin
+    // has left, so T is current on arrival. Core 7 ends the case bin only
+    // after T has left, so no jump can pass the empty batches and the skip
+    // steps over them from the oldest tag, four a cycle.
+    function void add_skip_cases();
+      int single = p_single;
+      int separate = p_separate_last;
+      p_single = 0;
+      p_separate_last = 0;
+      foreach (skip_bin[c]) begin
+        int done [2];
+        int base;
+        int empty = SKIP_EMPTY[c];
+        int counts [$];
+        psrt_bin lead;
+        psrt_bin bin;
+        done[0] = model.bin_list[0].size();
+        done[1] = model.bin_list[1].size();
+        base = new_pass(empty + 1, 0);
+        for (int i = 0; i < empty; i++)
+          owner_abs[(base + i) % 4096] = 1 + i % 6;
+        owner_abs[(base + empty) % 4096] = 0;
+        void'(retire(base, after_bins(done[0], done[1], 2)));
+        announce(base, empty + 1, open_gate());
+
+        fill_counts(counts, empty + 1, 0);
+        lead = add_bin(0, 8'hff, base, counts, 8'h00);
+        counts[empty] = 2;
+        bin = add_bin(0, 8'hff, base, counts, 8'h00);
+        skip_bin[c] = bin.seq;
+        for (int k = 0; k < 8; k++) begin
+          core_beats(k, 0, lead.plan[k], k == 7 ? after_bins(lead.seq, done[1], empty + 20) : open_gate(),
+                     open_gate(), 0, -1, open_gate());
+          core_beats(k, 0, bin.plan[k], k == 0 ? after_bins(bin.seq, done[1], 1)
+                                        : k == 7 ? after_bins(bin.seq, done[1], empty / 4 + 20) : open_gate(),
+                     open_gate(), 0, -1, open_gate());
         end
       end
       p_single = single;
@@ -1533,6 +1585,7 @@ package psrt_stim_pkg;
         "latency": begin
           check_pause_cases();
           check_tail_cases();
+          check_skip_cases();
         end
         "retire":      check_token_cases();
         "empty":       check_ended_case();
@@ -1676,6 +1729,19 @@ package psrt_stim_pkg;
         if (bin.beat_of[0] == bin.beat_of[1] || bin.leave[1] >= bin.arrival[0][4])
           model.fail($sformatf("open-tail case %0d: A left at cycle %0d, B from %0d, last record of B arrived at %0d",
                                b, bin.leave[0], bin.leave[1], bin.arrival[0][4]));
+      end
+    endfunction
+
+    // T must be current on arrival, or its latency is not measured
+    function void check_skip_cases();
+      foreach (skip_bin[c]) begin
+        psrt_bin bin;
+        if (!case_left(0, skip_bin[c], "skip case"))
+          return;
+        bin = model.bin_list[0][skip_bin[c]];
+        if (!bin.pre_ok[0][0])
+          model.fail($sformatf("skip case %0d: batch T was not current on arrival", c));
+        $display("skip case over %0d empty batches: latency %0d cycles", SKIP_EMPTY[c], bin.leave[0] - bin.arrival[0][0]);
       end
     endfunction
 
