@@ -56,12 +56,12 @@ figures are estimates.
 | Target | Limit | Measured | Run, commit | State |
 |---|---|---|---|---|
 | Replay throughput | at least 3.95 IDs a cycle | 3.99 | `signoff` bench, T14, c98d13a | met |
-| Latency, current record | at most 9 cycles | 8 | `signoff` bench, T14, c98d13a | met |
+| Latency, current record | at most 9 cycles | 64 behind 255 empty batches, 10 behind 36; 8 with no empty batch ahead | `test=latency` on the frozen RTL, 8c421b1 | open |
 | One core's turn of 64 four-record batches (review S6) | plan, section 6.3 | 3.20 IDs a cycle with the other slot idle, 4.00 with it loaded | `signoff --only bench`, full run, 1db48ce | as planned |
-| Testbench runs | 12 runs pass | top testbench 12 of 12 at both levels, partition testbench 3 of 3; seeds 1 to 30 of every top testbench run pass | `signoff` bench, T14, c98d13a; `scripts/bench_sweep.sh`, 6e65976 | met |
+| Testbench runs | 12 runs pass | top testbench 11 of 12 on the RTL (`test=latency` misses the latency bound), partition testbench 3 of 3; seeds 1 to 3 of every top testbench run with the partition window checks pass before the skip cases (fabfee9) | `signoff` bench, 8c421b1; `scripts/bench_sweep.sh`, fabfee9 | open |
 | Gate-level simulation | every run, every start | partition (frozen RTL): 24 of 24 from every start, synthesized and final netlist; top: 24 of 24 | `signoff` gatesim, P15, d2fbe42; T14, c98d13a | met |
 | RTL coverage | 90% lines and branches | partition with both testbenches: 403 of 403 lines, 177 of 177 branches; top: 100% and 100% | `signoff` coverage, c98d13a | met |
-| Mutants caught | 26 of 30, 14 of 20 control | partition: 26 of 30, 19 of 20 control; top: 23 of 30, 19 of 20 control | `signoff` mutants on the frozen RTL, testbenches of 6e65976 | partition met, top open |
+| Mutants caught | 26 of 30, 14 of 20 control | partition: 26 of 30, 19 of 20 control (testbenches of 6e65976); top: 24 of 30, 19 of 20 control (testbench of fabfee9) | `signoff` mutants on the frozen RTL | partition met, top open |
 | RTL to final netlist | matched | partition (frozen RTL): 146 of 146 outputs, 3,080 of 3,080 registers, 584 of 584 macro inputs; top: 6 of 6 | `signoff` rtl, P15, d2fbe42; T14, c98d13a | met |
 | Partition cells | estimate 22,000, ceiling 44,000 | 38,074 synthesized, 42,939 placed (33,467 logic, buffers and ties aside) | `signoff` size, P15, d2fbe42 | within ceiling |
 | Partition timing, extracted | no negative slack | setup SS +6.7 ps, TT +78.7, FF +118.5; hold SS +51.9, TT +33.6, FF +20.3 ps; shift setup +5.27 ns (P12E: SS -5.6 ps on 4 window outputs) | `signoff` slack, P15, d2fbe42 | met |
@@ -155,17 +155,28 @@ Open, each with its figure in `signoff/pending`:
   current on the feed points of the partition's own analysis and reads
   1.451% on VDD and 1.471% on VSS (limit 1.5%), with little margin. The
   item is listed as a `tool:` row.
-- Top mutant score, 23 of 30 (bar 26). Every survivor is argued to change
+- Top mutant score, 24 of 30 (bar 26). Every survivor is argued to change
   no port with legal traffic, with the reasons in `signoff/pending`. None
-  is proved. The partition's score is met only with its own testbench
+  is proved. Two of them (18 and 21) change only partition ports, which
+  the window checks of `make check-windows` see, but sign-off runs the
+  top's mutants on one flattened netlist without partition ports. The partition's score is met only with its own testbench
   (`tb/part`), which drives the pops of the interface definition, section
   8.3, that the top never sends. Sign-off counts that second testbench for
   coverage and mutants, but not at a release.
 - In the three cycles after a bin end, the other slot may send a partial
   beat between two consecutive batches of one core (interface definition,
   section 5.4). Throughput over the workload is not affected.
-- The cause of the 8-cycle latency cases of `test=latency` (bound 9
-  cycles) has not been traced.
+- Latency of a record current on arrival behind empty batches. A new bin's
+  skip steps over four empty batches a cycle from the oldest tag, and it
+  can jump only when every live core shows a head run or has ended the
+  bin. Behind E empty batches the latency is floor(E/4) + 1 cycles, one
+  more with the other slot loaded, so the bound of 9 cycles is missed from
+  36 empty batches on (32 with the other slot loaded), up to 64 cycles
+  behind 255. The conditions of the interface definition, section 5.4, do
+  not limit the empty batches, so `test=latency` fails on the frozen RTL.
+  Without empty batches the longest latency is 8 cycles: the planned 6,
+  one cycle when the next beat of the same core writes the word that the
+  first fetch would read, and one cycle of slot alternation.
 - The ECO revision and the hand-off of both revisions.
 - Thread counts: results of the router and placer depend on the thread
   count. The partition flow is pinned at P15's 10 threads, its detailed
