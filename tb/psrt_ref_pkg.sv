@@ -745,7 +745,7 @@ package psrt_ref_pkg;
 
   psrt_model model = new();
 
-  // Partitions under the window checks of psrt_part_watch.sv
+  // Partitions under the bound window checks
   int watched_partitions = 0;
 
 endpackage
