@@ -10,8 +10,12 @@
 # again and leaves every other cell and wire in place.
 #
 # A net is split when its driver is a top cell (not a partition), its
-# driver pin misses setup at SS, it has one load, and driver and load stand
-# more than FIX_MIN_SPAN um apart (80 by default).
+# driver pin has less than 20 ps of setup slack, it has one load, and driver
+# and load stand more than FIX_MIN_SPAN um apart (80 by default). The
+# partition views give each input check without OCV, and flat timing of
+# T15 read the window loop about 18 ps worse than the views did
+# (u_part4/pop_count[0]), so nets that the views pass by less than that are
+# split too.
 
 source [file dirname [info script]]/corners.tcl
 set ::clock_tree_built 1
@@ -29,6 +33,7 @@ set min_span 80.0
 if {[info exists ::env(FIX_MIN_SPAN)] && $::env(FIX_MIN_SPAN) ne ""} {
   set min_span $::env(FIX_MIN_SPAN)
 }
+set slack_margin 20.0
 set repeater BUFx6f_ASAP7_75t_SL
 
 proc iterm_xy {iterm} {
@@ -61,7 +66,7 @@ foreach inst [$block getInsts] {
     set pin [get_pins -quiet [$inst getName]/[[$iterm getMTerm] getName]]
     if {$pin eq ""} continue
     set slack [get_property $pin slack_max]
-    if {$slack eq "INF" || $slack >= 0} continue
+    if {$slack eq "INF" || $slack >= $slack_margin} continue
     lassign [iterm_xy $iterm] x0 y0
     lassign [iterm_xy [lindex $loads 0]] x1 y1
     set span [expr {[ord::dbu_to_microns [expr {abs($x1 - $x0) + abs($y1 - $y0)}]]}]
@@ -73,7 +78,9 @@ foreach inst [$block getInsts] {
   }
 }
 if {[llength $splits] == 0} {
-  error "fix: no failing net longer than $min_span um with one load"
+  puts "fix: no net under $slack_margin ps of slack longer than $min_span um with one load"
+  write_db $build/9_3_fix.odb
+  exit
 }
 
 # ----------------------------------------------------------------------------
@@ -167,31 +174,36 @@ puts "fix: [llength $unrouted] nets to route: [lrange $unrouted 0 9]"
 
 set reports $build/reports
 file mkdir $reports
-# The router stopped twice (run T16) with DRT-1231 on the scan enable pin
-# of an untouched flop (u_owner_table.entry_valid[2][27]). The nets of the
-# pins that it names in the stage's log lose their wires and the route runs
-# again, up to three times.
+# The router stopped three times (run T16) with DRT-1231 on the scan enable
+# pin of an untouched flop (u_owner_table.entry_valid[2][27]). The nets of
+# the pins that it names lose their wires and the route runs again. The
+# router's messages are taken from a tee of the logger, because the log
+# file is not yet written when the same session reads it: that is why the
+# third trial of T16 found no pin to clear.
 proc route_fix {reports} {
-  global build
   set_thread_count $::env(TOP_THREADS)
   for {set attempt 1} {1} {incr attempt} {
-    if {![catch {
+    utl::teeStringBegin
+    set failed [catch {
       detailed_route \
         -output_drc           $reports/fix_drc.rpt \
         -droute_end_iter      30 \
         -verbose              1
-    } message]} {
+    } message]
+    set messages [utl::teeStringEnd]
+    if {!$failed} {
       return
     }
-    if {$attempt == 3 || ![string match *DRT-1231* $message]} {
+    if {$attempt == 5 || ![string match *DRT-1231* $message]} {
       error "fix: detailed route failed: $message"
     }
-    set file [open $build/logs/fix.log]
     set pins {}
-    foreach {match pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read $file]] {
+    foreach {match pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $messages] {
       lappend pins $pin
     }
-    close $file
+    if {[llength $pins] == 0} {
+      error "fix: DRT-1231 without a pin name in the router's messages"
+    }
     set cleared 0
     foreach pin [lsort -unique $pins] {
       set split [string last / $pin]
@@ -204,21 +216,54 @@ proc route_fix {reports} {
         odb::dbWire_destroy [$net getWire]
         incr cleared
         puts "fix: wires of [$net getName] taken off for $pin"
+      } else {
+        puts "fix: [$net getName] of $pin has no wire"
       }
     }
     if {$cleared == 0} {
-      error "fix: DRT-1231 again with no wire left to take off"
+      error "fix: DRT-1231 again on [lsort -unique $pins], whose nets have no wire left"
     }
   }
 }
 route_fix $reports
-
 set violations [drt::detailed_route_num_drvs]
 puts "fix: $violations routing violations"
+write_db $build/9_3_fix_first.odb
+
+# In run T17 the first route left 66 markers (56 of them shorts) between
+# the new nets and untouched neighbours on the same M6 and M2 tracks, which
+# passes 2 to 30 did not touch. Both nets of every marker lose their wires
+# and are routed again from their guides, up to twice.
+proc marked_nets {report} {
+  set file [open $report]
+  set names [lsort -unique [regexp -all -inline {net:\S+} [read $file]]]
+  close $file
+  set nets {}
+  foreach name $names {
+    set net [[ord::get_db_block] findNet [string range $name 4 end]]
+    if {$net eq "NULL"} {
+      error "fix: marker on [string range $name 4 end], which is no net of the block"
+    }
+    if {![$net isSpecial]} { lappend nets $net }
+  }
+  return $nets
+}
+for {set round 1} {$violations > 0 && $round <= 2} {incr round} {
+  set cleared 0
+  foreach net [marked_nets $reports/fix_drc.rpt] {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr cleared
+    }
+  }
+  puts "fix: round $round, $cleared nets under markers routed again"
+  route_fix $reports
+  set violations [drt::detailed_route_num_drvs]
+  puts "fix: $violations routing violations after round $round"
+}
 check_antennas -report_file $reports/fix_antennas.rpt
 if {![design_is_routed]} {
   error "fix: the design has unrouted nets"
 }
 
-report_design_area
 write_db $build/9_3_fix.odb
