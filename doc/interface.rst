@@ -273,7 +273,11 @@ beat transfers, counting the cycle of the core transfer as 0 and the cycle
 of the replay transfer as the latency. With both queues empty and the
 link free the design gives 6 cycles. Batches of one to four records sent
 back to back into both slots took up to 8 cycles in the testbench
-(``test=latency``).
+(``test=latency``). Note that these conditions do not limit the number of
+empty batches between the oldest tag and the record's batch. Behind E such
+batches, while a live core has not yet sent a record of the bin, the
+design takes floor(E/4) + 1 cycles, so it misses the bound behind 36 or
+more empty batches (64 cycles behind 255). This deviation is open.
 
 6. Reset
 ========

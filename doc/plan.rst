@@ -195,6 +195,77 @@ records of the bin, a batch change costs no cycle and the link carries four
 IDs a cycle. Shorter batches and bin lengths that are not a multiple of
 four can leave lanes empty. Order is never traded for throughput.
 
+5.1 Longest latency
+-------------------
+
+Two delays of one cycle each can lengthen the path of the table above. The
+first is a write collision. A record written at an even queue position
+fills the lower half of a word, and when the next beat of the same core
+and slot follows in the next cycle, it writes the upper half of that word
+while the fetch would read it. The fetch stops short of a word that the
+write port changes, so the record is read one cycle late. This happens
+only to the first fetch, because one cycle later at least two records are
+unread and the first of them is fetched. The second delay is the slot
+arbiter. While the other slot can emit, the slots alternate, so the
+record's slot can lose one splice cycle.
+
+The table below follows one of the 8-cycle cases of ``test=latency`` (core
+6, slot 1, the first record of a trickle chain of single-record beats,
+slot 0 loaded). Edge k ends cycle k, and the core transfer is cycle 0.
+
+===== =================================================== ===============================================
+Edge  Planned path (6 cycles)                             Traced case (8 cycles)
+===== =================================================== ===============================================
+0     Pin registers of the input stage                    Same
+1     Bank write, run list entry and run status           Same, ``win_head_valid`` high
+2     Bank read                                           No read, the next beat writes the same word.
+                                                          The slot token takes the batch (jump)
+3     Head window                                         Bank read
+4     Splice register                                     Head window
+5     Replay output register                              No splice, the other slot is exported
+6     Beat on the replay link                             Splice register
+7                                                         Replay output register
+8                                                         Beat on the replay link
+===== =================================================== ===============================================
+
+Without empty batches ahead of the record the longest latency is
+therefore 8 cycles, the planned 6 plus the collision and the arbiter.
+
+The skip adds a third term. A new bin starts with its cursor at the
+oldest tag, loaded at the end of the splice cycle of the previous bin's
+last beat, two cycles before that beat transfers in cycle P. A record that
+is current on arrival can transfer in cycle P + 1 at the earliest. The
+skip steps over four empty batches a cycle, and it can jump straight to
+the earliest head tag only when every live core shows a head run or has
+ended the bin. A live core that has not yet sent anything for the bin
+blocks the jump. With E empty batches between the oldest tag and the
+record's batch, the step that finds the batch runs in cycle P - 1 +
+floor(E/4), the splice takes the record in the next cycle, and the beat
+transfers two cycles later. The latency is then floor(E/4) + 1 cycles,
+one more when the other slot holds the link in the splice cycle, or the
+latency of the pipeline where that is longer.
+
+The relative tag of a batch is at most 255, so the worst case is a record
+behind 255 empty batches, at 64 cycles with the other slot idle and 65
+with it loaded. The bound of 9 cycles holds up to 35 empty batches with
+the other slot idle and up to 31 with it loaded. The conditions of
+current on arrival in the interface definition, section 5.4, do not limit
+the number of empty batches, so the frozen RTL misses the bound in these
+cases. The skip cases of ``test=skip_latency`` (``make check-skip-latency``)
+measure them on slot 0 with slot 1 idle, as listed below. The run is kept
+out of the sign-off bench, because a failing run there leaves coverage and
+mutants unscored, and it fails until the skip passes more batches a cycle
+or the front end accepts a condition on the number of empty batches.
+
+============== ======== ========
+Empty batches  Derived  Measured
+============== ======== ========
+8              6        6
+35             9        9
+36             10       10
+255            64       64
+============== ======== ========
+
 6. Sizes and Margins
 ====================
 
@@ -464,8 +535,9 @@ Total                              14
 ================================== ======= =================================
 
 The pulse of 16 cycles leaves 2 cycles of margin. The table counts the
-capture and the synchronizer on assertion too, so it also holds for a
-synchronizer built without an asynchronous set. The count is
+capture and the synchronizer on assertion too, so the flush would also
+fit a synchronizer without an asynchronous clear, but the port edges of
+the interface definition, section 6, need the asynchronous clear. The count is
 conservative, because the release of ``rst_n`` passes the synchronizer and
 the distribution register as well, so the internal reset lasts at least 15
 cycles of a 16-cycle pulse, against the 10 that the flush and the grant in

@@ -2,7 +2,7 @@
 # ============================================================================
 # bench_sweep.sh : testbench runs of the merge top over many seeds
 # ============================================================================
-# Usage: scripts/bench_sweep.sh [-o DIR] [-j JOBS] [-s FIRST-LAST] [TEST ...]
+# Usage: scripts/bench_sweep.sh [-o DIR] [-j JOBS] [-s FIRST-LAST] [TEST | +test=TEST ...]
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
@@ -49,13 +49,21 @@ if ! verilator --binary --timing --timescale 1ns/1ps -j "$jobs" \
     exit 1
 fi
 
-# Runs of the named tests, or of all
+# Runs of the named tests, or of all. An argument such as +test=skip_latency
+# adds a run that the sign-off bench does not hold.
+names=()
+for argument in "$@"; do
+    case $argument in
+        +test=*) runs+=("$argument"); names+=("${argument#+test=}") ;;
+        *) names+=("$argument") ;;
+    esac
+done
 list="$out/runs.txt"
 : > "$list"
 for plusargs in "${runs[@]}"; do
     name=${plusargs%% *}
     name=${name#+test=}
-    if [ $# -gt 0 ] && [[ ! " $* " == *" $name "* ]]; then
+    if [ ${#names[@]} -gt 0 ] && [[ ! " ${names[*]} " == *" $name "* ]]; then
         continue
     fi
     for seed in $(seq "$first_seed" "$last_seed"); do

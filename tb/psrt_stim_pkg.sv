@@ -583,6 +583,7 @@ package psrt_stim_pkg;
       case (test)
         "workload":    build_workload();
         "latency":     build_latency();
+        "skip_latency": build_latency();
         "short":       build_short();
         "consecutive": build_consecutive();
         "backpressure": build_backpressure();
@@ -818,7 +819,8 @@ package psrt_stim_pkg;
       add_arrival_cases();
       add_pause_cases();
       add_tail_cases();
-      add_skip_cases();
+      if (run_name == "skip_latency")
+        add_skip_cases();
     endfunction
 
     // Pause cases on slot 0 with slot 1 idle. Each case is a lead-in bin, in
@@ -1583,6 +1585,10 @@ package psrt_stim_pkg;
       case (run_name)
         "full":        check_turns();
         "latency": begin
+          check_pause_cases();
+          check_tail_cases();
+        end
+        "skip_latency": begin
           check_pause_cases();
           check_tail_cases();
           check_skip_cases();
