@@ -101,7 +101,7 @@ $(PART_BUILD)/5_1_groute.odb: $(PART_BUILD)/4_1_cts.odb $(PART_SCRIPTS)/groute.t
 
 # The detailed route of run P15 ran on 14 threads, the other stages on 10
 PART_DROUTE_THREADS := 14
-$(PART_BUILD)/5_2_droute.odb: PART_THREADS = $(PART_DROUTE_THREADS)
+$(PART_BUILD)/5_2_droute.odb: private PART_THREADS = $(PART_DROUTE_THREADS)
 $(PART_BUILD)/5_2_droute.odb: $(PART_BUILD)/5_1_groute.odb $(PART_SCRIPTS)/droute.tcl
 	$(call PART_STAGE,droute)
 
@@ -291,7 +291,7 @@ TOP_ROUTE_STAGE = TOP_BUILD=$(TOP_BUILD) TOP_THREADS=$(TOP_THREADS) TOP_PART_LEF
                   $(OPENROAD) -exit -no_init -threads $(TOP_THREADS) \
                   -log $(TOP_BUILD)/logs/$(or $(2),$(1)).log $(TOP_SCRIPTS)/$(1).tcl
 
-.PHONY: cts-top groute-top droute-top repair-top eco-top final-top gds-top views-top image-routed-top handoff-top
+.PHONY: cts-top groute-top droute-top repair-top eco-top fix-top final-top gds-top views-top image-routed-top handoff-top
 
 # Every later stage loads the corners and constraints through corners.tcl
 TOP_ROUTE_LOAD := $(TOP_SCRIPTS)/corners.tcl $(TOP_SDC) $(TOP_PART_LIBS)
@@ -318,6 +318,15 @@ $(TOP_BUILD)/9_1_repair.spef: $(TOP_BUILD)/9_1_repair.odb $(TOP_SCRIPTS)/extract
 # Setup repair by flavor swaps only, which needs no new route
 $(TOP_BUILD)/9_2_eco.odb: $(TOP_BUILD)/9_1_repair.odb $(TOP_BUILD)/9_1_repair.spef $(TOP_SCRIPTS)/eco.tcl $(TOP_ROUTE_LOAD) $(TOP_PART_LEF)
 	$(call TOP_ROUTE_STAGE,eco)
+
+# Repeaters at the middle of long nets that the views pass by less than the
+# gap to flat timing, with a new route of the changed nets only. The stage
+# is not part of the chain to the final database: in run T17 its route
+# left 66 markers that rerouting the marked nets did not clear.
+TOP_FIX_THREADS := 8
+$(TOP_BUILD)/9_3_fix.odb: private TOP_THREADS = $(TOP_FIX_THREADS)
+$(TOP_BUILD)/9_3_fix.odb: $(TOP_BUILD)/9_2_eco.odb $(TOP_BUILD)/9_1_repair.spef $(TOP_SCRIPTS)/fix.tcl $(TOP_ROUTE_LOAD) $(TOP_PART_LEF)
+	$(call TOP_ROUTE_STAGE,fix)
 
 $(TOP_BUILD)/final.odb: $(TOP_BUILD)/9_2_eco.odb $(TOP_SCRIPTS)/final.tcl $(TOP_ROUTE_LOAD) $(TOP_PART_LEF)
 	$(call TOP_ROUTE_STAGE,final)
@@ -368,6 +377,7 @@ groute-top: $(TOP_BUILD)/8_groute.odb
 droute-top: $(TOP_BUILD)/9_droute.odb
 repair-top: $(TOP_BUILD)/9_1_repair.odb
 eco-top:    $(TOP_BUILD)/9_2_eco.odb
+fix-top:    $(TOP_BUILD)/9_3_fix.odb
 final-top:  $(TOP_BUILD)/final.odb
 gds-top:    $(TOP_BUILD)/final.gds
 views-top:  $(TOP_TIMING) $(foreach mode,$(TOP_MODES),$(TOP_BUILD)/final_$(mode).sdc)
@@ -392,16 +402,24 @@ OWN_PART_SPEF_FF ?= $(PART_BUILD)/psrt_part_FF.spef
 OWN_TOP_SPEF_SS  ?= $(TOP_BUILD)/final.spef
 OWN_TOP_SPEF_FF  ?= $(OWN_TOP_SPEF_SS)
 
+OWN_TOP_SDC_DIR  ?= $(TOP_BUILD)/reports
+
 FLAT_OUT  := build/checks/flat
 FLAT_RUNS := func-SS shift-SS func-FF shift-FF
 
-.PHONY: check-own check-scan check-flat check-slvt check-ir check-windows $(addprefix check-flat-,$(FLAT_RUNS))
+.PHONY: check-own check-scan check-flat check-slvt check-ir check-windows check-skip-latency $(addprefix check-flat-,$(FLAT_RUNS))
 
-check-own: check-scan check-flat check-slvt check-ir xcheck check-windows
+check-own: check-scan check-flat check-slvt check-ir xcheck check-windows check-skip-latency
 
 # Every top testbench run with the window checks bound to the eight partitions
 check-windows:
 	scripts/bench_sweep.sh -o build/checks/windows -s 1-1
+
+# The latency run with records behind 8 to 255 empty batches, which the
+# frozen RTL misses from 36 on. It is kept out of the sign-off bench, so
+# that the bench still scores coverage and mutants.
+check-skip-latency:
+	scripts/bench_sweep.sh -o build/checks/skip_latency -s 1-1 +test=skip_latency
 
 # Shift through all 18 chains on the final netlists (Verilator)
 check-scan:
@@ -417,6 +435,7 @@ $(addprefix check-flat-,$(FLAT_RUNS)): check-flat-%:
 	  FLAT_TOP_NETLIST=$(OWN_TOP_NETLIST) FLAT_PART_NETLIST=$(OWN_PART_NETLIST) \
 	  FLAT_TOP_SPEF=$(OWN_TOP_SPEF_$(word 2,$(subst -, ,$*))) \
 	  FLAT_PART_SPEF=$(OWN_PART_SPEF_$(word 2,$(subst -, ,$*))) \
+	  FLAT_TOP_SDC=$(OWN_TOP_SDC_DIR)/final_$(word 1,$(subst -, ,$*))_$(word 2,$(subst -, ,$*)).sdc \
 	  $(STA) -no_init -no_splash -threads 1 -exit scripts/check_flat.tcl > $(FLAT_OUT)/$*.log 2>&1; \
 	  status=$$?; \
 	  grep "^FLAT\|^insertion\|^skew\|^setup\|^hold" $(FLAT_OUT)/$*.log; \

@@ -27,7 +27,7 @@ proc finish {} {
   exit 0
 }
 
-foreach name {FLAT_MODE FLAT_CORNER FLAT_TOP_NETLIST FLAT_PART_NETLIST FLAT_TOP_SPEF FLAT_PART_SPEF} {
+foreach name {FLAT_MODE FLAT_CORNER FLAT_TOP_NETLIST FLAT_PART_NETLIST FLAT_TOP_SPEF FLAT_PART_SPEF FLAT_TOP_SDC} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     fail "$name is not set"
     finish
@@ -35,7 +35,7 @@ foreach name {FLAT_MODE FLAT_CORNER FLAT_TOP_NETLIST FLAT_PART_NETLIST FLAT_TOP_
 }
 set mode   $::env(FLAT_MODE)
 set corner $::env(FLAT_CORNER)
-set sdc    constraints/psrt_top_$mode.sdc
+set sdc    $::env(FLAT_TOP_SDC)
 foreach file [list $::env(FLAT_TOP_NETLIST) $::env(FLAT_PART_NETLIST) $::env(FLAT_TOP_SPEF) $::env(FLAT_PART_SPEF) $sdc] {
   if {![file readable $file]} { fail "input $file is missing" }
 }
@@ -106,8 +106,11 @@ if {[llength $unannotated]} {
 # Constraints
 # -----------------------------------------------------------------------------
 
-# The mode's SDC of the top, read with the tree built so that clocks are
-# propagated and port budgets count from the mean arrival
+# The top's SDC of this mode as the top's own session resolved it at this
+# corner. Resolved here, the port budgets would count from the register
+# nearest the mean arrival of every register, partitions included (in run
+# T15 a flop inside u_part5), and not from the top register that the top's
+# timing and sign-off use.
 set ::clock_tree_built 1
 sta::redirect_string_begin
 read_sdc $sdc

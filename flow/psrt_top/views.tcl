@@ -20,6 +20,9 @@ write_reports $stage
 report_clock_skew
 report_clock_min_period
 
+# The SDC as resolved at this corner names the top register that the port
+# budgets count from, which flat timing must take as well
+write_sdc -no_timestamp $build/reports/final_${mode}_$corner.sdc
 if {$corner eq "SS"} {
   write_sdc -no_timestamp $build/final_$mode.sdc
 }
