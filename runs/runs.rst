@@ -91,6 +91,7 @@ P15     ``psrt_part`` droute    -84.2    -7,179    +20.3    0           2      6
 P15     ``psrt_part`` final     +6.7     0         +20.3    0           0      6,315 um2    d2fbe42
 T15     ``psrt_top``  eco       -12.8    -12.9     +6.0     0           0      81,137 um2   d2fbe42
 P16     ``psrt_part`` final     +6.7     0         +20.4    0           0      6,315 um2    4a3f66e
+T17     ``psrt_top``  fix       stopped  n/a       n/a      0           66     n/a          c8e8d05
 ======= ============= ========= ======== ========= ======== =========== ====== ============ ===========
 
 P11, P12 and P12E are described in record ``part_route_p11.rst``. P12E is
@@ -202,6 +203,9 @@ Record                     Decision
                            slew limit
 ``signoff_p15.txt``        Sign-off run of the partition on P15
 ``signoff_t15.txt``        Sign-off run of the top on T15 with P15
+``top_fix_t17.rst``        Repeaters on long nets of the routed top; the
+                           local route leaves 66 markers (T17), so the
+                           stage stays out of the chain
 ``part_eco_p16.rst``       Slew repair of the routed partition by flavor;
                            the partition passes sign-off (P16)
 ``signoff_p16.txt``        Sign-off run of the partition on P16: PASS
