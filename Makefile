@@ -291,7 +291,7 @@ TOP_ROUTE_STAGE = TOP_BUILD=$(TOP_BUILD) TOP_THREADS=$(TOP_THREADS) TOP_PART_LEF
                   $(OPENROAD) -exit -no_init -threads $(TOP_THREADS) \
                   -log $(TOP_BUILD)/logs/$(or $(2),$(1)).log $(TOP_SCRIPTS)/$(1).tcl
 
-.PHONY: cts-top groute-top droute-top repair-top eco-top fix-top final-top gds-top views-top image-routed-top handoff-top
+.PHONY: cts-top groute-top droute-top repair-top eco-top fix-top final-top grid-top gds-top views-top image-routed-top handoff-top
 
 # Every later stage loads the corners and constraints through corners.tcl
 TOP_ROUTE_LOAD := $(TOP_SCRIPTS)/corners.tcl $(TOP_SDC) $(TOP_PART_LIBS)
@@ -333,6 +333,12 @@ $(TOP_BUILD)/final.odb: $(TOP_BUILD)/9_2_eco.odb $(TOP_SCRIPTS)/final.tcl $(TOP_
 
 $(TOP_BUILD)/final.def $(TOP_BUILD)/final.v $(TOP_BUILD)/final.spef: $(TOP_BUILD)/final.odb
 
+# Strap band of the top grid at the middles of the partitions' pin straps,
+# where the drop analysis feeds each partition's current (plan, section 12)
+$(TOP_BUILD)/10_grid.odb $(TOP_BUILD)/10_grid.def &: $(TOP_BUILD)/final.odb $(TOP_SCRIPTS)/grid_eco.tcl
+	TOP_BUILD=$(TOP_BUILD) $(OPENROAD) -exit -no_init -threads 1 \
+	  -log $(TOP_BUILD)/logs/grid_eco.log $(TOP_SCRIPTS)/grid_eco.tcl
+
 # GDS: the top's DEF with the kit's cells and the partition layout. KLayout
 # finds the LEFs relative to the DEF's folder.
 TOP_KIT_LEFS := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
@@ -348,9 +354,9 @@ $(TOP_BUILD)/klayout.lyt: $(TOP_PART_LEF) | $(TOP_BUILD)/logs
 # The kit ships no layout for fakeregfile_128x64, so its cell inside the
 # partitions stays empty, as the platform's GDS_ALLOW_EMPTY allows for its
 # fakeram macros. Any other empty cell stops the merge.
-$(TOP_BUILD)/final.gds: $(TOP_BUILD)/final.def $(TOP_BUILD)/klayout.lyt $(TOP_PART_GDS) $(TOP_KIT_GDS)
+$(TOP_BUILD)/final.gds: $(TOP_BUILD)/10_grid.def $(TOP_BUILD)/klayout.lyt $(TOP_PART_GDS) $(TOP_KIT_GDS)
 	GDS_ALLOW_EMPTY='fakeregfile_128x64$$' klayout -zz \
-	  -rd design_name=psrt_top -rd in_def=$(TOP_BUILD)/final.def \
+	  -rd design_name=psrt_top -rd in_def=$(TOP_BUILD)/10_grid.def \
 	  -rd in_files="$(TOP_KIT_GDS) $(TOP_PART_GDS)" -rd seal_file= \
 	  -rd out_file=$@ -rd tech_file=$(TOP_BUILD)/klayout.lyt -rd layer_map= \
 	  -r $(FLOW_HOME)/util/def2stream.py > $(TOP_BUILD)/logs/gds.log 2>&1 || \
@@ -379,6 +385,7 @@ repair-top: $(TOP_BUILD)/9_1_repair.odb
 eco-top:    $(TOP_BUILD)/9_2_eco.odb
 fix-top:    $(TOP_BUILD)/9_3_fix.odb
 final-top:  $(TOP_BUILD)/final.odb
+grid-top:   $(TOP_BUILD)/10_grid.odb
 gds-top:    $(TOP_BUILD)/final.gds
 views-top:  $(TOP_TIMING) $(foreach mode,$(TOP_MODES),$(TOP_BUILD)/final_$(mode).sdc)
 
@@ -394,7 +401,7 @@ STA := sta
 # Final views of both levels. ASAP7 has one set of extraction rules, so the
 # top's corners share one SPEF.
 OWN_PART_DB      ?= $(PART_BUILD)/final.odb
-OWN_TOP_DB       ?= $(TOP_BUILD)/final.odb
+OWN_TOP_DB       ?= $(TOP_BUILD)/10_grid.odb
 OWN_PART_NETLIST ?= $(PART_BUILD)/psrt_part.v
 OWN_TOP_NETLIST  ?= $(TOP_BUILD)/final.v
 OWN_PART_SPEF_SS ?= $(PART_BUILD)/psrt_part_SS.spef

@@ -8,7 +8,7 @@ patience = 4
 
 [files]
 synth = "build/psrt_top/synth.v"
-odb   = "build/psrt_top/final.odb"
+odb   = "build/psrt_top/10_grid.odb"
 gds   = "build/psrt_top/final.gds"
 
 # Modes
