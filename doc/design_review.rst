@@ -13,7 +13,9 @@ plan. They worked concrete cases through it and reported only faults that
 they could show. Rows R1 to R9 come from that review, and the plan was
 fixed. The fixed plan was reviewed again in the same way, and rows S1 to S6
 come from that second review. Every fix is part of the plan, and those of
-S1 to S6 are also part of the interface definition.
+S1 to S6 are also part of the interface definition. The ECO revision of
+the plan, section 14, was reviewed in the same way before its scripts
+were run, and rows E1 to E10 come from that review.
 
 The table below lists each failing case, its severity, the fix, and the
 run or model that covers it. Runs of the testbench are named by their
@@ -204,3 +206,79 @@ the run, not in this table.
        fewer than 29 runs are queued at the start of the turn or the turn
        takes longer than the plan's arithmetic allows. With slot 1 loaded
        it checks four IDs in every cycle of the turn.
+   * - E1
+     - ``rp_ready`` can miss the 812 ps input budget. The path has 301 ps, the
+       planned repair tree takes 230 to 260 ps, and the 181 um wire to the
+       new pin adds 29 to 59 ps (2.26 kOhm, 26.6 fF) where the plan
+       counted about 30 ps, so the slack is -18 to +42 ps.
+     - serious
+     - The ``rp_ready`` cone is repaired at the top with every other cell held
+       (sizing, cloning of the enable gate, buffers), and the remaining
+       slack is measured after the ECO route.
+     - Run E1, sign-off of the ECO revision (``slack``, ports ``rp_ready``),
+       ``signoff/psrt_top_eco.toml``.
+   * - E2
+     - The output estimate of +25 to +65 ps uses the mean wire of 154 um. The
+       longest, 181 um, adds 42 to 93 ps, which leaves the worst output at
+       +1.5 ps, or -3.2 ps with 5% OCV.
+     - moderate
+     - Each output is judged on its own routed wire at sign-off, and an output
+       that misses gets a larger driver in the ECO's repair.
+     - Run E1, sign-off of the ECO revision (``slack``, ports ``rp_*``).
+   * - E3
+     - The plan places ``rp_ready`` at the west end for its own reason while it
+       says that the order is the front end's. At the east end its wire is
+       228.5 um, 18 ps more.
+     - moderate
+     - Every position comes from the committed pin order file, which is the front
+       end's order, and ``rp_ready`` is timed where that file puts it.
+     - ``scripts/check_eco_pins.py`` (order and east quarter of the south edge),
+       run E1.
+   * - E4
+     - Section 7.5 gives about 120 um from the replay registers to the new pins,
+       but no wire can be shorter than 148.9 um, and section 14.2 gives
+       158 to 248 um.
+     - moderate
+     - Section 7.5 is corrected to the lengths of section 14.2.
+     - Plan, sections 7.5 and 14.2.
+   * - E5
+     - The 301 ps of ``rp_ready`` does not follow from 1250 - 812 - 35 - 77 = 326
+       ps. A term of 25 ps is not stated.
+     - minor
+     - The term is the capturing register's setup time, named in section 14.3.
+     - Plan, section 14.3; run E1.
+   * - E6
+     - Hold at FF is left to the trial, and the repair makes the ``rp_ready``
+       cone faster.
+     - minor
+     - Hold is checked at FF in both modes after the repair.
+     - Run E1, sign-off of the ECO revision (``slack``, hold at FF).
+   * - E7
+     - Section 14 does not state the proof that the ECO netlist is equivalent to
+       the frozen RTL.
+     - minor
+     - The ECO revision's sign-off runs ``equiv`` and ``rtl`` against the frozen
+       RTL.
+     - Sign-off of the ECO revision (``equiv``, ``rtl``).
+   * - E8
+     - Core-link inputs are judged at the partition pin, which leaves out the
+       top's port buffer and wire ahead of it.
+     - minor
+     - The core-link inputs are judged at the top's ports with the ECO budget of
+       560 ps.
+     - Sign-off of the ECO revision (``slack``, ports ``core*``).
+   * - E9
+     - The 100 moved buffers stand in the 14 rows under ``u_part7``, whose supply
+       the plan does not state.
+     - minor
+     - The rows under the partition keep their rails and taps of the base grid,
+       and the moved cells are part of the top's IR analysis.
+     - Sign-off of the ECO revision (``grid``, ``ir``).
+   * - E10
+     - The route of ``rp_ready`` is not given, and a route west in the margin
+       would pass core link 7's pins.
+     - minor
+     - The pins are kept clear of core link 7's pins, and the router's result is
+       checked for DRC.
+     - ``scripts/check_eco_pins.py`` (clearance), sign-off of the ECO revision
+       (``routing``, ``drc``).
