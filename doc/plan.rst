@@ -618,6 +618,133 @@ The block implementation specification limits the static IR drop to 3% per
 rail, taking each SRAM at 4 mW. The drops of the two levels add, so the
 limit is shared as 1.5% inside a partition and 1.5% in the top grid.
 
+12.1 Partition feed
+-------------------
+
+Each partition draws 43.06 mW, which is 61.5 mA on each rail at 0.7 V. Its
+supply pins are 19 M5 straps a rail, 0.12 um wide and 95.06 um long at a
+pitch of 5.4 um. The sign-off drop analysis ties the middle of every pin
+strap to one node of the instance and puts the instance's whole current on
+that node. The straps therefore share the current by the conductance of
+their paths to the M7 straps, which are the block's supply pins and are
+ideal in that analysis, and the drop at a partition is 61.5 mA times the
+parallel resistance of its 19 strap paths. The middles lie at y = 52.38 um
+in the south row and y = 189.00 um in the north row.
+
+The top share of 1.5% is 10.5 mV, so a partition may see at most 0.171 ohm,
+and each of its 19 strap paths at most 3.25 ohm. The sheet and cut
+resistances of the analysis are given below.
+
+====== ==================
+Layer  Resistance
+====== ==================
+M5     0.463 ohm a square
+V5     11.8 ohm a cut
+M6     0.38 ohm a square
+V6     8.2 ohm a cut
+====== ==================
+
+A bar cut counts as the number of cuts that its cut class gives (a V5 bar
+of 0.024 x 0.544 um is 16 cuts).
+
+12.2 Base grid
+--------------
+
+In the base grid the middle of a pin strap lies between two M6 straps of
+the 5.4 um grid, and the V5 on either side lie 1.0 to 4.4 um from it. The
+0.12 um strap has 3.86 ohm/um, so the M5 run alone is about 5 ohm a strap.
+It reads 2.36% with V5 to M7 made ideal, and the full path reads 3.62% on
+VDD and 3.66% on VSS.
+
+The partition's own current enters its straps along their length, through
+the M4 to M5 vias. For that load the 5.4 um pitch is ample, because a strap
+current of 3.2 mA spread over 95 um drops only 0.5 mV on M5 between two
+M6 crossings. The base pitch therefore stays, and a band of M6 straps is
+added at the pin strap middles, once in each partition row.
+
+12.3 Strap band
+---------------
+
+The band holds VDD and VSS straps in turn, centred at odd multiples of half
+the strap pitch from the middle, nearest first. Each strap runs over the
+whole row, from the M7 strap of its net west of the first pin strap to the
+one east of the last, with V5 on every pin strap of its net and V6 on every
+M7 strap of its net that it crosses.
+
+The M6 run from a pin strap to the nearest M7 strap of its net (10.8 um
+pitch, 1.7 to 3.7 um away) is the largest term, and it falls with the
+strap width. The straps are therefore 0.544 um wide, the widest M6 of the
+width table, at the wide-metal spacing of 0.072 um, which gives a strap
+pitch of 0.616 um. V5 must be as long as the M6 strap is wide
+(V5.M6.AUX.2), and two such bars fit across a 0.12 um pin strap. V6 is an
+array of 7 x 7 cuts of 0.032 um at 0.078 um, which keeps the 45 nm cut
+spacing of V6.S.1-2-3. The path of one strap of the nearest pair is
+estimated below.
+
+================================ ============================== ==============
+Element                          Size                           Resistance
+================================ ============================== ==============
+M5 run, middle to V5             0.308 um of 0.12 um M5         1.19 ohm
+V5                               2 bars of 0.024 x 0.544 um     0.37 ohm
+M6 run to the M7 strap           1.7 to 3.7 um of 0.544 um M6   1.0 to 1.7 ohm
+V6, shared by two pin straps     49 cuts                        0.33 ohm
+Path                                                            2.9 to 3.6 ohm
+================================ ============================== ==============
+
+One pair alone is close to the 3.25 ohm a strap. In parallel with the base
+grid's paths (about 7.9 ohm a strap) it is estimated at 1.16%, and a second
+pair at 0.924 um brings that to 0.82%. The north row has only 0.84 um of
+room above its middle, so its second VSS strap lies 1.540 um below the
+middle. The strap centres are given below, relative to the middle.
+
+====== ============================== ==============================
+Row    VDD                            VSS
+====== ============================== ==============================
+South  +0.308 um, -0.924 um           -0.308 um, +0.924 um
+North  +0.308 um, -0.924 um           -0.308 um, -1.540 um
+====== ============================== ==============================
+
+12.4 Replay link corridor
+-------------------------
+
+The band adds no M7 metal, and its V6 land only on the existing M7 straps,
+so the M7 keep-out over the east half of ``u_part7`` is unchanged. By
+default the band stays out of that half on M6 too. Nine of the 19 pin
+straps a rail of ``u_part7`` then have no via near their middle, which is
+estimated at 1.75% with one pair and 1.34% with two pairs. The band is
+therefore built with two pairs. Without the corridor the band would take 2.4 um
+of the 96 um of M6 tracks in that half.
+
+12.5 Pin strap width
+--------------------
+
+The drop limit is met with the partition's 0.12 um pin straps, so the
+derivation needs no partition change. The M5 run is about a third of each
+strap path. Pin straps of 0.216 um, the next width of the M5 width table,
+would take three V5 bars and are estimated to lower the drop from 1.16% to
+0.90% with one pair, and from 0.82% to 0.62% with two.
+
+12.6 Measured drop
+------------------
+
+The sign-off drop analysis of the routed top with each band is given
+below. The drop of the own check, with each partition's current on the
+feed points of its own analysis, is 1.442% on VDD and 1.458% on VSS with
+either band of two pairs (1.451% and 1.471% on the base grid).
+
+=========================== ====== ====== ================================
+Band                        VDD    VSS    Worst node of VSS
+=========================== ====== ====== ================================
+Base grid                   3.62%  3.66%  ``u_part5`` (161.62, 52.38 um)
+One pair, full rows         1.15%  1.17%  ``u_part4`` (53.76, 52.38 um)
+Two pairs, full rows        0.82%  0.97%  ``u_part0`` (53.76, 189.00 um)
+Two pairs, corridor kept    1.32%  1.36%  ``u_part7`` (377.29, 52.38 um)
+=========================== ====== ====== ================================
+
+The band with two pairs and the corridor kept is the one built
+(``make grid-top``). The figures above were measured on a copy of run
+T15's routed top.
+
 13. Verification
 ================
 
