@@ -556,3 +556,136 @@ ids_per_cycle``, which must be at least 3.95. Every run that measures
 latency prints ``FIGURE latency_cycles`` with the other slot loaded, and
 the longest must be at most 9 cycles. The reset run applies resets of the
 minimum length in mid-traffic.
+
+14. ECO Revision
+================
+
+The ECO revision is made on the routed base database of the top by its
+own script. It moves the replay link to the south edge, holds the replay
+link to 812 ps and the core-link inputs to 560 ps, and leaves the RTL, the
+clock tree, the partitions and every other pin as they are. The figures
+below come from the routed database of run T15 with the views of run P15,
+timed at SS with its extracted wires against the ECO budgets.
+
+14.1 Pins
+---------
+
+The 100 replay pins move to the south edge, over the east half of
+partition 7, which the base floorplan keeps free of pins. They are
+placed as listed below.
+
+==================== ========================================================
+Item                 Value
+==================== ========================================================
+Edge and layer       South edge, M5, 0.024 x 0.084 um, like the core pins
+Span                 x = 378.924 to 426.444 um, centred on the east half of
+                     ``u_part7`` (377.748 to 427.644 um)
+Pitch                0.48 um, ten M5 tracks
+Order                West to east, as the committed pin order file of the
+                     ECO flow lists them
+Clearance            3.28 um to the east end of the ``core7_`` pins, which
+                     span x = 367.296 to 375.648 um
+East quarter         The span lies within x = 323.960 to 431.946 um
+==================== ========================================================
+
+The pin order is the front end's. It starts with ``rp_ready``,
+``rp_valid``, ``rp_slot`` and ``rp_last``, followed by the four lanes in
+turn, each as ``rp_keep[i]``, ``rp_first[i]`` and ``rp_id[22i]`` to
+``rp_id[22i+21]``. ``rp_ready`` is placed first, at the west end, because
+it lies nearest to the output stage's enable logic.
+
+14.2 Route
+----------
+
+The replay output registers stand at x = 299 to 355 um, y = 125 to 131 um,
+in the east end of the spine, and their port buffers at the east edge. The
+new route runs east along the spine, then south over the east half of
+``u_part7`` on M7, with M6 for the turns. The partition blocks M1 to M5,
+so the top has only M6 and M7 there. The routed base database carries
+no top signal wire on M6 or M7 over ``u_part7``, so all M7 tracks over the
+east half are free apart from the supply straps. The 4.3 um margin below
+the partition holds the 14 rows in which the moved port buffers stand.
+
+The table below gives the Manhattan wire lengths to the new pins.
+
+===================================== ======== ======== ========
+Wire                                  Shortest Mean     Longest
+===================================== ======== ======== ========
+Replay register to its new pin        158 um   202 um   248 um
+Present port buffer to its new pin    128 um   154 um   181 um
+``rp_ready`` pin to the first gate    181 um
+===================================== ======== ======== ========
+
+14.3 Buffers
+------------
+
+Every replay port keeps its port buffer, and each of these 100 buffers
+moves into the rows below ``u_part7``, next to its new pin. The long wire
+is then driven by the buffer ahead of it (``BUFx2`` to ``BUFx4f``), whose
+load grows from about 7 fF to about 23 fF. On M7 (12.5 ohm and 0.147 fF
+per um) 154 um of wire is 1.9 kOhm and 23 fF, and its distributed delay is
+21 ps. With the larger load of its driver, each output gains an estimated
+30 to 70 ps at SS. A repeater halfway would gain about 10 ps at most on
+such a wire, so no output gets one.
+
+``rp_ready`` needs more than buffers. It reaches 197 enable multiplexers
+of the replay output stage (the output and skid registers) through an
+``OR2`` and an ``OR3x1`` with a fanout of 11 and a slew of 109 ps. At SS
+the path from the pin to the register takes 424 ps, where the ECO budget
+leaves 301 ps, because the capturing registers are clocked 77 ps ahead of
+the mean arrival that the budget counts from. The path misses by 122.9 ps
+at the present pin and the longer wire adds about 30 ps. The repair is
+confined to the fanout cone of ``rp_ready`` at the top, with every other
+cell held, and may resize gates, clone the enable gate and add buffers.
+A tree of that kind (input buffer, enable gate in four copies, one buffer
+per 50 loads, the multiplexer) takes an estimated 230 to 260 ps. The
+clock tree is frozen, so the 77 ps cannot be recovered on the clock side.
+
+14.4 Changes by level
+---------------------
+
+The cells that the ECO is expected to change are listed below. The
+limits count placed cells without fill, decap and taps.
+
+=========== =================================== ============================
+Level       Change                              Limit
+=========== =================================== ============================
+Top         100 pins moved, 100 port buffers    3% of 32,785, 983 cells
+            moved, about 100 cells added or
+            resized in the ``rp_ready`` cone
+Top         Fill taken out under the moved and  not counted
+            new cells
+Top         No clock cell added, moved or       frozen
+            resized
+Partition   None. Pins, abstract, Liberty and   1% of 42,939, 429 cells
+            layout stay as built
+=========== =================================== ============================
+
+About 300 nets are routed again: the 100 port nets, the 100 long nets into
+the moved buffers and the nets of the ``rp_ready`` cone. No register is
+added, so the latency bound of section 5 holds.
+
+14.5 Timing against the ECO budgets
+-----------------------------------
+
+The slacks below are measured on the base database at SS with the ECO
+budgets, and the last column gives the plan's estimate after the ECO.
+
+===================== ================ ============ ========== ==============
+Ports                 Budget           Setup, SS    Hold, SS   Setup after
+===================== ================ ============ ========== ==============
+``rp_`` outputs       812 ps           +94.7 ps     +175.4 ps  +25 to +65 ps
+``rp_ready``          812 ps           -122.9 ps    +125.0 ps  about 0 ps
+``core<k>_`` inputs   560 ps           +299.4 ps    +101.1 ps  unchanged
+``core<k>_`` outputs  500 ps           +417.5 ps    +234.9 ps  unchanged
+===================== ================ ============ ========== ==============
+
+The core-link inputs meet 560 ps with 299 ps to spare, because every
+``cl_`` input is registered at the partition pin and the partitions are
+timed at 560 ps from their first run. No core-link repair is needed at
+either level. ``rp_ready`` is the only port of the ECO without margin. If
+the confined repair does not close it, the miss is recorded with its
+figure, because the frozen clock tree and the rule against a register
+stage leave no other means at the top. Hold at FF is measured in the
+trial of the ECO. Every figure rests on the typical-only model of the
+register files inside the partition views and is an estimate.
