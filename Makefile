@@ -499,3 +499,6 @@ signoff:
 	$(MAKE) -k signoff-part signoff-top check-part check-own
 
 all: signoff image-part image-routed-part image-top image-routed-top
+
+# ECO revision of the top and hand-off of both revisions
+include flow/psrt_top_eco/eco.mk

@@ -106,6 +106,9 @@ the GPU grid above them comes in addition.
 6. ECO Revision
 ===============
 
+6.1 Differences
+---------------
+
 The ECO revision differs from the base revision only as listed below. It
 is made by a script on the routed base database and is checked for
 equivalence with the frozen RTL.
@@ -113,10 +116,9 @@ equivalence with the frozen RTL.
 ========================= ============================ ==========================
 Item                      Base                         ECO
 ========================= ============================ ==========================
-``rp_`` pins              East edge, at the spine      South edge, east quarter
-                                                       (over the east half of
-                                                       partition 7), in the
-                                                       front end's pin order
+``rp_`` pins              East edge, at the spine      South edge, over the east
+                                                       half of partition 7, in
+                                                       the front end's order
 Replay link budget        625 ps in, 625 ps out        812 ps in, 812 ps out
 Core-link input budget    500 ps                       560 ps
 Clock tree                built                        frozen, no clock cell
@@ -127,7 +129,73 @@ Cells added or moved                                   at most 3% of the top,
 
 The outline, the partition pins, every other block pin, the budgets of the
 distributor link and the core-link outputs, and the latency bound are the
-same in both revisions.
+same in both revisions. The partitions are the same layout in both, so
+their views are delivered unchanged.
+
+6.2 Replay pin map
+------------------
+
+The 100 replay pins of the ECO revision stand on the south edge on M5, each
+0.024 um wide and 0.084 um deep, at a pitch of 0.48 um. The pin at position
+n of the order (n = 0 to 99) is centred at x = 378.924 + 0.48 n um. The
+order runs from west to east as listed below.
+
+========== ====================================================== ====================
+Positions  Pins, west to east                                     x (um)
+========== ====================================================== ====================
+0 to 3     ``rp_ready``, ``rp_valid``, ``rp_slot``, ``rp_last``   378.924 to 380.364
+4 to 27    ``rp_keep[0]``, ``rp_first[0]``, ``rp_id[0]`` to       380.844 to 391.884
+           ``rp_id[21]``
+28 to 51   ``rp_keep[1]``, ``rp_first[1]``, ``rp_id[22]`` to      392.364 to 403.404
+           ``rp_id[43]``
+52 to 75   ``rp_keep[2]``, ``rp_first[2]``, ``rp_id[44]`` to      403.884 to 414.924
+           ``rp_id[65]``
+76 to 99   ``rp_keep[3]``, ``rp_first[3]``, ``rp_id[66]`` to      415.404 to 426.444
+           ``rp_id[87]``
+========== ====================================================== ====================
+
+The nearest other pins are those of core link 7, which end at x = 375.648
+um. The replay wires inside the block run over the east half of partition
+7 on M6 and M7, so the GPU must route the front end's link to these pins
+from below the block's south edge.
+
+6.3 Budgets
+-----------
+
+The port budgets of the ECO revision are given below. Each counts from the
+mean arrival of ``gpu_clk`` at the block's port registers, as in the base
+revision.
+
+===================== ============ ============
+Interface             Input        Output
+===================== ============ ============
+Core link k           560 ps       500 ps
+Distributor link      625 ps       625 ps
+Replay link           812 ps       812 ps
+Scan (shift mode)     40% of 10 ns 40% of 10 ns
+===================== ============ ============
+
+6.4 Clocks and reset
+--------------------
+
+Clocks, modes and reset are those of sections 2 and 3. The ECO adds,
+moves and resizes no clock cell, so the tree's insertion and skew change
+only through the wires that the ECO routes again beside it.
+
+6.5 Timing views
+----------------
+
+Each revision has its own hand-off folder with the LEF, the Liberty of
+each corner (SS, TT and FF), the netlist, the SPEF of each corner and the
+SDC of each mode, for the top and for the partition. The top's Liberty is
+written from the routed layout with the revision's functional SDC, without
+derates and without a driving cell on the clock ports. The SPEF is the
+same at every corner, because the kit has one set of extraction rules.
+
+The register files inside the partitions have a typical view only. Every
+timing figure of both revisions, in the Liberty views, in the sign-off
+reports and in the plan, therefore rests on that typical view and is an
+estimate.
 
 7. Link Rules
 =============
