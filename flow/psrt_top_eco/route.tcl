@@ -4,7 +4,13 @@
 
 source [file dirname [info script]]/load.tcl
 read_corners SS
-read_db $build/1_place.odb
+
+# A route that stopped with markers can go on from its own database
+set input 1_place
+if {[info exists ::env(ECO_ROUTE_FROM)] && $::env(ECO_ROUTE_FROM) ne ""} {
+  set input $::env(ECO_ROUTE_FROM)
+}
+read_db $build/$input.odb
 set block [ord::get_db_block]
 
 filler_placement $fillers
@@ -17,51 +23,141 @@ global_connect
 
 # The router can stop with DRT-1231 on a pin that the ECO did not touch
 # (run T16 stopped so on a scan enable pin). The nets of the pins that it
-# names lose their wires and the route runs again, up to three times. Its
+# names lose their wires and the route runs again, up to four times. Its
 # messages are taken from a tee of the session, because the log file is
-# not yet written when the error is caught.
+# not yet written when the error is caught. A pin that stopped the router
+# once stops every later route of the session too, so its net loses its
+# wires before each route.
 set_thread_count $::env(TOP_THREADS)
 set reports $build/reports
-for {set attempt 1} {1} {incr attempt} {
-  utl::teeStringBegin
-  set failed [catch {
-    detailed_route \
-      -output_drc      $reports/eco_route_drc.rpt \
-      -droute_end_iter 30 \
-      -verbose         1
-  } message]
-  set text "[utl::teeStringEnd]\n$message"
-  if {!$failed} break
+set access_file $reports/eco_route_access.txt
 
-  set pins [lsort -unique [regexp -all -inline {Pin \S+ does not have access point} $text]]
-  if {$attempt == 3 || ![llength $pins]} {
-    error "eco: detailed route failed: $message"
+proc route_changed {reports} {
+  global access_file
+  set block [ord::get_db_block]
+  if {[file exists $access_file]} {
+    set file [open $access_file]
+    foreach pin [split [string trim [read $file]] "\n"] {
+      set split [string last / $pin]
+      set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
+      if {$inst eq "NULL"} continue
+      set net [[$inst findITerm [string range $pin [expr {$split + 1}] end]] getNet]
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        puts "eco: wires of [$net getName] taken off ahead of the route for $pin"
+      }
+    }
+    close $file
   }
-  set cleared 0
-  foreach phrase $pins {
-    regexp {^Pin (\S+) } $phrase -> pin
-    set split [string last / $pin]
-    set name [string range $pin 0 [expr {$split - 1}]]
-    set inst [$block findInst $name]
-    if {$inst eq "NULL"} {
-      set inst [$block findInst [string map {\\ {}} $name]]
+  for {set attempt 1} {1} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {
+      detailed_route \
+        -output_drc      $reports/eco_route_drc.rpt \
+        -droute_end_iter 30 \
+        -verbose         1
+    } message]
+    set text "[utl::teeStringEnd]\n$message"
+    if {!$failed} break
+
+    set pins [lsort -unique [regexp -all -inline {Pin \S+ does not have access point} $text]]
+    if {$attempt == 4 || ![llength $pins]} {
+      error "eco: detailed route failed: $message"
     }
-    if {$inst eq "NULL"} {
-      error "eco: DRT-1231 names $pin, whose instance is not in the block"
+    set cleared 0
+    foreach phrase $pins {
+      regexp {^Pin (\S+) } $phrase -> pin
+      set split [string last / $pin]
+      set name [string range $pin 0 [expr {$split - 1}]]
+      set inst [$block findInst $name]
+      if {$inst eq "NULL"} {
+        set inst [$block findInst [string map {\\ {}} $name]]
+      }
+      if {$inst eq "NULL"} {
+        error "eco: DRT-1231 names $pin, whose instance is not in the block"
+      }
+      set file [open $access_file a]
+      puts $file "[$inst getName]/[string range $pin [expr {$split + 1}] end]"
+      close $file
+
+      # The pin's own net first. Once it holds no wire, the signal nets of
+      # the cells within 1 um lose theirs, since their wires may block the pin.
+      set nets [list [[$inst findITerm [string range $pin [expr {$split + 1}] end]] getNet]]
+      if {[[lindex $nets 0] getWire] eq "NULL"} {
+        set box [$inst getBBox]
+        set dbu [$block getDbUnitsPerMicron]
+        foreach other [$block getInsts] {
+          set near [$other getBBox]
+          if {[$near xMax] < [$box xMin] - $dbu || [$near xMin] > [$box xMax] + $dbu
+              || [$near yMax] < [$box yMin] - $dbu || [$near yMin] > [$box yMax] + $dbu} continue
+          foreach iterm [$other getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+              lappend nets $net
+            }
+          }
+        }
+      }
+      foreach net [lsort -unique $nets] {
+        if {[$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+          incr cleared
+          puts "eco: wires of [$net getName] taken off for $pin"
+        }
+      }
     }
-    set net [[$inst findITerm [string range $pin [expr {$split + 1}] end]] getNet]
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      incr cleared
-      puts "eco: wires of [$net getName] taken off for $pin"
+    if {!$cleared} {
+      error "eco: DRT-1231 on [llength $pins] pins whose nets and neighbours hold no wire"
     }
-  }
-  if {!$cleared} {
-    error "eco: DRT-1231 on [llength $pins] pins whose nets hold no wire"
   }
 }
 
-set violations [drt::detailed_route_num_drvs]
+if {$input eq "1_place"} {
+  route_changed $reports
+}
+
+# ----------------------------------------------------------------------------
+# Markers
+# ----------------------------------------------------------------------------
+
+# In the dense east end of the spine the first route of run E1 kept 510
+# markers from its third to its 30th pass, nearly all between the changed
+# nets and the fixed wires around them. The signal nets under the markers
+# lose their wires and are routed again from their guides, twice at most.
+proc marked_nets {report} {
+  set nets {}
+  if {![file exists $report]} {
+    return $nets
+  }
+  set file [open $report]
+  foreach {match name} [regexp -all -inline {net:(\S+)} [read $file]] {
+    set net [[ord::get_db_block] findNet $name]
+    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+      lappend nets $net
+    }
+  }
+  close $file
+  return [lsort -unique $nets]
+}
+
+if {$input eq "1_place"} {
+  set violations [drt::detailed_route_num_drvs]
+} else {
+  set file [open $reports/eco_route_drc.rpt]
+  set violations [regexp -all -line {^violation type:} [read $file]]
+  close $file
+}
+for {set round 1} {$violations > 0 && $round <= 2} {incr round} {
+  set nets [marked_nets $reports/eco_route_drc.rpt]
+  foreach net $nets {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  puts "eco: $violations markers, [llength $nets] signal nets under them routed again"
+  route_changed $reports
+  set violations [drt::detailed_route_num_drvs]
+}
 puts "eco: $violations routing violations"
 if {![design_is_routed]} {
   error "eco: the design has unrouted nets"
