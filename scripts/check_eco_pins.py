@@ -14,6 +14,7 @@ def read_def(path):
     pins = {}
     parts = {}
     wires = {}
+    members = {}
     section = None
     name = None
     with open(path) as handle:
@@ -48,12 +49,15 @@ def read_def(path):
                 match = re.match(r"^- (\S+)", text)
                 if match:
                     name = match.group(1)
+                if "ROUTED" not in text and "NEW" not in text:
+                    for inst, pin in re.findall(r"\( (\S+) (\S+) \)", text):
+                        members.setdefault(name, []).append(inst)
                 for layer, x0, y0, x1, y1 in re.findall(
                         r"(?:ROUTED|NEW) (M\d+) (?:\d+ )?\( (\d+) (\d+)(?: \d+)? \) \( (\S+) (\S+)", text):
                     x1 = int(x0) if x1 == "*" else int(x1)
                     y1 = int(y0) if y1 == "*" else int(y1)
                     wires.setdefault(name, []).append((layer, int(x0), int(y0), x1, y1))
-    return units, die, pins, parts, wires
+    return units, die, pins, parts, wires, members
 
 
 def pin_box(pin):
@@ -72,7 +76,7 @@ def main():
 
     with open(arguments.order) as handle:
         order = [line.strip() for line in handle if line.strip() and not line.startswith("#")]
-    units, die, pins, parts, wires = read_def(arguments.def_path)
+    units, die, pins, parts, wires, members = read_def(arguments.def_path)
     faults = []
 
     # Pins
@@ -100,6 +104,10 @@ def main():
         if box[2] > west - units and box[0] < east + units:
             faults.append(f"{name} lies within 1 um of the replay pins")
 
+    # Replay nets: the port nets and every net of their port buffers
+    buffers = {inst for name in replay for inst in members.get(name, []) if inst != "PIN"}
+    replay_nets = {net for net, insts in members.items() if buffers & set(insts)} | set(replay)
+
     # Over the partition the top has M6 and M7. Only replay nets may run
     # there, and only over its east half. Wires that end on the partition's
     # pins reach less than 1 um into its outline.
@@ -116,16 +124,23 @@ def main():
             if max(a0, a1) <= x or min(a0, a1) >= x1 or max(b0, b1) <= y or min(b0, b1) >= y1:
                 continue
             over.setdefault(net, set()).add(layer)
-            if net in replay and min(a0, a1) < middle:
+            if net in replay_nets and min(a0, a1) < middle:
                 faults.append(f"{net} runs over the west half of {arguments.partition} on {layer}")
-    stray = sorted(net for net in over if net not in replay)
+    stray = sorted(net for net in over if net not in replay_nets)
     if stray:
         faults.append(f"{len(stray)} other nets run over {arguments.partition}, first {stray[:3]}")
     layers = sorted(set().union(*over.values())) if over else []
 
+    # Replay nets that run south in the channel east of the partition
+    channel = sorted(net for net in replay_nets
+                     if any(min(a0, a1) >= x1 + units and min(b0, b1) < y1 for _, a0, b0, a1, b1 in wires.get(net, [])))
+    if channel:
+        faults.append(f"{len(channel)} replay nets run south in the channel east of {arguments.partition}, first {channel[:3]}")
+
     print(f"replay pins: {len(replay)}, x {west / units:.3f} to {east / units:.3f} um on the south edge, "
           f"east quarter from {quarter / units:.3f} um, {len(others)} other pins on that edge")
-    print(f"over {arguments.partition}: {len(over)} nets, layers {layers}")
+    print(f"over {arguments.partition}: {len(over)} nets, layers {layers}; "
+          f"{len(channel)} replay nets in the channel east of it")
     for fault in faults[:20]:
         print("  " + fault)
     print("PINS FAIL" if faults else "PINS PASS")

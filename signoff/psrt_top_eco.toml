@@ -39,15 +39,22 @@ lib  = { slow = "$part_views/psrt_part_SS.lib", fast = "$part_views/psrt_part_FF
 
 # Frozen against the routed base top
 
+# Placement is not frozen here, because the ECO moves the replay port
+# buffers and the cells of the rp_ready cone that legalization shifts (121
+# in run E1). The partition instances and their views are compared with
+# the base by the project's own check of the ECO.
 [frozen]
 start  = "build/psrt_top/final.odb"
 keep   = ["clock_tree", "logic", "ports", "outline"]
-reason = "the ECO moves the replay pins and their port buffers and repairs the rp_ready cone; the clock tree, the logic and the partition instances stay as the base revision built them"
+reason = "the ECO moves the replay pins and their port buffers and repairs the rp_ready cone; the clock tree, the logic and the outline stay as the base revision built them"
 
 # Port budgets of the ECO revision
 
-# The replay link and the core-link inputs have budgets of their own in
-# this revision. The first entry that matches a port binds it.
+# The locked limits hold rp_* to 625 ps and core* inputs to 500 ps. This
+# revision counts a longer time outside the block on both (812 ps on the
+# replay link, 560 ps on the core-link inputs), so these entries are the
+# tighter ones for the same ports. The sdc check reports each tighter entry
+# that binds no port.
 [[timing.port]]
 name      = ["rp_*"]
 modes     = ["func"]

@@ -23,8 +23,8 @@ ECO_STAGE = TOP_BUILD=$(ECO_BUILD) ECO_START=$(ECO_START) ECO_START_SPEF=$(ECO_S
 $(ECO_BUILD)/logs:
 	mkdir -p $@
 
-# The repair runs on one thread, because on four it stopped twice without a
-# message in the buffering of the rp_ready net
+# The repair runs on one thread, because on four it once stopped without a
+# message while it buffered the rp_ready net
 $(ECO_BUILD)/1_place.odb: $(ECO_START) $(ECO_SPEF) $(ECO_SCRIPTS)/place.tcl $(ECO_SCRIPTS)/replay_pins.txt $(ECO_LOAD) | $(ECO_BUILD)/logs
 	$(call ECO_STAGE,place,place,1)
 
