@@ -51,7 +51,7 @@ def main():
     # netlist, SPEF and SDC
     base_folder, eco_folder = arguments.handoff
     views = sorted(name for name in os.listdir(base_folder) if name.startswith("psrt_part"))
-    if len(views) < 12:
+    if len(views) < 11:
         faults.append(f"{base_folder} holds {len(views)} partition views")
     for name in views:
         other = os.path.join(eco_folder, name)

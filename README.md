@@ -166,7 +166,16 @@ Open, each with its figure in `signoff/pending`:
   section 5.4). Throughput over the workload is not affected.
 - The cause of the 8-cycle latency cases of `test=latency` (bound 9
   cycles) has not been traced.
-- The ECO revision and the hand-off of both revisions.
+- The ECO revision (`flow/psrt_top_eco`, record `runs/top_eco_e1.rst`).
+  Its first trial on T15 placed the replay pins in the front end's order
+  over the east half of partition 7, left every clock cell as it was, was
+  proved equal to the synthesized netlist and routed with no marker, but
+  missed setup at SS on the replay outputs (-42.6 ps, long nets in the
+  channel east of `u_part7` on M3, with 26 pins over the slew limit) and
+  on `rp_ready` (-34.3 ps in its 99-load enable net). The channel is now
+  closed to those nets. A second repair of the `rp_ready` cone on the
+  extracted wires is next. The hand-off of both revisions is written by
+  `make handoff` and has not been run in full.
 - Thread counts: results of the router and placer depend on the thread
   count. The partition flow is pinned at P15's 10 threads, its detailed
   route at 14 (`Makefile`). The top's stages of T12 and T13 ran on 4 to
@@ -201,7 +210,10 @@ Yosys with `read_slang`, Verilator, and Rumur (Debian package `rumur`, for
 |---|---|
 | `.ci/run` | The test command: sign-off of function, partition flow to global placement, floorplan check, early sign-off of both levels |
 | `make signoff` | Every level from synthesis to GDS, the `signoff` command on both levels, and the project's own checks |
-| `make handoff` | GDS, netlists, SPEF, SDC, LEF and Liberty of both levels |
+| `make handoff` | GDS, LEF, Liberty and SPEF of each corner, netlists and SDC of each mode, of both levels, for each revision in `build/handoff/base` and `build/handoff/eco` |
+| `make eco-top-rev` | ECO revision of the top from the routed base top, in `build/psrt_top_eco/` |
+| `make signoff-eco` | The `signoff` command on the ECO revision |
+| `make check-eco` | Clock cells, added and moved cells, replay pins and route, partition views of the ECO revision against the base |
 | `make model` | Both Murphi models (about 3.5 minutes) |
 | `make place-part cts-part groute-part route-part eco-part final-part gds-part` | Partition flow, one database a stage in `build/psrt_part/`; `PART_DROUTE_ITERATIONS=N` bounds the detailed route so that it ends and writes its database |
 | `make check-part` | Floorplan, pin, macro, layer and chain targets of the placed partition |
