@@ -12,9 +12,10 @@ Run E1: ECO Revision on the Routed Top of T15
 
 Run E1 takes the routed top of run T15 and the views of run P15 through
 the ECO stages of ``flow/psrt_top_eco`` (place, route, final, views and
-stream) on four threads, with the scripts of 7bdb0b1 less the route region
-of section 4. The place stage ran on one thread after a run on four
-stopped without a message inside ``repair_timing``.
+stream) on four threads, with the scripts of 7bdb0b1. The place stage ran
+on one thread after a run on four stopped without a message inside
+``repair_timing``. The route went on from its own database after its
+first session, as section 2 describes.
 
 2. Place and route
 ==================
@@ -71,12 +72,40 @@ on M7. Its long net alone takes about 140 ps. Of the 100 long replay nets,
 clock tree is untouched, so insertion (483.8 ps at SS) and skew (66.7 ps)
 are those of T15.
 
-4. Fix
-======
+4. Next
+=======
 
-The place stage now gives the channel (M2 to M7) and the west half of
-``u_part7`` (M6 and M7) no global-routing capacity, so that the replay
-nets run over the east half on M7 as planned. That change has not been
-run. ``rp_ready`` needs a second confined repair on the extracted wires
-of the ECO database, followed by a route of the changed nets, which is
-not yet a stage.
+Giving the channel (M2 to M7) and the west half of ``u_part7`` (M6 and M7)
+no capacity with ``set_global_routing_region_adjustment`` before the
+incremental global route did not hold the replay nets. On the placed
+database of a second run the guides of 39 of the 100 long replay nets
+still entered the channel (16 in E1), so that change was dropped. The
+next step is a repeater on each long replay net at the south edge of the
+spine above its pin, which leaves the router a straight run over the east
+half on M7. ``rp_ready`` then needs a second confined repair on the
+extracted wires of the ECO database, followed by a route of the changed
+nets. Neither is a stage yet.
+
+5. Sign-off
+===========
+
+Sign-off of E1 (every check but drc, four jobs) passed 24 checks and
+failed mutants (23 of 30, as in the base), frozen, slack, electrical,
+levels and record. The lines below are its own.
+
+.. code-block:: text
+
+   fail placement: 121 changes: _30983_ (was 322.974 127.17 MX, is 323.082 126.9 R0), ...
+   fail setup/func/SS: -0.038415 ns (at least 0), rp_ready to u_replay_out.rp_id[64]$_DFFE_PP_/D; 161 of 4955 endpoints miss
+   fail output_setup/func/SS: -0.038409 ns (at least 0), u_replay_out.rp_id[71]$_DFFE_PP_/QN to rp_id[71]; 8 of 134 endpoints miss
+   fail slew/func/SS: 26 pins over; worst output7813/A 0.4135 ns (at most 0.32)
+   fail psrt_part: no run of its own has judged this GDS
+   error run: runs/signoff.csv has no row for psrt_top_eco
+
+Its frozen check counted 28 cells added, 121 moved, 142 resized, none
+removed and 659 nets routed again, with the clock tree, logic, ports and
+outline unchanged. The placement item, which flagged the intended moves,
+is no longer in the configuration. Equivalence, the RTL match, LVS,
+routing, clocks, the constraints and the gate-level simulation passed.
+Power (9.2 mW) and IR drop passed without the partitions' own runs, so
+they leave out the partitions' power and are not figures of the block.

@@ -172,9 +172,9 @@ Open, each with its figure in `signoff/pending`:
   proved equal to the synthesized netlist and routed with no marker, but
   missed setup at SS on the replay outputs (-42.6 ps, long nets in the
   channel east of `u_part7` on M3, with 26 pins over the slew limit) and
-  on `rp_ready` (-34.3 ps in its 99-load enable net). The channel is now
-  closed to those nets. A second repair of the `rp_ready` cone on the
-  extracted wires is next. The hand-off of both revisions is written by
+  on `rp_ready` (-34.3 ps in its 99-load enable net). A repeater on each
+  long replay net at the spine's south edge, and a second repair of the
+  `rp_ready` cone on the extracted wires, are next. The hand-off of both revisions is written by
   `make handoff` and has not been run in full.
 - Thread counts: results of the router and placer depend on the thread
   count. The partition flow is pinned at P15's 10 threads, its detailed
