@@ -471,7 +471,8 @@ edge, tightens the replay budget to 812 ps and the core-link inputs to
 follows.
 
 - The replay output registers lie at the east end, within 150 um of the
-  base pins and of the ECO pins (about 120 um).
+  base pins. The ECO pins are 158 to 248 um of wire away from them
+  (section 14.2).
 - The south edge over the east half of partition 7 (x from 378 to 428 um)
   is kept free of pins for the ECO's replay pins.
 - M7 tracks over the east half of partition 7 carry no top signal wire.
@@ -855,8 +856,10 @@ such a wire, so no output gets one.
 of the replay output stage (the output and skid registers) through an
 ``OR2`` and an ``OR3x1`` with a fanout of 11 and a slew of 109 ps. At SS
 the path from the pin to the register takes 424 ps, where the ECO budget
-leaves 301 ps, because the capturing registers are clocked 77 ps ahead of
-the mean arrival that the budget counts from. The path misses by 122.9 ps
+leaves 301 ps (1,250 ps less 812 ps, 35 ps of uncertainty and about
+25 ps of setup time of the capturing registers, less 77 ps), because the
+capturing registers are clocked 77 ps ahead of the mean arrival that the
+budget counts from. The path misses by 122.9 ps
 at the present pin and the longer wire adds about 30 ps. The repair is
 confined to the fanout cone of ``rp_ready`` at the top, with every other
 cell held, and may resize gates, clone the enable gate and add buffers.

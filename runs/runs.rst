@@ -92,6 +92,7 @@ P15     ``psrt_part`` final     +6.7     0         +20.3    0           0      6
 T15     ``psrt_top``  eco       -12.8    -12.9     +6.0     0           0      81,137 um2   d2fbe42
 P16     ``psrt_part`` final     +6.7     0         +20.4    0           0      6,315 um2    4a3f66e
 T17     ``psrt_top``  fix       stopped  n/a       n/a      0           66     n/a          c8e8d05
+T18     ``psrt_top``  grid      -12.8    -12.9     +6.0     0           0      81,137 um2   590eaf8
 E1      ``psrt_top``  eco rev   -42.6    -2,473    +8.5     n/a         0      81,143 um2   7bdb0b1
 ======= ============= ========= ======== ========= ======== =========== ====== ============ ===========
 
@@ -121,7 +122,10 @@ ended (second row) ran the detailed route stage of d2fbe42 on 14
 threads: 30 passes and the reroute of the nets under markers, which left
 the router's two markers; its figures are those before the flavor ECO.
 The final row of P15 is sign-off's, whose DRC and router count found no
-violation. P16 is P15's detailed route taken through the ECO stage of 4a3f66e,
+violation. T18 is T15's final top through the grid stage of 590eaf8, with P16's
+views and GDS; its row is sign-off's (every check but drc, excerpt
+``signoff_t18.txt``): the drop reads 1.319% on VDD and 1.365% on VSS,
+against 3.62% and 3.67% without the strap band. P16 is P15's detailed route taken through the ECO stage of 4a3f66e,
 which also repairs slew by flavor (record ``part_eco_p16.rst``); its row
 is sign-off's, which passed. T15 is T13's repaired database taken through the flavor ECO
 and the final stage against P15's views; its row is sign-off's (every
@@ -210,6 +214,8 @@ Record                     Decision
 ``part_eco_p16.rst``       Slew repair of the routed partition by flavor;
                            the partition passes sign-off (P16)
 ``signoff_p16.txt``        Sign-off run of the partition on P16: PASS
+``signoff_t18.txt``        Sign-off run of the top on T18 (T15 with the
+                           strap band and P16): the IR drop passes
 ``top_eco_e1.rst``         First trial of the ECO revision on T15: pins and
                            clock tree as planned, replay outputs and
                            ``rp_ready`` short at SS, repeaters on the long
