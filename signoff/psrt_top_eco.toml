@@ -12,7 +12,7 @@ part_views = "build/psrt_part"
 
 [files]
 synth = "build/psrt_top/synth.v"
-odb   = "$eco_build/final.odb"
+odb   = "$eco_build/10_grid.odb"
 gds   = "$eco_build/final.gds"
 
 # Modes
@@ -44,7 +44,7 @@ lib  = { slow = "$part_views/psrt_part_SS.lib", fast = "$part_views/psrt_part_FF
 # in run E1). The partition instances and their views are compared with
 # the base by the project's own check of the ECO.
 [frozen]
-start  = "build/psrt_top/final.odb"
+start  = "build/psrt_top/10_grid.odb"
 keep   = ["clock_tree", "logic", "ports", "outline"]
 reason = "the ECO moves the replay pins and their port buffers and repairs the rp_ready cone; the clock tree, the logic and the outline stay as the base revision built them"
 

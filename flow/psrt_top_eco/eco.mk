@@ -36,6 +36,12 @@ $(ECO_BUILD)/final.odb: $(ECO_BUILD)/2_route.odb $(ECO_SCRIPTS)/final.tcl $(ECO_
 
 $(ECO_BUILD)/final.def $(ECO_BUILD)/final.v $(ECO_BUILD)/final.spef: $(ECO_BUILD)/final.odb
 
+# The base's strap band, on the ECO revision's final top. It keeps out of
+# the replay corridor and cuts its straps around any top wire on M6.
+$(ECO_BUILD)/10_grid.odb $(ECO_BUILD)/10_grid.def &: $(ECO_BUILD)/final.odb $(TOP_SCRIPTS)/grid_eco.tcl
+	TOP_BUILD=$(ECO_BUILD) $(OPENROAD) -exit -no_init -threads 1 \
+	  -log $(ECO_BUILD)/logs/grid_eco.log $(TOP_SCRIPTS)/grid_eco.tcl
+
 # -----------------------------------------------------------------------------
 # Stream
 # -----------------------------------------------------------------------------
@@ -46,9 +52,9 @@ $(ECO_BUILD)/klayout.lyt: $(TOP_PART_LEF) | $(ECO_BUILD)/logs
 	  --lef-files $(TOP_KIT_LEFS) $(TOP_PART_LEF) --reference-dir $(ECO_BUILD)
 
 # The register file's cell stays empty, as in the base revision
-$(ECO_BUILD)/final.gds: $(ECO_BUILD)/final.def $(ECO_BUILD)/klayout.lyt $(TOP_PART_GDS) $(TOP_KIT_GDS)
+$(ECO_BUILD)/final.gds: $(ECO_BUILD)/10_grid.def $(ECO_BUILD)/klayout.lyt $(TOP_PART_GDS) $(TOP_KIT_GDS)
 	GDS_ALLOW_EMPTY='fakeregfile_128x64$$' klayout -zz \
-	  -rd design_name=psrt_top -rd in_def=$(ECO_BUILD)/final.def \
+	  -rd design_name=psrt_top -rd in_def=$(ECO_BUILD)/10_grid.def \
 	  -rd in_files="$(TOP_KIT_GDS) $(TOP_PART_GDS)" -rd seal_file= \
 	  -rd out_file=$@ -rd tech_file=$(ECO_BUILD)/klayout.lyt -rd layer_map= \
 	  -r $(FLOW_HOME)/util/def2stream.py > $(ECO_BUILD)/logs/gds.log 2>&1 || \

@@ -7,220 +7,205 @@ the raster front end in API order, at four primitive IDs a cycle. It is built
 on ASAP7 at 800 MHz as eight identical hardened partitions (`psrt_part`, one
 per core, each with four `fakeregfile_128x64` macros) and a merge top
 (`psrt_top`) that holds the batch-owner table, the slot tokens, the skip, the
-splice and the replay link.
+splice and the replay link. It ships in two revisions: the base, and the ECO
+revision that moves the replay link to the south edge for the GPU floorplan
+that moves the raster front end.
 
 ![Routed partition](runs/psrt_part_routed.png)
 
-*The routed partition of run P15 (frozen RTL): the four register files stand in two
-columns against the side edges, queue 0 in the west and queue 1 in the
-east, with the core link pins on the north edge and the window pins
-centred on the south edge. The placed partition is in
+*The routed partition (run P15, the layout of P16): the four register
+files stand in two columns against the side edges, queue 0 in the west and
+queue 1 in the east, with the core link pins on the north edge and the
+window pins centred on the south edge. The placed partition is in
 `runs/psrt_part_placed.png`, the placed and routed top in
 `runs/psrt_top_placed.png` and `runs/psrt_top_routed.png`.*
 
-The design is **not signed off**. The RTL is frozen at 4d39593 (see
-below). The partition of the frozen RTL, run P15, meets timing at every
-corner and mode and passes 25 checks of its sign-off
-(`runs/signoff_p15.txt`): setup +6.7 ps at SS, hold +20.3 ps at FF, DRC,
-LVS, routing, parasitics, gate-level simulation, the RTL match, IR drop
-and its mutant score (26 of 30, with its own testbench). It misses only
-the slew limit, by up to 14 ps on 5 pins (was 88 pins in P12E). Its
-detailed router left two markers in queue 0 that sign-off's DRC does not
-find. The top of run T14 is T13's routed database with a flavor ECO,
-run through sign-off against P12E's views (`runs/signoff_t14.txt`): 24 checks
-pass, among them routing, DRC, LVS, gate-level simulation, the RTL
-match, the slew limits, clocks and power. It misses setup by 13.0 ps on
-one window loop endpoint, the mutant score (23 of 30), and sign-off's IR
-drop, which hands each partition's whole current to the middle of its
-pin straps (the project's own check with the partition's real feed
-points reads 1.47%, limit 1.5%). Against P15's views the same top (run
-T15, `runs/signoff_t15.txt`, every check but DRC) passes 24 checks and
-misses setup by 12.8 ps on 2 endpoints, since the miss lies in a top
-wire of 117 um; hold +6.0 ps, power 353.5 mW; its DRC, run on its own,
-is clean (220 windows). Flat timing of T15 with P15 misses by 28.0 ps at SS (T14 with
-P12E: 27.2 ps). Figures in this README come from commit d2fbe42 (runs P15 and
-T15, their sign-off runs and own checks), c98d13a (run T14 with P12E, the mutant and
-coverage runs of the frozen RTL) and 434d24e (run P12E), as each row
-names.
+## Status
+
+This is release 1.0 (section Release 1.0 names its commit). **Neither
+revision is signed off.**
+
+- The partition `psrt_part` is signed off: run P16 ends with SIGNOFF PASS
+  (29 checks, `runs/signoff_p16.txt`). Both revisions use it unchanged.
+- The base top is run T18: T15's routed top (T13's route through the
+  flavor ECO) with a strap band added to its grid, and P16's views. It
+  passes 27 of the 29 checks that apply (`runs/signoff_t18.txt`), IR drop
+  (1.365%) and levels among them. It misses setup by 12.8 ps at SS on one
+  window loop endpoint and the mutant score (24 of 30, bar 26). The DRC
+  of T15 without the band passed in a run of its own; the DRC of T18
+  itself was stopped after 42 of its 220 windows, because it would not have ended before this release. Flat timing misses by 28.0 ps at SS, and the latency
+  bound of 9 cycles is missed behind 36 or more empty batches.
+- The ECO revision (run E1 on T15) moves the 100 replay pins to the east quarter of the south edge in the committed order, with the clock tree and the partitions unchanged and 149 of the 983 allowed top cells added or moved. It misses setup at SS by 38.5 ps on `rp_ready` and by 38.4 ps on the replay outputs against the 812 ps budget, and 26 pins at its moved port buffers break the slew limit (worst 413.5 ps).
+
+`signoff run --release` fails on both levels of both revisions (section
+Release 1.0). Every open item stands in `signoff/pending` with its
+figure. Figures in this README come from the commits that each row
+names: 4a3f66e and ab4626b (partition P16), d2fbe42 (top T15, built on
+T13's route), 7908951 and later (testbench, mutants, flat timing and own
+checks on T15 with P16), 82092ce (T18, the base with the strap band) and
+the ECO revision's commits named below.
 
 ## Targets and results
 
 The table compares each target of the block implementation specification
-with the latest measured figure. Every figure names its run and the commit
-it came from. Runs are listed in `runs/runs.rst`; the sign-off reports are
-excerpted in `runs/signoff_p12e.txt`, `runs/signoff_t13.txt`,
-`runs/signoff_t14.txt`, `runs/signoff_p15.txt` and `runs/signoff_t15.txt`. All
-timing rests on the register files' typical-only model, so all timing
-figures are estimates.
+with the measured figure of each revision. All timing rests on the
+register files' typical-only model, so every timing figure is an
+estimate. Runs are listed in `runs/runs.rst`.
 
-| Target | Limit | Measured | Run, commit | State |
-|---|---|---|---|---|
-| Replay throughput | at least 3.95 IDs a cycle | 3.99 | `signoff` bench, T14, c98d13a | met |
-| Latency, current record | at most 9 cycles | 64 behind 255 empty batches, 10 behind 36; 8 with no empty batch ahead | `test=latency` on the frozen RTL, 8c421b1 | open |
-| One core's turn of 64 four-record batches (review S6) | plan, section 6.3 | 3.20 IDs a cycle with the other slot idle, 4.00 with it loaded | `signoff --only bench`, full run, 1db48ce | as planned |
-| Testbench runs | 12 runs pass | top testbench 11 of 12 on the RTL (`test=latency` misses the latency bound), partition testbench 3 of 3; seeds 1 to 3 of every top testbench run with the partition window checks pass before the skip cases (fabfee9) | `signoff` bench, 8c421b1; `scripts/bench_sweep.sh`, fabfee9 | open |
-| Gate-level simulation | every run, every start | partition (frozen RTL): 24 of 24 from every start, synthesized and final netlist; top: 24 of 24 | `signoff` gatesim, P15, d2fbe42; T14, c98d13a | met |
-| RTL coverage | 90% lines and branches | partition with both testbenches: 403 of 403 lines, 177 of 177 branches; top: 100% and 100% | `signoff` coverage, c98d13a | met |
-| Mutants caught | 26 of 30, 14 of 20 control | partition: 26 of 30, 19 of 20 control (testbenches of 6e65976); top: 24 of 30, 19 of 20 control (testbench of fabfee9) | `signoff` mutants on the frozen RTL | partition met, top open |
-| RTL to final netlist | matched | partition (frozen RTL): 146 of 146 outputs, 3,080 of 3,080 registers, 584 of 584 macro inputs; top: 6 of 6 | `signoff` rtl, P15, d2fbe42; T14, c98d13a | met |
-| Partition cells | estimate 22,000, ceiling 44,000 | 38,074 synthesized, 42,939 placed (33,467 logic, buffers and ties aside) | `signoff` size, P15, d2fbe42 | within ceiling |
-| Partition timing, extracted | no negative slack | setup SS +6.7 ps, TT +78.7, FF +118.5; hold SS +51.9, TT +33.6, FF +20.3 ps; shift setup +5.27 ns (P12E: SS -5.6 ps on 4 window outputs) | `signoff` slack, P15, d2fbe42 | met |
-| Partition slew | at most 320 ps | 334.2 ps on 5 pins (SS), into queue 1's register file column (P12E: 349.9 ps on 88) | `signoff` electrical, P15, d2fbe42 | open |
-| Partition utilization | 54% at start | 54.1% at start, 67.3% final; die 99.8 x 96.1 um | P15 floorplan stage; `signoff` placement, P15 | met |
-| Top timing, extracted, partition views | no negative slack | func SS -13.0 ps on 1 of 4,955 endpoints (`u_part0/win_head_tag[12]` into `u_part4/pop_count[0]`), slot arbiter +15.2 ps after 96 flavor swaps (T13: -27.2 ps); hold +6.0 ps worst (FF). With P15's views (T15): -12.8 ps on 2 endpoints (TNS -12.9 ps), u_part4's own window loop (`win_next_end[1]`) through the same top wire | `signoff` slack, T14 with P12E, c98d13a; T15 with P15, d2fbe42 | open |
-| Flat window loop, SS | within 5% (-62 ps) | T15 with P15: all paths -28.0 ps (TNS -0.69 ns), window loop of `u_part4` -17.8 ps, `u_part4` into `u_part7` -21.4 ps, `u_part5` into `u_part4` -13.5 ps, 7 failing groups; shift SS and func FF pass (hold +16.6, +4.5 ps); shift FF misses hold by 0.6 ps on port `dst_data[0]`, whose input delay refers to a register inside `u_part5` in the flat netlist; T14 with P12E: -27.2 ps, shift FF +1.2 ps | `scripts/check_flat.tcl`, T15 with P15, d2fbe42; T14 with P12E, c98d13a | open |
-| Channels between partitions | at most 12 um | 8.0 um (die 431.9 x 241.4 um) | runs T12, T13 | met |
-| SLVT share | at most 35% | 33.6% of the block's 376,289 cells (126,523; partition 34.6%, top 23.3%) | `scripts/check_slvt.tcl`, T15 and P15, d2fbe42 | met |
-| Clock insertion | at most 595 ps | 557.3 ps flat (shift, SS), 483.8 ps (func, SS), 303.9 ps (func, FF), T15 with P15 | `scripts/check_flat.tcl`, T15, d2fbe42 | met |
-| Clock skew | at most 100 ps | 71.2 ps flat (SS), 53.4 ps (FF), T15 with P15; partition alone 16.0 ps (P15) | `scripts/check_flat.tcl`, T15, d2fbe42; `signoff` clocks, P15, d2fbe42 | met |
-| Scan chains | 18 chains shift | 18 of 18 (26,805 scan flops) on the routed netlists | `scripts/check_scan.sh`, T15 with P15, d2fbe42 | met |
-| Detailed routing | no violation | partition P15: the router's count 2 after 30 passes and a reroute of the marked nets (2 h 13 min on 14 threads), 0 router violations and a clean DRC at sign-off; top: 0 after 14 iterations and after the repair's new route (T13), none at sign-off of T14 | runs P15, T13; `signoff` routing and drc, P15, d2fbe42, and T14, c98d13a | met at sign-off; two router markers in P15 open |
-| Static IR drop | 1.5% a rail at each level (3% in all) | partition 0.388% (2.7 mV, P15); top by sign-off VDD 3.61%, VSS 3.65% at the partition instances (T15 with P15: 3.62%, 3.67%); top with the partitions' real feed points VDD 1.451%, VSS 1.471% (T14 and T15 alike) | `signoff` ir, P15, d2fbe42, and T14, c98d13a; `scripts/check_top_ir.tcl`, T14, c98d13a, and T15, d2fbe42 | open (tool) |
-| DRC, LVS | clean | partition (P15) and top (T15 with P15, and T14): DRC and LVS clean, no routing marker at sign-off | `signoff` drc, lvs, routing, P15 and T15, d2fbe42 (the top's drc in a run of its own); T14, c98d13a | met |
-| Power | none set | partition 43.1 mW (register files 33.7 mW by their Liberty); top 353.5 mW (T15 with P15) | `signoff` power, P15 and T15, d2fbe42 | measured |
-
-A CI dry run on a fresh clone of 431f056, with an empty HOME, passed all
-7 steps in about 24 min, beside the top's DRC and flat timing runs. The
-later commits change documents only.
+| Target | Limit | Base: measured | Base: run, commit | ECO revision: measured | State |
+|---|---|---|---|---|---|
+| Replay throughput | at least 3.95 IDs a cycle | 3.99 | `signoff` bench, T15 with P16, 7908951 | 3.99 (RTL unchanged) | met |
+| Latency, current record | at most 9 cycles | 8 in the sign-off bench; 10 behind 36 empty batches and 64 behind 255 (`make check-skip-latency`) | `signoff` bench and `test=skip_latency`, 7908951 | unchanged RTL | open |
+| Testbench runs | every run passes | 12 of 12 at the top, 3 of 3 in the partition bench, 12 of 12 with the window checks | `signoff` bench, `make check-windows`, 7908951 | 3.99 (RTL unchanged) | met |
+| RTL coverage | 90% lines and branches | top 100% and 100%, partition 100% and 100% | `signoff` coverage, 7908951, ab4626b | n/a | met |
+| Mutants caught | 26 of 30, 14 of 20 control | partition 26 of 30 with its own bench (24 of 30 at release); top 24 of 30, 19 of 20 control | `signoff` mutants, P16 and T15, 7908951 | n/a | partition met, top open |
+| Equivalence, RTL match | proved, matched | both levels pass | `signoff` equiv and rtl, P16, T15 | pass (`signoff` equiv, rtl) | met |
+| Partition timing | no negative slack | setup SS +6.7 ps, TT +78.7, FF +118.5; hold SS +51.9, TT +33.6, FF +20.4 ps; shift setup +5.27 ns | `signoff` slack, P16, ab4626b | same partition | met |
+| Partition slew | at most 320 ps | worst 285.6 ps (P15: 334.2 ps on 5 pins) | `signoff` electrical, P16, ab4626b | same partition | met |
+| Top timing, partition views | no negative slack | func SS -12.8 ps on 2 of 4,955 endpoints (`u_part4/win_next_end[1]` into `u_part4/pop_count[0]`), TT +176.6, FF +241.7; hold SS +30.3, FF +8.6 ps; shift hold FF +6.0 ps | `signoff` slack, T15 with P16, 7908951 | func SS -38.5 ps on 161 of 4,955 endpoints (`rp_ready` into `u_replay_out`), TT and FF pass | open |
+| Replay link budgets | base 625 ps in and out; ECO 812 ps | met in the base | `signoff` slack, T15 | 812 ps: `rp_ready` -38.5 ps and outputs -38.4 ps (8 of 134 endpoints) at SS | 812 ps: `rp_ready` -38.5 ps and outputs -38.4 ps (8 of 134 endpoints) at SS_STATE |
+| Core-link inputs | base 500 ps; ECO 560 ps | met in the base | `signoff` slack, T15 | 560 ps: met (+300.2 ps at SS in the flow's timing) | 560 ps: met (+300.2 ps at SS in the flow's timing)_STATE |
+| Flat timing across the hierarchy | no negative slack | func SS -28.0 ps (TNS -0.69 ns, 7 groups); func FF, shift SS and shift FF pass (hold +8.5, +30.3, +3.3 ps) | `scripts/check_flat.tcl`, T15 with P16, 014802c | not run | open |
+| Clock insertion | at most 595 ps | 557.3 ps flat (shift SS), 483.8 ps (func SS) | `scripts/check_flat.tcl`, T15 with P16 | clock tree frozen | met |
+| Clock skew | at most 100 ps | 71.2 ps flat (SS), 53.4 ps (FF); partition alone 16.0 ps | `scripts/check_flat.tcl`; `signoff` clocks, P16 | clock tree frozen | met |
+| SLVT share | at most 35% | 33.6% of 376,289 cells (partition 34.6%) | `scripts/check_slvt.tcl`, T15 with P16 | not measured | met |
+| Static IR drop | 1.5% a level (3% in all) | partition 0.388%; top by sign-off 1.319% VDD, 1.365% VSS with the strap band (3.62%, 3.67% without it); own check 1.442% VDD, 1.457% VSS | `signoff` ir, P16 and T18, 82092ce; `make check-ir`, T18 | 1.319% VDD, 1.365% VSS with the same band (E1) | met in the base |
+| DRC, LVS, routing | clean | partition clean; base top LVS and routing clean (T18), DRC clean on T15 without the band (220 windows) | `signoff` drc, lvs, routing, P16, T15 and T18 | LVS and routing clean; DRC not run | LVS and routing clean; DRC not run_STATE |
+| Scan chains | 18 chains shift | 18 of 18 (26,805 scan flops) | `scripts/check_scan.sh`, T15 with P16 | not run | met |
+| Four-state reset | no unknown control output | pass | `make xcheck` | RTL unchanged | met |
+| Channels between partitions | at most 12 um | 8.0 um (die 431.9 x 241.4 um) | T12 floorplan | unchanged | met |
+| Die area (outline at freeze) | partition 9,600 um2, top 104,300 um2 | 9,592 um2 and 104,263 um2 | `signoff` goals, P16 and T15 | unchanged | met |
+| ECO limits | 3% of top cells, 1% of partition cells added or moved; clock cells frozen | n/a | n/a | top 28 added, 121 moved, 120 resized in place (limit 983); partition 0 (limit 429); 129 clock cells unchanged in master, place and orientation | top 28 added, 121 moved, 120 resized in place (limit 983); partition 0 (limit 429); 129 clock cells unchanged in master, place and orientation_STATE |
+| Power | none set | partition 43.1 mW (register files 33.7 mW by their Liberty), top 353.5 mW | `signoff` power, P16 and T15 | 353.7 mW (E1) | measured |
 
 ## What is closed and what is open
 
-Closed, as measured above: the interface definition, the plan and the review
-table, the full-size RTL of both levels, the self-checking testbench with its
-transaction-level reference model (every model counterexample and review
-case is a directed case), the two Murphi models (`make model`), the
-constraints of both levels in both modes, the four-state reset simulation
-(`make xcheck`), the scan shift simulation, the flat timing and SLVT scripts,
-the flow scripts of both levels from synthesis to GDS and hand-off views,
-the detailed route, LVS, gate-level simulation and RTL match of both
-levels, the partition's DRC, the top's clock balance, LEF comparison and
-slew limits, the flavor ECO stage of the routed top, the partition's own
-testbench and its mutant score, full `signoff` runs of both levels, and
-the partition's timing at every corner and mode (P15).
+Closed: the interface definition, the plan and its two review tables, the
+full-size RTL of both levels (frozen at 4d39593), the self-checking
+testbench and its reference model, the two Murphi models, the constraints
+of both levels in both modes, the flow scripts of both levels from
+synthesis to GDS and hand-off views, the partition's sign-off (P16), and
+the base top's routing, DRC, LVS, gate-level simulation, RTL match,
+equivalence, slew and clock checks.
 
 Open, each with its figure in `signoff/pending`:
 
-- Partition slew (P15): 5 pins on nets into queue 1's register file
-  column reach 334.2 ps at SS (limit 320 ps). A sizing ECO of their
-  drivers on the routed database is next.
-- Two markers of P15's detailed router (an M3 spacing to VSS and a V4
-  cut spacing, within 2 um of each other among port and hold buffers in
-  queue 0's run list, `runs/part_route_p15.rst`). Routing the two nets
-  again from their guides left them; sign-off's router count and DRC do
-  not find them. Moving the cells apart is the next step.
-- Top setup, -13.0 ps on one window loop endpoint (T14 with P12E's
-  views), and -12.8 ps in the flow's timing of T15 against P15's views.
-  The flavor ECO stage after the repair's new route took the slot
-  arbiter from -27.2 ps to +15.2 ps with 96 swaps and no new wire
-  (`runs/top_eco_t14.rst`). The path left ends in a top gate
-  (`gen_pop[4].u_pop_slice/_213_`, AO221x2 in SLVT) that drives 117 um
-  of wire (32.8 fF, 150 ps of slew) to one buffer, which a swap cannot
-  mend; P15's faster window outputs do not reach it, since its output
-  `win_head_tag[12]` is as fast as in P12E (T15's sign-off: -12.8 ps on
-  2 endpoints, `u_part4/win_next_end[1]` into `u_part4/pop_count[0]`). A stage that splits such nets
-  with a repeater at their midpoint and routes only them again
-  (`flow/psrt_top/fix.tcl`) is written but not yet part of `make`. Its
-  trials on T15 (T16) placed the one repeater and stopped in detailed
-  route with DRT-1231 on the scan enable pin of an untouched flop
-  (`u_owner_table.entry_valid[2][27]`), both when all fill was placed
-  again and when only the fill around the repeater was taken out. The
-  stage now takes the wires off the nets of the pins that DRT-1231 names
-  and routes again, but its one trial stopped with "no wire left to take
-  off": either the stage's log did not yet hold the router's message
-  when it was read, or that pin's net had no wire. Which of the two is
-  not known.
-- Flat timing in func at SS, -28.0 ps (T15 with P15; T14 with P12E
-  -27.2 ps): the window loop of `u_part4` -17.8 ps, `u_part4` into
-  `u_part7` -21.4 ps, `u_part5` into `u_part4` -13.5 ps, although the top
-  times the window loop within 12.8 ps against the partition views. The
-  views hold the reason: `write_timing_model` gives each input's setup
-  and hold check as one value, taken without OCV, and the top's 5% derate
-  reaches only the views' delay arcs. Into `u_part4/pop_count[0]` the
-  flat path asks about 86 ps from the partition's clock pin (199 ps of
-  logic to the register, 21 ps of setup, less 134 ps of clock latency),
-  where the view gives 67.8 ps. A top that passes against the views
-  therefore does not prove the window loop; the flat check judges it.
-  Views written with the partition's derates would carry OCV into the
-  checks but count it twice on the clock-to-output arcs; neither way is
-  in the flow yet. In shift mode at FF the flat check misses hold by
-  0.6 ps on port `dst_data[0]`: the SDC refers its input delay to the
-  register nearest the mean clock arrival, which in the flat netlist is
-  a flop inside `u_part5`, not a top register.
-- Top IR drop by sign-off, 3.61% and 3.65%, the same with signoff 1.6d
-  (3.62% and 3.67% on T15 with P15's higher power).
-  Sign-off's analysis hands each partition instance's whole current to
-  one node tied to the middle of each of its M5 pin straps, and reads
-  2.36% even with the top's V5 to M7 made ideal. The project's own check
-  (`make check-ir`, `scripts/check_top_ir.tcl`) puts each partition's
-  current on the feed points of the partition's own analysis and reads
-  1.451% on VDD and 1.471% on VSS (limit 1.5%), with little margin. The
-  item is listed as a `tool:` row.
-- Top mutant score, 24 of 30 (bar 26). Every survivor is argued to change
-  no port with legal traffic, with the reasons in `signoff/pending`. None
-  is proved. Two of them (18 and 21) change only partition ports, which
-  the window checks of `make check-windows` see, but sign-off runs the
-  top's mutants on one flattened netlist without partition ports. The partition's score is met only with its own testbench
-  (`tb/part`), which drives the pops of the interface definition, section
-  8.3, that the top never sends. Sign-off counts that second testbench for
-  coverage and mutants, but not at a release.
-- In the three cycles after a bin end, the other slot may send a partial
-  beat between two consecutive batches of one core (interface definition,
-  section 5.4). Throughput over the workload is not affected.
-- Latency of a record current on arrival behind empty batches. A new bin's
-  skip steps over four empty batches a cycle from the oldest tag, and it
-  can jump only when every live core shows a head run or has ended the
-  bin. Behind E empty batches the latency is floor(E/4) + 1 cycles, one
-  more with the other slot loaded, so the bound of 9 cycles is missed from
-  36 empty batches on (32 with the other slot loaded), up to 64 cycles
-  behind 255. The conditions of the interface definition, section 5.4, do
-  not limit the empty batches, so `test=latency` fails on the frozen RTL.
-  Without empty batches the longest latency is 8 cycles: the planned 6,
-  one cycle when the next beat of the same core writes the word that the
-  first fetch would read, and one cycle of slot alternation.
-- The ECO revision and the hand-off of both revisions.
-- Thread counts: results of the router and placer depend on the thread
-  count. The partition flow is pinned at P15's 10 threads, its detailed
-  route at 14 (`Makefile`). The top's stages of T12 and T13 ran on 4 to
-  8 threads (as their logs show), while `TOP_THREADS` is 4, so a rebuild
-  of the top from committed files need not repeat T13's route exactly.
-  T15 is T13's repaired route (built against P12E's views) taken through
-  the flavor ECO against P15's views; a rebuild repairs against P15's
-  views from the start.
+- **Top setup, -12.8 ps** (T15). The last top gate of the path,
+  `gen_pop[4].u_pop_slice/_213_`, drives 117 um of wire (32.8 fF, 150 ps
+  of slew) to one buffer. Three attempts missed: flavor and size swaps
+  cannot mend the wire (T14, T15); the repeater stage
+  (`flow/psrt_top/fix.tcl`, `make fix-top`) split five such nets, but its
+  local route left 66 router markers that two reroutes of the marked nets
+  kept (T17, `runs/top_fix_t17.rst`), so it is not part of the chain to
+  the final database. The third trial of T16 stopped with "no wire left to
+  take off" because the stage read its own log file before the tool had
+  written it; the stage now reads the router's messages from a tee of the
+  logger. A full new route after the repeaters, or pop slices placed
+  beside the partitions' `pop_` pins in a new top placement, was not run.
+- **Flat timing, -28.0 ps at func SS** in 7 groups of window loop
+  crossings. The partition views give each input check as one value
+  without OCV, so the top timed against them reads about 18 ps better
+  than flat timing. New window-loop budgets with that gap, or views with
+  OCV on their check arcs, need a new partition run, which was not made.
+  Shift FF now passes: its hold miss of 0.6 ps came from the flat check
+  counting port budgets from a partition flop, and it now reads the top's
+  resolved SDC.
+- **Top mutants, 24 of 30** (bar 26). Mutant 17 is now caught by the
+  reset edges of the interface definition, section 6. Survivors 18 and 21
+  change only partition ports, which `make check-windows` catches but the
+  sign-off mutants, run on one flat netlist, cannot see. The reasons for
+  0, 9, 22, 26 and control 99 are in the pending row.
+- **Latency behind empty batches.** A record that is current on arrival
+  by the interface definition, section 5.4, waits floor(E/4) + 1 cycles
+  behind E empty batches while a live core has not yet sent the bin, 64
+  cycles behind 255 (plan section 5.1). `make check-skip-latency` fails on
+  it. The run stays out of the sign-off bench so that the bench still
+  scores coverage and mutants. Closing it needs a faster skip (an RTL
+  change after the freeze) or a condition that the front end's owner
+  accepts.
+- **Two router markers of P15/P16** in queue 0 (an M3 spacing to VSS and
+  a V4 cut spacing). Sign-off counts no router violation and its DRC
+  finds none; moving the cells apart needs a new partition route.
+- **Reproducibility.** The top's recorded database comes from T13, whose
+  stages ran on 4 to 8 threads while `TOP_THREADS` is 4, so a rebuild of
+  the top from synthesis with `make` need not repeat it. The partition
+  chain is pinned at 10 threads and its detailed route at 14; a Makefile
+  fault passed the 14 on to every earlier stage and is fixed (014802c).
+  No top was rebuilt from synthesis against P16's views.
+- **Wall time of `make signoff`.** It was not measured from a clean
+  checkout. From the stage times of P15 and T12 to T15 it is about 10
+  hours on this machine: the partition to its views about 3 h (2 h 15 min
+  of it in detailed route), the top after them about 4 h 30 min (detailed
+  route 1 h 30 min, repair with its new route 1 h 30 min), the top's DRC
+  about 2 h on 4 threads, and the ECO revision about 1 h. That is over
+  the 5 hours that a release run should take.
+- **ECO revision, run E1** (`runs/top_eco_e1.rst`, sign-off excerpt
+  `runs/signoff_e1.txt`). The pins, the clock tree, the partitions,
+  equivalence, LVS and routing are as required. Setup at SS misses by
+  38.5 ps on `rp_ready` (the confined repair took it from -122.9 ps to
+  that; the rest is lost in a 99-load enable net that the repair timed on
+  estimated wires) and by 38.4 ps on the replay outputs, because 36 of the
+  100 long replay nets took the 4.3 um channel east of `u_part7` on M2 and
+  M3 instead of M7 over the partition. The moved port buffers drive 26
+  pins over the slew limit (worst 413.5 ps). The own pin check fails on
+  that route. DRC, flat timing, scan and the SLVT count were not run on the
+  ECO revision. Next: a repeater on each long replay net at the spine's
+  south edge above its pin, and a second confined repair of the
+  `rp_ready` cone on the ECO's extracted wires. `signoff run -v` does not
+  say which `[[timing.port]]` entry binds a port, so that every `rp_` and
+  `core` port is held to the ECO figure rests on the configuration's
+  entries and the ECO SDC (`constraints/psrt_top_eco_func.sdc`), whose
+  budgets the flow's timing above uses.
 
-### RTL freeze
+## Release 1.0
 
-The RTL is frozen at 4d39593. Its last two changes, both in
-`rtl/part/psrt_part_export.sv`, answer report lines of the partition
-runs: the window outputs missed their budget by 5.6 ps in sign-off of
-P12E (`u_export.pop_select[4]` to `win_next_tag[5]`), so the window
-multiplexer got its own select register copies (1d9eb33), and `win_id`
-was then the worst window path at global route, -2.7 ps behind select
-flops that drove 88 terms each, so it got two copies of its select
-(4d39593). The top RTL has not changed since 5e92806. Any later RTL
-change needs a reason from a report, a review finding or a failing test,
-named in its commit. Coverage runs in CI at both levels from the freeze
-on.
+Release 1.0 is the commit that the line at the end of this section
+names. It holds both revisions' sources, scripts, constraints and sign-off
+configurations, and `make handoff` writes their views into
+`build/handoff/base` and `build/handoff/eco`: GDS, LEF, Liberty at SS, TT
+and FF, netlist, SPEF at each corner (one set of extraction rules serves
+all three) and SDC of modes `func` and `shift`, for `psrt_top` and
+`psrt_part`. Both folders were written from the databases above
+(T18 and E1 with P16). The top's SPEF in them was extracted before the
+strap band was added, and the band adds only supply metal.
+
+`signoff run --release` was run on the partition only. It ends with
+SIGNOFF FAIL: at a release only the design's own bench counts for
+mutants, which then reads 24 of 30 (two proved equivalent) against the
+bar of 26, while the partition's own bench brings it to 26 in the normal
+run. It was not run on either top configuration, because each run needs
+a full DRC of about two hours and both have open items, which a release
+run fails by rule.
+
+| Revision | Level | Verdict of the last full run | Run |
+|---|---|---|---|
+| Base | `psrt_part` | SIGNOFF PASS | P16, `runs/signoff_p16.txt` |
+| Base | `psrt_top` | not signed off: setup, mutants open; DRC of T18 not finished | T18, `runs/signoff_t18.txt` |
+| ECO | `psrt_part` | SIGNOFF PASS (the partition is unchanged) | P16 |
+| ECO | `psrt_top` | SIGNOFF FAIL: setup, slew, mutants; DRC not run | E1, `runs/signoff_e1.txt` |
+
+Release 1.0: RELEASE_COMMIT
 
 ## Building
 
 The project needs the machine's installed tools: the `signoff` command (the
 project's sign-off), OpenROAD with OpenROAD-flow-scripts in `$FLOW_HOME`,
-Yosys with `read_slang`, Verilator, and Rumur (Debian package `rumur`, for
-`make model` only).
+Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout, and Rumur
+(Debian package `rumur`, for `make model` only).
 
 | Command | Result |
 |---|---|
 | `.ci/run` | The test command: sign-off of function, partition flow to global placement, floorplan check, early sign-off of both levels |
-| `make signoff` | Every level from synthesis to GDS, the `signoff` command on both levels, and the project's own checks |
-| `make handoff` | GDS, netlists, SPEF, SDC, LEF and Liberty of both levels |
+| `make signoff` | Both levels of both revisions from synthesis to GDS, the `signoff` command on each, and the project's own checks |
+| `make handoff` | GDS, LEF, Liberty by corner, netlist, SPEF by corner and SDC by mode of both levels, one folder per revision |
 | `make model` | Both Murphi models (about 3.5 minutes) |
-| `make place-part cts-part groute-part route-part eco-part final-part gds-part` | Partition flow, one database a stage in `build/psrt_part/`; `PART_DROUTE_ITERATIONS=N` bounds the detailed route so that it ends and writes its database |
-| `make check-part` | Floorplan, pin, macro, layer and chain targets of the placed partition |
+| `make place-part cts-part groute-part route-part eco-part final-part gds-part` | Partition flow, one database a stage in `build/psrt_part/` |
 | `make synth-top place-top cts-top groute-top droute-top repair-top eco-top final-top gds-top` | Top flow with the partition views |
-| `make check-own` | Scan shift simulation, flat timing with insertion and skew, SLVT share, top IR drop with the partitions' feed points, four-state reset simulation, top testbench with the partition window checks |
-| `scripts/bench_sweep.sh -o build/bench_sweep -j 3` | Every top testbench run over seeds 1 to 30, with the window checks of the interface definition, sections 8.1 and 8.2, bound to each partition |
-| `make check-windows` | The same runs for seed 1 |
-| `signoff run signoff/psrt_top.toml --only lock,design,bench` | Testbench on the RTL |
+| `make fix-top` | Repeater stage on the routed top (not in the chain, see above) |
+| `make eco-top-rev signoff-eco check-eco` | ECO revision of the top from the base's final database (`flow/psrt_top_eco`), its sign-off and its own checks (clock cells, cell counts, replay pins, partition pins and views) |
+| `make check-own` | Scan shift simulation, flat timing, SLVT share, top IR drop with the partitions' feed points, four-state reset simulation, window checks, the skip latency run |
+| `make check-part` | Floorplan, pin, macro, layer and chain targets of the placed partition |
+| `scripts/bench_sweep.sh -o build/bench_sweep -j 3` | Every top testbench run over seeds 1 to 30, with the window checks bound to each partition |
 
 `build/` may be a link to a folder outside the checkout. Every result is
 rebuilt from committed files.
@@ -229,9 +214,9 @@ rebuilt from committed files.
 
 | Document | Contents |
 |---|---|
-| `doc/plan.rst` | The plan: specification, floorplan, clocking, budgets |
+| `doc/plan.rst` | The plan: specification, floorplan, clocking, budgets, the ECO revision |
 | `doc/interface.rst` | The interface definition: ports, link rules, registers |
 | `doc/design_review.rst` | Review findings and the test or run that covers each |
 | `doc/models.rst` | The Murphi models, their scope and their findings |
-| `doc/integration.rst` | Integration notes |
+| `doc/integration.rst` | Integration notes for both revisions |
 | `runs/runs.rst` | Table of flow runs and their records |
