@@ -96,7 +96,20 @@ and M9 only.
 The block's supply pins are the VDD and VSS straps on M7, over the whole
 die, with M6 straps beneath them. Each partition has its own grid of M1 and
 M2 rails and M5 straps, which the top grid joins from M6. The GPU grid
-connects to the M7 straps from M8.
+connects to the M7 straps from M8. A band of four wide M6 straps in each
+partition row joins the middles of the partitions' M5 straps to the M7
+straps, in both revisions, and keeps out of the east half of ``u_part7``.
+
+The table below gives the static drop that sign-off measured in each
+revision, with each partition at the 43.06 mW of its own run.
+
+============ ============ ============ ======================
+Revision     VDD          VSS          Run
+============ ============ ============ ======================
+Base         1.319%       1.365%       T18
+ECO          1.319%       1.365%       E1
+Partition    0.388%       0.388%       P16
+============ ============ ============ ======================
 
 The static IR drop is at most 3% per rail inside the block, shared as 1.5%
 in the top grid and 1.5% in each partition, with each SRAM taken at 4 mW.
