@@ -108,7 +108,7 @@ Revision     VDD          VSS          Run
 ============ ============ ============ ======================
 Base         1.319%       1.365%       T18
 ECO          1.319%       1.365%       E1
-Partition    0.388%       0.388%       P16
+Partition    0.388%       0.382%       P16
 ============ ============ ============ ======================
 
 The static IR drop is at most 3% per rail inside the block, shared as 1.5%
