@@ -33,12 +33,15 @@ revision is signed off.**
   (1.365%) and levels among them. It misses setup by 12.8 ps at SS on one
   window loop endpoint and the mutant score (24 of 30, bar 26). The DRC
   of T15 without the band passed in a run of its own; the DRC of T18
-  itself was stopped after 42 of its 220 windows, because it would not have ended before this release. Flat timing misses by 28.0 ps at SS, and the latency
-  bound of 9 cycles is missed behind 36 or more empty batches.
-- The ECO revision (run E1 on T15) moves the 100 replay pins to the east quarter of the south edge in the committed order, with the clock tree and the partitions unchanged and 149 of the 983 allowed top cells added or moved. It misses setup at SS by 38.5 ps on `rp_ready` and by 38.4 ps on the replay outputs against the 812 ps budget, and 26 pins at its moved port buffers break the slew limit (worst 413.5 ps).
+  itself was stopped after 42 of its 220 windows, because it would not
+  have ended before this release. Flat timing misses by 28.0 ps at SS,
+  and the latency bound of 9 cycles is missed behind 36 or more empty
+  batches.
+- The ECO revision (run E1: the ECO stages of 7bdb0b1 on T15, then the
+  strap band, signed off at 3d8b2c8, `runs/signoff_e1.txt`) moves the 100 replay pins to the east quarter of the south edge in the committed order, with the clock tree and the partitions unchanged and 149 of the 983 allowed top cells added or moved. It misses setup at SS by 38.5 ps on `rp_ready` and by 38.4 ps on the replay outputs against the 812 ps budget, and 26 pins at its moved port buffers break the slew limit (worst 413.5 ps).
 
-`signoff run --release` fails on both levels of both revisions (section
-Release 1.0). Every open item stands in `signoff/pending` with its
+`signoff run --release` was run on the partition, which it fails on the
+release bar for mutants, and not on the tops (section Release 1.0). Every open item stands in `signoff/pending` with its
 figure. Figures in this README come from the commits that each row
 names: 4a3f66e and ab4626b (partition P16), d2fbe42 (top T15, built on
 T13's route), 7908951 and later (testbench, mutants, flat timing and own
@@ -56,26 +59,26 @@ estimate. Runs are listed in `runs/runs.rst`.
 |---|---|---|---|---|---|
 | Replay throughput | at least 3.95 IDs a cycle | 3.99 | `signoff` bench, T15 with P16, 7908951 | 3.99 (RTL unchanged) | met |
 | Latency, current record | at most 9 cycles | 8 in the sign-off bench; 10 behind 36 empty batches and 64 behind 255 (`make check-skip-latency`) | `signoff` bench and `test=skip_latency`, 7908951 | unchanged RTL | open |
-| Testbench runs | every run passes | 12 of 12 at the top, 3 of 3 in the partition bench, 12 of 12 with the window checks | `signoff` bench, `make check-windows`, 7908951 | 3.99 (RTL unchanged) | met |
+| Testbench runs | every run passes | 12 of 12 at the top, 3 of 3 in the partition bench, 12 of 12 with the window checks | `signoff` bench, `make check-windows`, 7908951 | 16 of 16 bench items (E1) | met |
 | RTL coverage | 90% lines and branches | top 100% and 100%, partition 100% and 100% | `signoff` coverage, 7908951, ab4626b | n/a | met |
 | Mutants caught | 26 of 30, 14 of 20 control | partition 26 of 30 with its own bench (24 of 30 at release); top 24 of 30, 19 of 20 control | `signoff` mutants, P16 and T15, 7908951 | n/a | partition met, top open |
 | Equivalence, RTL match | proved, matched | both levels pass | `signoff` equiv and rtl, P16, T15 | pass (`signoff` equiv, rtl) | met |
 | Partition timing | no negative slack | setup SS +6.7 ps, TT +78.7, FF +118.5; hold SS +51.9, TT +33.6, FF +20.4 ps; shift setup +5.27 ns | `signoff` slack, P16, ab4626b | same partition | met |
 | Partition slew | at most 320 ps | worst 285.6 ps (P15: 334.2 ps on 5 pins) | `signoff` electrical, P16, ab4626b | same partition | met |
-| Top timing, partition views | no negative slack | func SS -12.8 ps on 2 of 4,955 endpoints (`u_part4/win_next_end[1]` into `u_part4/pop_count[0]`), TT +176.6, FF +241.7; hold SS +30.3, FF +8.6 ps; shift hold FF +6.0 ps | `signoff` slack, T15 with P16, 7908951 | func SS -38.5 ps on 161 of 4,955 endpoints (`rp_ready` into `u_replay_out`), TT and FF pass | open |
-| Replay link budgets | base 625 ps in and out; ECO 812 ps | met in the base | `signoff` slack, T15 | 812 ps: `rp_ready` -38.5 ps and outputs -38.4 ps (8 of 134 endpoints) at SS | 812 ps: `rp_ready` -38.5 ps and outputs -38.4 ps (8 of 134 endpoints) at SS_STATE |
-| Core-link inputs | base 500 ps; ECO 560 ps | met in the base | `signoff` slack, T15 | 560 ps: met (+300.2 ps at SS in the flow's timing) | 560 ps: met (+300.2 ps at SS in the flow's timing)_STATE |
+| Top timing, partition views | no negative slack | func SS -12.8 ps on 2 of 4,955 endpoints (`u_part4/win_next_end[1]` into `u_part4/pop_count[0]`), TT +176.6, FF +241.7; hold SS +30.3, FF +8.6 ps; shift hold FF +6.0 ps | `signoff` slack, T18, 82092ce | func SS -38.5 ps on 161 of 4,955 endpoints (`rp_ready` into `u_replay_out`), TT and FF pass | open |
+| Replay link budgets | base 625 ps in and out; ECO 812 ps | met in the base | `signoff` slack, T15 | 812 ps: `rp_ready` -38.5 ps and outputs -38.4 ps (8 of 134 endpoints) at SS | base met, ECO open |
+| Core-link inputs | base 500 ps; ECO 560 ps | met in the base | `signoff` slack, T15 | 560 ps: met (+300.2 ps at SS in the flow's timing) | met |
 | Flat timing across the hierarchy | no negative slack | func SS -28.0 ps (TNS -0.69 ns, 7 groups); func FF, shift SS and shift FF pass (hold +8.5, +30.3, +3.3 ps) | `scripts/check_flat.tcl`, T15 with P16, 014802c | not run | open |
 | Clock insertion | at most 595 ps | 557.3 ps flat (shift SS), 483.8 ps (func SS) | `scripts/check_flat.tcl`, T15 with P16 | clock tree frozen | met |
 | Clock skew | at most 100 ps | 71.2 ps flat (SS), 53.4 ps (FF); partition alone 16.0 ps | `scripts/check_flat.tcl`; `signoff` clocks, P16 | clock tree frozen | met |
 | SLVT share | at most 35% | 33.6% of 376,289 cells (partition 34.6%) | `scripts/check_slvt.tcl`, T15 with P16 | not measured | met |
 | Static IR drop | 1.5% a level (3% in all) | partition 0.388%; top by sign-off 1.319% VDD, 1.365% VSS with the strap band (3.62%, 3.67% without it); own check 1.442% VDD, 1.457% VSS | `signoff` ir, P16 and T18, 82092ce; `make check-ir`, T18 | 1.319% VDD, 1.365% VSS with the same band (E1) | met in the base |
-| DRC, LVS, routing | clean | partition clean; base top LVS and routing clean (T18), DRC clean on T15 without the band (220 windows) | `signoff` drc, lvs, routing, P16, T15 and T18 | LVS and routing clean; DRC not run | LVS and routing clean; DRC not run_STATE |
+| DRC, LVS, routing | clean | partition clean; base top LVS and routing clean (T18), DRC clean on T15 without the band (220 windows) | `signoff` drc, lvs, routing, P16, T15 and T18 | LVS and routing clean; DRC not run | base DRC of T18 not finished, ECO DRC not run |
 | Scan chains | 18 chains shift | 18 of 18 (26,805 scan flops) | `scripts/check_scan.sh`, T15 with P16 | not run | met |
 | Four-state reset | no unknown control output | pass | `make xcheck` | RTL unchanged | met |
 | Channels between partitions | at most 12 um | 8.0 um (die 431.9 x 241.4 um) | T12 floorplan | unchanged | met |
 | Die area (outline at freeze) | partition 9,600 um2, top 104,300 um2 | 9,592 um2 and 104,263 um2 | `signoff` goals, P16 and T15 | unchanged | met |
-| ECO limits | 3% of top cells, 1% of partition cells added or moved; clock cells frozen | n/a | n/a | top 28 added, 121 moved, 120 resized in place (limit 983); partition 0 (limit 429); 129 clock cells unchanged in master, place and orientation | top 28 added, 121 moved, 120 resized in place (limit 983); partition 0 (limit 429); 129 clock cells unchanged in master, place and orientation_STATE |
+| ECO limits | 3% of top cells, 1% of partition cells added or moved; clock cells frozen | n/a | n/a | top 28 added, 121 moved, 120 resized in place (limit 983); partition 0 (limit 429); 129 clock cells unchanged in master, place and orientation | met |
 | Power | none set | partition 43.1 mW (register files 33.7 mW by their Liberty), top 353.5 mW | `signoff` power, P16 and T15 | 353.7 mW (E1) | measured |
 
 ## What is closed and what is open
@@ -85,8 +88,9 @@ full-size RTL of both levels (frozen at 4d39593), the self-checking
 testbench and its reference model, the two Murphi models, the constraints
 of both levels in both modes, the flow scripts of both levels from
 synthesis to GDS and hand-off views, the partition's sign-off (P16), and
-the base top's routing, DRC, LVS, gate-level simulation, RTL match,
-equivalence, slew and clock checks.
+the base top's routing, LVS, IR drop, gate-level simulation, RTL match,
+equivalence, slew and clock checks, and the hand-off folders of both
+revisions.
 
 Open, each with its figure in `signoff/pending`:
 
