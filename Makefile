@@ -526,7 +526,7 @@ signoff-top: handoff-top $(TOP_BUILD)/synth.v
 handoff: handoff-part handoff-top
 
 signoff:
-	$(MAKE) -k signoff-part signoff-top signoff-eco check-part check-own check-eco
+	$(MAKE) -k signoff-part signoff-top signoff-eco check-part check-own check-eco check-flat-eco
 
 all: signoff image-part image-routed-part image-top image-routed-top
 

@@ -152,3 +152,11 @@ handoff-eco: $(call TOP_HANDOFF,$(ECO_BUILD)) $(HANDOFF_PART) eco-views
 	$(call handoff_revision,eco,$(ECO_BUILD))
 
 handoff: handoff-base handoff-eco
+
+# Flat timing of the ECO revision, with the same partition netlist and
+# parasitics as the base
+.PHONY: check-flat-eco
+check-flat-eco:
+	$(MAKE) -k check-flat OWN_TOP_NETLIST=$(ECO_BUILD)/final.v OWN_TOP_SPEF_SS=$(ECO_BUILD)/final.spef \
+	  OWN_TOP_SDC_DIR=$(ECO_BUILD)/reports FLAT_OUT=build/checks/flat_eco
+

@@ -37,6 +37,8 @@ foreach {group direction pattern} {
   puts $line
 }
 
+# The SDC as resolved at this corner, for flat timing
+write_sdc -no_timestamp $build/reports/final_${mode}_$corner.sdc
 if {$corner eq "SS"} {
   write_sdc -no_timestamp $build/final_$mode.sdc
 }
