@@ -68,7 +68,7 @@ estimate. Runs are listed in `runs/runs.rst`.
 | Top timing, partition views | no negative slack | func SS -12.8 ps on 2 of 4,955 endpoints (`u_part4/win_next_end[1]` into `u_part4/pop_count[0]`), TT +176.6, FF +241.7; hold SS +30.3, FF +8.6 ps; shift hold FF +6.0 ps | `signoff` slack, T18, 82092ce | func SS -38.5 ps on 161 of 4,955 endpoints (`rp_ready` into `u_replay_out`), TT and FF pass | open |
 | Replay link budgets | base 625 ps in and out; ECO 812 ps | met in the base | `signoff` slack, T15 | 812 ps: `rp_ready` -38.5 ps and outputs -38.4 ps (8 of 134 endpoints) at SS | base met, ECO open |
 | Core-link inputs | base 500 ps; ECO 560 ps | met in the base | `signoff` slack, T15 | 560 ps: met (+300.2 ps at SS in the flow's timing) | met |
-| Flat timing across the hierarchy | no negative slack | func SS -28.0 ps (TNS -0.69 ns, 7 groups); func FF, shift SS and shift FF pass (hold +8.5, +30.3, +3.3 ps) | `scripts/check_flat.tcl`, T15 with P16, 014802c | not run | open |
+| Flat timing across the hierarchy | no negative slack | func SS -28.0 ps (TNS -0.69 ns, 7 groups); func FF, shift SS and shift FF pass (hold +8.5, +30.3, +3.3 ps) | `scripts/check_flat.tcl`, T15 with P16, 014802c | func SS -42.6 ps (TNS -3.10 ns: the replay ports and the same window loop groups); func FF, shift SS, shift FF pass (hold +8.5, +30.3, +3.3 ps) (E1, `make check-flat-eco`) | open |
 | Clock insertion | at most 595 ps | 557.3 ps flat (shift SS), 483.8 ps (func SS) | `scripts/check_flat.tcl`, T15 with P16 | clock tree frozen | met |
 | Clock skew | at most 100 ps | 71.2 ps flat (SS), 53.4 ps (FF); partition alone 16.0 ps | `scripts/check_flat.tcl`; `signoff` clocks, P16 | clock tree frozen | met |
 | SLVT share | at most 35% | 33.6% of 376,289 cells (partition 34.6%) | `scripts/check_slvt.tcl`, T15 with P16 | 33.7% of 376,317 cells (E1) | met |
@@ -152,8 +152,9 @@ Open, each with its figure in `signoff/pending`:
   100 long replay nets took the 4.3 um channel east of `u_part7` on M2 and
   M3 instead of M7 over the partition. The moved port buffers drive 26
   pins over the slew limit (worst 413.5 ps). The own pin check fails on
-  that route. Its DRC was not run. Scan shifts through all 18 chains and
-  the SLVT share is 33.7%. Next: a repeater on each long replay net at the spine's
+  that route. Its DRC was not run. Scan shifts through all 18 chains, the
+  SLVT share is 33.7%, and flat timing misses by 42.6 ps at func SS and
+  passes at FF and in shift mode. Next: a repeater on each long replay net at the spine's
   south edge above its pin, and a second confined repair of the
   `rp_ready` cone on the ECO's extracted wires. `signoff run -v` does not
   say which `[[timing.port]]` entry binds a port, so that every `rp_` and
