@@ -189,7 +189,7 @@ run fails by rule.
 | ECO | `psrt_part` | SIGNOFF PASS (the partition is unchanged) | P16 |
 | ECO | `psrt_top` | SIGNOFF FAIL: setup, slew, mutants; DRC not run | E1, `runs/signoff_e1.txt` |
 
-Release 1.0: RELEASE_COMMIT
+Release 1.0: commit 5d52dd8 on main (2026-12-27). A CI dry run on a fresh clone of this release with an empty HOME is recorded in the commit that follows it.
 
 ## Building
 
