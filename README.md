@@ -29,8 +29,8 @@ revision is signed off.**
   (29 checks, `runs/signoff_p16.txt`). Both revisions use it unchanged.
 - The base top is run T18: T15's routed top (T13's route through the
   flavor ECO) with a strap band added to its grid, and P16's views. It
-  passes 27 of the 29 checks that apply (`runs/signoff_t18.txt`), IR drop
-  (1.365%) and levels among them. It misses setup by 12.8 ps at SS on one
+  passes 27 checks (`runs/signoff_t18.txt`), IR drop (1.365%) and levels
+  among them. It misses setup by 12.8 ps at SS on one
   window loop endpoint and the mutant score (24 of 30, bar 26). The DRC
   of T15 without the band passed in a run of its own; the DRC of T18
   itself was stopped after 42 of its 220 windows, because it would not
@@ -38,11 +38,18 @@ revision is signed off.**
   and the latency bound of 9 cycles is missed behind 36 or more empty
   batches.
 - The ECO revision (run E1: the ECO stages of 7bdb0b1 on T15, then the
-  strap band, signed off at 3d8b2c8, `runs/signoff_e1.txt`) moves the 100 replay pins to the east quarter of the south edge in the committed order, with the clock tree and the partitions unchanged and 149 of the 983 allowed top cells added or moved. It misses setup at SS by 38.5 ps on `rp_ready` and by 38.4 ps on the replay outputs against the 812 ps budget, and 26 pins at its moved port buffers break the slew limit (worst 413.5 ps).
+  strap band, judged with the configuration of 3d8b2c8,
+  `runs/signoff_e1.txt`) moves the 100 replay pins to the east quarter of
+  the south edge in the committed order, with the clock tree and the
+  partitions unchanged and 149 of the 983 allowed top cells added or
+  moved. It passes 25 checks and misses setup at SS by 38.5 ps on
+  `rp_ready` and by 38.4 ps on the replay outputs against the 812 ps
+  budget, and 26 pins at its moved port buffers break the slew limit
+  (worst 413.5 ps).
 
 `signoff run --release` was run on the partition, which it fails on the
-release bar for mutants, and not on the tops (section Release 1.0). Every open item stands in `signoff/pending` with its
-figure. Figures in this README come from the commits that each row
+release bar for mutants, and not on the tops (section Release 1.0).
+Every open item stands in `signoff/pending` with its figure. Figures in this README come from the commits that each row
 names: 4a3f66e and ab4626b (partition P16), d2fbe42 (top T15, built on
 T13's route), 7908951 and later (testbench, mutants, flat timing and own
 checks on T15 with P16), 82092ce (T18, the base with the strap band) and
