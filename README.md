@@ -196,7 +196,7 @@ run fails by rule.
 | ECO | `psrt_part` | SIGNOFF PASS (the partition is unchanged) | P16 |
 | ECO | `psrt_top` | SIGNOFF FAIL: setup, slew, mutants; DRC not run | E1, `runs/signoff_e1.txt` |
 
-Release 1.0: commit 5d52dd8 on main (2026-12-27). A CI dry run on a fresh clone of this release with an empty HOME is recorded in the commit that follows it.
+Release 1.0: commit 5d52dd8 on main (2026-12-27). A CI dry run (`.ci/run`) on a fresh clone of c792893, which adds only this line's first form to the release, passed all 7 steps in about 19 min with an empty HOME.
 
 ## Building
 
