@@ -53,7 +53,12 @@ commit). **Neither revision is signed off.** Figures below come from
   and pin checks pass (160 cells added, 166 moved, 267 resized in place,
   129 clock cells unchanged). Flat timing of E3 at func SS misses by
   23.2 ps only in T20's window loop groups, with no replay port among the
-  failures. Sign-off and DRC of E3 were not run.
+  failures. Sign-off of E3 at a69fd6a (`runs/signoff_e3.txt`) passes 27
+  checks and DRC (220 windows), levels and frozen among them, and is open
+  only on T20's own -3.6 ps and the mutant score: every output meets its
+  budget by at least 46.1 ps at SS, `rp_ready` by 108.2 ps at TT and
+  157.7 ps at FF, hold by 8.5 ps; its figures are recorded in
+  `runs/signoff.csv`.
 
 `signoff run --release` was run on the partition and on the base top
 (T20). Both end with SIGNOFF FAIL on their open items (section Release
