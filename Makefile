@@ -291,7 +291,7 @@ TOP_ROUTE_STAGE = TOP_BUILD=$(TOP_BUILD) TOP_THREADS=$(TOP_THREADS) TOP_PART_LEF
                   $(OPENROAD) -exit -no_init -threads $(TOP_THREADS) \
                   -log $(TOP_BUILD)/logs/$(or $(2),$(1)).log $(TOP_SCRIPTS)/$(1).tcl
 
-.PHONY: cts-top groute-top droute-top repair-top eco-top fix-top final-top grid-top gds-top views-top image-routed-top handoff-top
+.PHONY: cts-top groute-top droute-top repair-top eco-top fix-top lift-top final-top grid-top gds-top views-top image-routed-top handoff-top
 
 # Every later stage loads the corners and constraints through corners.tcl
 TOP_ROUTE_LOAD := $(TOP_SCRIPTS)/corners.tcl $(TOP_SDC) $(TOP_PART_LIBS)
@@ -329,7 +329,17 @@ $(TOP_BUILD)/9_3_fix.odb: private TOP_THREADS = $(TOP_FIX_THREADS)
 $(TOP_BUILD)/9_3_fix.odb: $(TOP_BUILD)/9_2_eco.odb $(TOP_BUILD)/9_1_repair.spef $(TOP_SCRIPTS)/fix.tcl $(TOP_ROUTE_LOAD) $(TOP_PART_LEF)
 	$(call TOP_ROUTE_STAGE,fix)
 
-$(TOP_BUILD)/final.odb: $(TOP_BUILD)/9_3_fix.odb $(TOP_SCRIPTS)/final.tcl $(TOP_ROUTE_LOAD) $(TOP_PART_LEF)
+# Window loop nets that the global router left on M2 and M3 are routed
+# again on M4 to M7, on the loop repair's extracted wires; no cell changes
+$(TOP_BUILD)/9_3_fix.spef: $(TOP_BUILD)/9_3_fix.odb $(TOP_SCRIPTS)/extract.tcl $(TOP_ROUTE_LOAD)
+	TOP_EXTRACT=9_3_fix $(call TOP_ROUTE_STAGE,extract,extract_9_3_fix)
+
+TOP_LIFT_THREADS := 6
+$(TOP_BUILD)/9_4_lift.odb: private TOP_THREADS = $(TOP_LIFT_THREADS)
+$(TOP_BUILD)/9_4_lift.odb: $(TOP_BUILD)/9_3_fix.odb $(TOP_BUILD)/9_3_fix.spef $(TOP_SCRIPTS)/lift.tcl $(TOP_ROUTE_LOAD) $(TOP_PART_LEF)
+	LIFT_INPUT=9_3_fix LIFT_OUTPUT=9_4_lift $(call TOP_ROUTE_STAGE,lift)
+
+$(TOP_BUILD)/final.odb: $(TOP_BUILD)/9_4_lift.odb $(TOP_SCRIPTS)/final.tcl $(TOP_ROUTE_LOAD) $(TOP_PART_LEF)
 	$(call TOP_ROUTE_STAGE,final)
 
 $(TOP_BUILD)/final.def $(TOP_BUILD)/final.v $(TOP_BUILD)/final.spef: $(TOP_BUILD)/final.odb
@@ -385,6 +395,7 @@ droute-top: $(TOP_BUILD)/9_droute.odb
 repair-top: $(TOP_BUILD)/9_1_repair.odb
 eco-top:    $(TOP_BUILD)/9_2_eco.odb
 fix-top:    $(TOP_BUILD)/9_3_fix.odb
+lift-top:   $(TOP_BUILD)/9_4_lift.odb
 final-top:  $(TOP_BUILD)/final.odb
 grid-top:   $(TOP_BUILD)/10_grid.odb
 gds-top:    $(TOP_BUILD)/final.gds

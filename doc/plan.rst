@@ -601,6 +601,23 @@ resistance Rw. That is about 0.15 behind a logic gate such as
 wire), where 0.3 is used so that the second segment stays short, and the
 middle behind a buffer.
 
+The global router assigns layers by congestion, not by resistance, and
+keeps long runs on the lowest layers where it can. In run T20 the last
+net of the loop into ``u_part7/pop_count[0]`` ran 90 um on M2 and 14 um
+on M3, and the first two nets out of ``u_part0/win_head_tag[9]`` ran 33
+and 27 um on M2. The platform's wire values give 46 ohm a micron on M2
+and 36 on M3, against 20 on M4, 19 on M5 and 12 on M6 and M7. The 90 um
+of M2 (4.2 kOhm, 17 fF) alone hold about 35 ps of distributed delay,
+where M4 holds about 15 ps and M6 about 9 ps. After the loop repair, a
+layer stage (``flow/psrt_top/lift.tcl``) therefore routes again on M4 to
+M7 each top net that a setup path with less than 40 ps of slack runs
+through and whose guides run more than 15 um on M2 and M3 (single-cell
+pin access guides do not count). Every other wire and every cell stays
+as it was, so the stage changes neither netlist nor placement. The
+40 ps cover the gap between the views and flat timing at
+``u_part7/pop_count[0]`` (up to 40 ps, above); the 15 um leave out nets
+whose low runs hold less than about 1 ps of delay.
+
 10.3 Ports and clocks
 ---------------------
 

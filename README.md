@@ -24,20 +24,23 @@ and the routed top of run T20 in `runs/psrt_top_routed.png`.*
 
 This is main after release 1.0 (section Release 1.0 names the release
 commit). **Neither revision is signed off.** Figures below come from
-8fa28ae and the commits that each item names.
+the commit that adds the layer stage (`flow/psrt_top/lift.tcl`, run T22)
+and the commits that each item names.
 
 - The partition `psrt_part` is signed off: run P16 ends with SIGNOFF PASS
   (29 checks, `runs/signoff_p16.txt`). Both revisions use it unchanged.
-- The base top is run T20: T15's flavor ECO database through the window
-  loop repair stage of 8fa28ae (repeaters on six long pop nets, setup and
-  hold repair, a full new route), then the final and grid stages, with
-  P16's views (`runs/top_fix_t20.rst`). Its sign-off (`runs/signoff_t20.txt`)
-  passes 27 checks and DRC (220 windows), IR drop (1.365%) and levels
-  among them. It misses setup by 3.6 ps at SS on two endpoints into
-  `u_part4/pop_count[0]` (T18: -12.8 ps), and the mutant score is 25 of
-  30 against the bar of 26. Flat timing misses by 22.7 ps at SS (T18:
-  28.0 ps), worst into `u_part7/pop_count[0]`. The latency bound of 9
-  cycles is missed behind 36 or more empty batches.
+- The base top is run T22: T20's window loop repair database (T15's
+  flavor ECO database through the loop repair stage of 8fa28ae) through
+  the new layer stage, which routes again on M4 to M7 the 459
+  near-critical top nets that the global router had left on M2 and M3,
+  then the final and grid stages, with P16's views
+  (`runs/top_lift_t22.rst`). Its sign-off (`runs/signoff_t22.txt`, every
+  check but drc) passes 27 checks, IR drop (1.365%), levels and record
+  among them. It misses setup by 3.3 ps at SS on one endpoint,
+  `u_part4/pop_count[0]` (T20: -3.6 ps), and the mutant score is 25 of 30
+  against the bar of 26. Flat timing misses by 8.9 ps at SS (T20:
+  22.7 ps). The latency bound of 9 cycles is missed behind 36 or more
+  empty batches.
 - The ECO revision is run E2 (`runs/top_eco_e2.rst`): E1's ECO of T15
   through the new repair stage of 04cbc71, which puts a repeater on each
   long replay net above its pin and repairs the `rp_ready` cone on
@@ -59,6 +62,9 @@ commit). **Neither revision is signed off.** Figures below come from
   budget by at least 46.1 ps at SS, `rp_ready` by 108.2 ps at TT and
   157.7 ps at FF, hold by 8.5 ps; its figures are recorded in
   `runs/signoff.csv`.
+  From the commit that adds the layer stage, `make` builds the ECO
+  revision on T22 (run E4); until its runs are recorded here, the ECO
+  figures are those of E3 on T20.
 
 `signoff run --release` was run on the partition and on the base top
 (T20). Both end with SIGNOFF FAIL on their open items (section Release
@@ -82,10 +88,10 @@ estimate. Runs are listed in `runs/runs.rst`.
 | Equivalence, RTL match | proved, matched | both levels pass | `signoff` equiv and rtl, P16, T20 | pass (`signoff` equiv, rtl, E2) | met |
 | Partition timing | no negative slack | setup SS +6.7 ps, TT +78.7, FF +118.5; hold SS +51.9, TT +33.6, FF +20.4 ps; shift setup +5.27 ns | `signoff` slack, P16, ab4626b | same partition | met |
 | Partition slew | at most 320 ps | worst 285.6 ps (P15: 334.2 ps on 5 pins) | `signoff` electrical, P16, ab4626b | same partition | met |
-| Top timing, partition views | no negative slack | func SS -3.6 ps on 2 of 4,955 endpoints (`u_part0/win_head_tag[9]` into `u_part4/pop_count[0]`; T18: -12.8 ps), TT +179.8, FF +244.4; hold SS +36.2, FF +12.6 ps; shift hold FF +8.4 ps | `signoff` slack, T20, 8fa28ae | func SS -12.8 ps, the base miss of T15 on which E2 stands; TT +105.7, FF +153.5; shift hold FF +6.0 ps | open |
+| Top timing, partition views | no negative slack | func SS -3.3 ps on 1 of 4,955 endpoints (`u_part4/win_head_tag[14]` into `u_part4/pop_count[0]`; T20: -3.6 ps), TT +179.8, FF +244.2; hold SS +36.0, FF +10.8 ps; shift hold FF +6.8 ps | `signoff` slack, T22 | func SS -12.8 ps, the base miss of T15 on which E2 stands; TT +105.7, FF +153.5; shift hold FF +6.0 ps | open |
 | Replay link budgets | base 625 ps in and out; ECO 812 ps | met in the base | `signoff` slack, T20 | 812 ps: outputs at least +35.7 ps at SS (sign-off), `rp_ready` +13.3 ps at SS (flow timing) | met |
 | Core-link inputs | base 500 ps; ECO 560 ps | met in the base | `signoff` slack, T20 | 560 ps: met (+299.4 ps at SS in the flow's timing, E2) | met |
-| Flat timing across the hierarchy | no negative slack | func SS -22.7 ps (TNS -0.33 ns; worst into `u_part7` -22.7 ps, into `u_part4` -10.4 ps, every other partition passes; T18: -28.0 ps); func FF, shift SS and shift FF pass (hold +12.6, +32.6, +7.5 ps) | `scripts/check_flat.tcl`, T20 with P16, 8fa28ae | func SS -28.0 ps (TNS -0.72 ns, only the window loop groups of T15; E1: -42.6 ps from the replay ports); func FF and shift SS pass (E2, `make check-flat-eco`) | open |
+| Flat timing across the hierarchy | no negative slack | func SS -8.9 ps (TNS -0.10 ns; crossings into `u_part7` -8.9 ps, `u_part4` -8.6, `u_part3` -5.4, `u_part5` -0.9, `u_part1` -0.4 ps, the other three pass; T20: -22.7 ps) | `scripts/check_flat.tcl`, T22 with P16 | func SS -28.0 ps (TNS -0.72 ns, only the window loop groups of T15; E1: -42.6 ps from the replay ports); func FF and shift SS pass (E2, `make check-flat-eco`) | open |
 | Clock insertion | at most 595 ps | 479.5 ps flat (func SS) | `scripts/check_flat.tcl`, T20 with P16 | clock tree frozen | met |
 | Clock skew | at most 100 ps | 67.7 ps flat (func SS); partition alone 16.0 ps | `scripts/check_flat.tcl`, T20; `signoff` clocks, P16 | clock tree frozen | met |
 | SLVT share | at most 35% | 33.6% of 376,300 cells (partition 34.6%) | `scripts/check_slvt.tcl`, T20 with P16 | 33.7% of 376,440 cells (E2) | met |
@@ -111,25 +117,28 @@ revisions (`build/handoff/base` from T20, `build/handoff/eco` from E2).
 
 Open, each with its figure in `signoff/pending`:
 
-- **Top setup, -3.6 ps** (T20). The path from `u_part0`'s `win_` pins
-  through the pop slices and the room merge into `u_part4/pop_count[0]`
-  crosses the spine twice: six stacked buffers take 194 ps on the way out
-  and the last pop slice gate with its repeater and buffer 151 ps on the
-  way back. The window loop repair (`flow/psrt_top/fix.tcl`, in the chain
-  since 8fa28ae) took it from -12.8 ps. A second round of repair and full
-  route (T21) read -18.4 ps, because each full route moves the loop by 15
-  to 35 ps against the repair's estimate (`runs/top_fix_t20.rst`). Pop
-  slices for the end partitions placed beside their `pop_` pins need a new
-  top placement, which was not run.
-- **Flat timing, -22.7 ps at func SS.** The window loop crossings that
-  fail end in `u_part7` (worst -22.7 ps at `u_part7/pop_count[0]`, whose
-  net runs 103.5 um and meets a hold buffer inside the partition) and in
-  `u_part4` (worst -10.4 ps, from -28.0 ps in T18). Every crossing into
-  the other six partitions passes. The partition views give each input
-  check as one value without OCV, so the top timed against them reads the
-  loop 15 to 40 ps better than flat timing. New window-loop budgets with
-  that gap, or views with OCV on their check arcs, need a new partition
-  run, which was not made.
+- **Top setup, -3.3 ps** (T22). The worst path is `u_part4`'s own window
+  loop: from its `win_` pins through six stacked buffers (165 ps) to the
+  pop slice in the middle of the spine, and back over the loop repair's
+  repeater and a buffer on M6 into `u_part4/pop_count[0]`. The window
+  loop repair (`flow/psrt_top/fix.tcl`, since 8fa28ae) took the top from
+  -12.8 to -3.6 ps, and the layer stage (`flow/psrt_top/lift.tcl`) to
+  -3.3 ps; none of that path's nets runs on M2 or M3 any more. A second
+  round of repair and full route (T21) read -18.4 ps, because each full
+  route moves the loop by 15 to 35 ps against the repair's estimate
+  (`runs/top_fix_t20.rst`). Pop slices for the end partitions placed
+  beside their `pop_` pins need a new top placement, which was not run.
+- **Flat timing, -8.9 ps at func SS** (T22; T20 -22.7 ps). The layer
+  stage moved the net into `u_part7/pop_count[0]` from 90 um of M2 to
+  M4, and 458 other near-critical nets off M2 and M3, which took the
+  crossings into `u_part7` from -22.7 to -8.9 ps (`runs/top_lift_t22.rst`).
+  The groups that still fail are `u_part4` into `u_part7` (-8.9 ps), the
+  window loop of `u_part4` (-8.6 ps) and `u_part1` into `u_part4`
+  (-3.5 ps). The partition views give each input check as one value
+  without OCV, so the top timed against them reads the loop 5 to 18 ps
+  better than flat timing. New window-loop budgets with that gap, or views
+  with OCV on their check arcs, need a new partition run, which was not
+  made.
 - **Top mutants, 25 of 30** (bar 26). Every run now checks that no beat
   before a bin's last ends with a lane empty inside a batch whose next
   record has waited 9 cycles with `rp_ready` high (design review R1), and
