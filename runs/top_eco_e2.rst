@@ -200,6 +200,52 @@ in the window loop groups of T20, and no replay port fails.
    FLAT FAIL u_part4 win_ to u_part7 pop_, slack -23.2 ps
    FLAT FAIL func SS: 5 failures
 
-Sign-off and DRC of E3 and its other three flat runs were not run, and its
-database is not yet in ``build/psrt_top_eco``, so the hand-off folder of
-the ECO revision is still E2's.
+Sign-off of E3 at a69fd6a (``runs/signoff_e3.txt``; every check but drc
+on 6 jobs with ``--record``, then drc on 7 jobs) passed 27 checks and DRC
+on 220 windows and was open only on T20's -3.6 ps and the mutant score.
+Every output met its budget by at least 46.1 ps at SS, ``rp_ready`` by
+108.2 ps at TT and 157.7 ps at FF, and hold by 8.5 ps (shift FF). Its
+other three flat runs were not run, and no hand-off folder was written
+from it, since run E4 (below) replaced it as the chain's ECO revision.
+
+8. Run E4 on the Base of T22
+============================
+
+Run E4 is the ECO revision that ``make`` builds from the commit that adds
+the base's layer stage: the whole ECO chain in one ``make eco-top-rev``
+from the final database of T22 (``runs/top_lift_t22.rst``), four threads
+for the routes and one for the place and repair stages. Both routes ended
+with no marker. The repair added 123 cells and moved or resized 127. The
+table gives the flow's timing of E4's final database in mode ``func``.
+
+===================== ============ ============ ============ ============
+Ports                 Setup SS     Hold SS      Setup FF     Hold FF
+===================== ============ ============ ============ ============
+``rp_`` outputs       +51.8 ps     +216.6 ps    +217.2 ps    +110.5 ps
+``rp_ready``          +10.9 ps     +100.3 ps    +157.0 ps    +62.9 ps
+``core<k>_`` inputs   +298.4 ps    +101.7 ps    +482.3 ps    +27.3 ps
+All paths             -3.3 ps      +36.0 ps     +157.0 ps    +10.8 ps
+===================== ============ ============ ============ ============
+
+The remaining -3.3 ps is T22's own miss into ``u_part4/pop_count[0]``.
+No pin is over a slew or capacitance limit. The own checks
+(``make check-eco``) pass on E4:
+
+.. code-block:: text
+
+   clock cells: 129 in the base, 129 in the ECO revision, 0 differ
+   top        32796 cells,  153 added,  163 moved,  277 resized in place, 0 removed, limit 983 (3%): pass
+   partition  42943 cells,    0 added,    0 moved,    0 resized in place, 0 removed, limit 429 (1%): pass
+   replay pins: 100, x 378.912 to 426.456 um on the south edge, east quarter from 323.959 um, 284 other pins on that edge
+   over u_part7: 100 nets, layers ['M6', 'M7']; 0 replay nets in the channel east of it
+   partitions: 8 placed alike in both DEFs, 11 views compared
+
+Sign-off of E4 (``runs/signoff_e4.txt``, every check but drc on 4 jobs
+with ``--record``) passed 27 checks, frozen and levels among them, and is
+open only on T22's -3.3 ps and the mutant score. Every output meets its
+budget by at least 36.7 ps at SS and 160.6 ps at TT, ``rp_ready`` by
+106.2 ps at TT and 155.6 ps at FF, and hold by 6.8 ps (shift FF,
+``dst_data[11]``). Sign-off's frozen check counts 153 cells added, 163
+moved, 340 resized (the own check counts 277 resized in place, since it
+leaves out cells that also moved) and 969 nets routed again. The
+hand-off folders are written from T22 and E4.

@@ -129,3 +129,37 @@ The routes that the detailed router moved to make room cost other loop
 endpoints a few ps (``u_part3/pop_count[0]`` +5.0 to +0.7 ps), and the
 lower resistance shortened hold paths by up to 2.7 ps (shift FF +8.4 to
 +5.7 ps, still met).
+
+5. Sign-off and own checks
+==========================
+
+Sign-off of T22 (``runs/signoff_t22.txt``, every check but drc, 4 jobs)
+passed 27 checks, record among them (setup -3.3 ps against the recorded
+-27.2 ps of T13, within 2% of the period), and is open on setup (-3.3 ps
+on 1 of 4,955 endpoints) and mutants (25 of 30). Hold is +36.0 ps at SS,
++10.8 ps at FF and +6.8 ps in shift at FF; TT setup +179.8 ps, FF
++244.2 ps; IR drop 1.365% on VSS. The release run on the same build
+(``runs/signoff_t22r.txt``, 6 jobs, 104 minutes for drc beside the other
+runs) passed DRC on 220 windows and failed, as T20's did, on setup,
+mutants and levels (the partition's release run fails on mutants).
+
+The own checks on T22 with P16:
+
+.. code-block:: text
+
+   FLAT FAIL func SS: 4 failures                 (setup WNS -8.9 ps, hold +36.0 ps)
+   FLAT PASS shift SS                            (hold +36.0 ps)
+   FLAT PASS func FF                             (hold +10.8 ps)
+   FLAT PASS shift FF                            (hold +5.7 ps)
+   TOP IR net VSS worst  10.202 mV  1.457 %      TOP IR PASS limit 1.5 %
+   block              376300   126552   33.6%    SLVT PASS
+   TRACE scan flops 26805: top 2165, partition 3080 x 8   SCAN PASS
+
+6. Not run
+==========
+
+No setup repair ran after the layer stage, so the view path of
+``u_part4``'s own loop (-3.3 ps) and the flat groups that still fail were
+left as they are. A confined sizing repair on T22's extracted wires with a
+route of only the changed nets, as the ECO's repair stage does, was not
+tried.
