@@ -248,4 +248,10 @@ budget by at least 36.7 ps at SS and 160.6 ps at TT, ``rp_ready`` by
 ``dst_data[11]``). Sign-off's frozen check counts 153 cells added, 163
 moved, 340 resized (the own check counts 277 resized in place, since it
 leaves out cells that also moved) and 969 nets routed again. The
-hand-off folders are written from T22 and E4.
+release run on the same build (``runs/signoff_e4r.txt``, 6 jobs) passed
+28 checks, DRC on 220 windows and record among them, and ended with
+SIGNOFF FAIL on setup, mutants and levels, as the base's did. Flat timing
+of E4 (``make check-flat-eco``) misses at func SS by 9.2 ps (TNS
+-99.3 ps), only in T22's window loop groups and with no replay port among
+them; shift SS, func FF and shift FF pass (hold +36.0, +10.8 and
++5.7 ps). The hand-off folders are written from T22 and E4.

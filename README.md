@@ -58,6 +58,9 @@ and the commits that each item names.
   as planned; partition views unchanged. Runs E2 (on T15) and E3 (on T20,
   `runs/signoff_e3.txt`, DRC passed) came before it.
 
+`signoff run --release` was run on the partition, on the base top (T22)
+and on the ECO revision (E4). All three end with SIGNOFF FAIL on their
+open items (section Release 1.0); DRC passes on both tops.
 Every open item stands in `signoff/pending` with its figure.
 
 ## Targets and results
@@ -85,7 +88,7 @@ estimate. Runs are listed in `runs/runs.rst`.
 | Clock skew | at most 100 ps | 67.6 ps flat (func SS); partition alone 16.0 ps | `scripts/check_flat.tcl`, T22; `signoff` clocks, P16 | clock tree frozen | met |
 | SLVT share | at most 35% | 33.6% of 376,300 cells (partition 34.6%) | `scripts/check_slvt.tcl`, T22 with P16 | 33.7% of 376,453 cells (E4) | met |
 | Static IR drop | 1.5% a level (3% in all) | partition 0.388%; top by sign-off 1.365% with the strap band (3.67% without it); own check 1.457% on VSS | `signoff` ir, P16 and T22; `make check-ir`, T22 | 1.365% with the same band (E4) | met |
-| DRC, LVS, routing | clean | partition clean; base top DRC (220 windows, release run), LVS and routing clean | `signoff` drc, lvs, routing, P16 and T22 | LVS and routing clean (E2); DRC not run | base met, ECO DRC not run |
+| DRC, LVS, routing | clean | partition clean; base top DRC (220 windows, release run), LVS and routing clean | `signoff` drc, lvs, routing, P16 and T22 | DRC (220 windows, release run), LVS and routing clean (E4) | met |
 | Scan chains | 18 chains shift | 18 of 18 (26,805 scan flops) | `scripts/check_scan.sh`, T22 with P16 | 18 of 18 (E4) | met |
 | Four-state reset | no unknown control output | pass | `make xcheck` | RTL unchanged | met |
 | Channels between partitions | at most 12 um | 8.0 um (die 431.9 x 241.4 um) | T12 floorplan | unchanged | met |
@@ -200,8 +203,10 @@ partition's own bench brings it to 26 in the normal run. On the base top
 passed checks, DRC among them (220 windows): at a release the open setup
 and mutant items fail, and levels fails because it reads the partition's
 release run. T20's release run had ended the same way
-(`runs/signoff_t20r.txt`). The release run on the ECO revision (E4) had not ended at this
-commit.
+(`runs/signoff_t20r.txt`). On the ECO revision
+(E4, `runs/signoff_e4r.txt`) it ends with SIGNOFF FAIL after 28 passed
+checks, DRC (220 windows) and record among them, on the same three
+items: the base's setup miss, mutants and levels.
 
 The table gives the verdict of the last sign-off run of each revision and
 level on main.
@@ -211,7 +216,7 @@ level on main.
 | Base | `psrt_part` | SIGNOFF PASS | P16, `runs/signoff_p16.txt` |
 | Base | `psrt_top` | not signed off: setup (-3.3 ps) and mutants (25 of 30) open; DRC passed in the release run | T22, `runs/signoff_t22.txt`, `runs/signoff_t22r.txt` |
 | ECO | `psrt_part` | SIGNOFF PASS (the partition is unchanged) | P16 |
-| ECO | `psrt_top` | not signed off: the base's setup (-3.3 ps) and mutants (25 of 30) open; DRC in the release run, which had not ended at this commit | E4, `runs/signoff_e4.txt`, `runs/signoff_e4r.txt` |
+| ECO | `psrt_top` | not signed off: the base's setup (-3.3 ps) and mutants (25 of 30) open; DRC passed in the release run | E4, `runs/signoff_e4.txt`, `runs/signoff_e4r.txt` |
 
 Release 1.0: commit 5d52dd8 on main (2026-12-27). A CI dry run (`.ci/run`) on a fresh clone of c792893, which adds only this line's first form to the release, passed all 7 steps in about 19 min with an empty HOME.
 
