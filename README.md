@@ -24,8 +24,9 @@ and the routed top of run T22 in `runs/psrt_top_routed.png`.*
 
 This is main after release 1.0 (section Release 1.0 names the release
 commit). **Neither revision is signed off.** Figures below come from
-the commit that adds the layer stage (`flow/psrt_top/lift.tcl`, run T22)
-and the commits that each item names.
+ab6d854, which adds the layer stage (`flow/psrt_top/lift.tcl`, run T22),
+from run E4 of that commit's ECO chain, and from the commits that each
+item names.
 
 - The partition `psrt_part` is signed off: run P16 ends with SIGNOFF PASS
   (29 checks, `runs/signoff_p16.txt`). Both revisions use it unchanged.
