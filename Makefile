@@ -291,7 +291,7 @@ TOP_ROUTE_STAGE = TOP_BUILD=$(TOP_BUILD) TOP_THREADS=$(TOP_THREADS) TOP_PART_LEF
                   $(OPENROAD) -exit -no_init -threads $(TOP_THREADS) \
                   -log $(TOP_BUILD)/logs/$(or $(2),$(1)).log $(TOP_SCRIPTS)/$(1).tcl
 
-.PHONY: cts-top groute-top droute-top repair-top eco-top fix-top lift-top final-top grid-top gds-top views-top image-routed-top handoff-top
+.PHONY: cts-top groute-top droute-top repair-top eco-top fix-top lift-top chain-top final-top grid-top gds-top views-top image-routed-top handoff-top
 
 # Every later stage loads the corners and constraints through corners.tcl
 TOP_ROUTE_LOAD := $(TOP_SCRIPTS)/corners.tcl $(TOP_SDC) $(TOP_PART_LIBS)
@@ -339,7 +339,18 @@ $(TOP_BUILD)/9_4_lift.odb: private TOP_THREADS = $(TOP_LIFT_THREADS)
 $(TOP_BUILD)/9_4_lift.odb: $(TOP_BUILD)/9_3_fix.odb $(TOP_BUILD)/9_3_fix.spef $(TOP_SCRIPTS)/lift.tcl $(TOP_ROUTE_LOAD) $(TOP_PART_LEF)
 	LIFT_INPUT=9_3_fix LIFT_OUTPUT=9_4_lift $(call TOP_ROUTE_STAGE,lift)
 
-$(TOP_BUILD)/final.odb: $(TOP_BUILD)/9_4_lift.odb $(TOP_SCRIPTS)/final.tcl $(TOP_ROUTE_LOAD) $(TOP_PART_LEF)
+# Buffer chains of the window loop, which the placement stage's 40 um wire
+# limit built for the average wire, are rebuilt for the upper layers that
+# the layer stage gave their nets; only the chains' cells and nets change
+$(TOP_BUILD)/9_4_lift.spef: $(TOP_BUILD)/9_4_lift.odb $(TOP_SCRIPTS)/extract.tcl $(TOP_ROUTE_LOAD)
+	TOP_EXTRACT=9_4_lift $(call TOP_ROUTE_STAGE,extract,extract_9_4_lift)
+
+TOP_CHAIN_THREADS := 6
+$(TOP_BUILD)/9_5_chain.odb: private TOP_THREADS = $(TOP_CHAIN_THREADS)
+$(TOP_BUILD)/9_5_chain.odb: $(TOP_BUILD)/9_4_lift.odb $(TOP_BUILD)/9_4_lift.spef $(TOP_SCRIPTS)/chain.tcl $(TOP_SCRIPTS)/edit.tcl $(TOP_ROUTE_LOAD) $(TOP_PART_LEF)
+	CHAIN_INPUT=9_4_lift CHAIN_OUTPUT=9_5_chain $(call TOP_ROUTE_STAGE,chain)
+
+$(TOP_BUILD)/final.odb: $(TOP_BUILD)/9_5_chain.odb $(TOP_SCRIPTS)/final.tcl $(TOP_ROUTE_LOAD) $(TOP_PART_LEF)
 	$(call TOP_ROUTE_STAGE,final)
 
 $(TOP_BUILD)/final.def $(TOP_BUILD)/final.v $(TOP_BUILD)/final.spef: $(TOP_BUILD)/final.odb
@@ -396,6 +407,7 @@ repair-top: $(TOP_BUILD)/9_1_repair.odb
 eco-top:    $(TOP_BUILD)/9_2_eco.odb
 fix-top:    $(TOP_BUILD)/9_3_fix.odb
 lift-top:   $(TOP_BUILD)/9_4_lift.odb
+chain-top:  $(TOP_BUILD)/9_5_chain.odb
 final-top:  $(TOP_BUILD)/final.odb
 grid-top:   $(TOP_BUILD)/10_grid.odb
 gds-top:    $(TOP_BUILD)/final.gds

@@ -17,19 +17,19 @@ psrt_part,wire_length_um,315988
 psrt_top,bench_ids_per_cycle,3.99
 psrt_top,bench_latency_cycles,8
 psrt_top,bench_turn_ids_per_cycle,3.2
-psrt_top,cell_area_um2,4137.42
+psrt_top,cell_area_um2,4151.87
 psrt_top,core_area_um2,103537
 psrt_top,die_area_um2,104263
 psrt_top,excepted_endpoints,8
 psrt_top,exceptions,8
-psrt_top,hold_slack_ns,0.005986
+psrt_top,hold_slack_ns,0.006633
 psrt_top,max_delays_ns,1.25
 psrt_top,period_ns,1.25
-psrt_top,power_mw,352.394
-psrt_top,setup_slack_ns,-0.027169
+psrt_top,power_mw,353.475
+psrt_top,setup_slack_ns,0.01313
 psrt_top,synth_cells,26067
 psrt_top,timed_endpoints,10182
-psrt_top,wire_length_um,358824
+psrt_top,wire_length_um,359925
 psrt_top_eco,bench_ids_per_cycle,3.99
 psrt_top_eco,bench_latency_cycles,8
 psrt_top_eco,bench_turn_ids_per_cycle,3.2

@@ -4,7 +4,7 @@
 
 source [file dirname [info script]]/corners.tcl
 set ::clock_tree_built 1
-open_stage 9_4_lift SS 1
+open_stage 9_5_chain SS 1
 
 # ----------------------------------------------------------------------------
 # Final views

@@ -8,7 +8,7 @@ ECO_SCRIPTS := flow/psrt_top_eco
 ECO_START   ?= $(TOP_BUILD)/final.odb
 ECO_SPEF    ?= $(TOP_BUILD)/final.spef
 ECO_SDC     := constraints/psrt_top_eco_func.sdc constraints/psrt_top_eco_shift.sdc
-ECO_LOAD    := $(ECO_SCRIPTS)/load.tcl $(TOP_SCRIPTS)/corners.tcl $(ECO_SDC) $(TOP_PART_LIBS)
+ECO_LOAD    := $(ECO_SCRIPTS)/load.tcl $(TOP_SCRIPTS)/edit.tcl $(TOP_SCRIPTS)/corners.tcl $(ECO_SDC) $(TOP_PART_LIBS)
 
 ECO_STAGE = TOP_BUILD=$(ECO_BUILD) ECO_START=$(ECO_START) ECO_START_SPEF=$(ECO_SPEF) \
             TOP_THREADS=$(TOP_THREADS) TOP_PART_LEF=$(TOP_PART_LEF) \

@@ -18,30 +18,32 @@ files stand in two columns against the side edges, queue 0 in the west and
 queue 1 in the east, with the core link pins on the north edge and the
 window pins centred on the south edge. The placed partition is in
 `runs/psrt_part_placed.png`, the placed top in `runs/psrt_top_placed.png`
-and the routed top of run T22 in `runs/psrt_top_routed.png`.*
+and the routed top of run T23 in `runs/psrt_top_routed.png`.*
 
 ## Status
 
 This is main after release 1.0 (section Release 1.0 names the release
-commit). **Neither revision is signed off.** Figures below come from
-ab6d854, which adds the layer stage (`flow/psrt_top/lift.tcl`, run T22),
-from run E4 of that commit's ECO chain, and from the commits that each
-item names.
+commit). **Neither revision is signed off.** The base top's figures
+below come from run T23 (the scripts of ab6d854 with the chain stage that
+the commit after it adds), the ECO revision's from run E4, which stands on
+T22 (ab6d854), and other figures from the commits that each item names.
+The ECO chain on T23 is run E5.
 
 - The partition `psrt_part` is signed off: run P16 ends with SIGNOFF PASS
   (29 checks, `runs/signoff_p16.txt`). Both revisions use it unchanged.
-- The base top is run T22: T20's window loop repair database (T15's
-  flavor ECO database through the loop repair stage of 8fa28ae) through
-  the new layer stage, which routes again on M4 to M7 the 459
-  near-critical top nets that the global router had left on M2 and M3,
-  then the final and grid stages, with P16's views
-  (`runs/top_lift_t22.rst`). Its sign-off (`runs/signoff_t22.txt`, every
-  check but drc) passes 27 checks, IR drop (1.365%), levels and record
-  among them, and its release run passes DRC on 220 windows. It misses setup by 3.3 ps at SS on one endpoint,
-  `u_part4/pop_count[0]` (T20: -3.6 ps), and the mutant score is 25 of 30
-  against the bar of 26. Flat timing misses by 8.9 ps at SS (T20:
-  22.7 ps). The latency bound of 9 cycles is missed behind 36 or more
-  empty batches.
+- The base top is run T23: T22's layer stage database through the new
+  chain stage (`flow/psrt_top/chain.tcl`), which rebuilds the window
+  loop's buffer chains for the upper layers that the layer stage gave
+  their nets (58 chains, 156 buffers out, 57 `BUFx12f` in), then the
+  final and grid stages, with P16's views (`runs/top_chain_t23.rst`).
+  Setup against the views goes from -3.3 ps (T22) to +13.1 ps at SS, and
+  flat timing from -8.9 to +1.3 ps at func SS, with every partition
+  crossing met. Its sign-off (`runs/signoff_t23.txt`) passes every check
+  it ran but mutants: slack (setup +13.1 ps SS, +179.7 ps TT, +244.3 ps
+  FF; hold +36.6, +21.6 and +11.0 ps, shift +6.6 ps at FF), IR drop,
+  levels and the rest. The mutant score stays 25 of 30 against the bar
+  of 26. The latency bound of 9 cycles is missed behind 36 or more empty
+  batches.
 - The ECO revision is run E4 (`runs/top_eco_e2.rst`, section 8): the
   whole ECO chain of `flow/psrt_top_eco` in one `make eco-top-rev` from
   T22's final database. It moves the 100 replay pins to the east quarter
@@ -75,27 +77,27 @@ estimate. Runs are listed in `runs/runs.rst`.
 |---|---|---|---|---|---|
 | Replay throughput | at least 3.95 IDs a cycle | 3.99 | `signoff` bench, T15 with P16, 7908951 | 3.99 (RTL unchanged) | met |
 | Latency, current record | at most 9 cycles | 8 in the sign-off bench; 10 behind 36 empty batches and 64 behind 255 (`make check-skip-latency`) | `signoff` bench and `test=skip_latency`, 7908951 | unchanged RTL | open |
-| Testbench runs | every run passes | 12 of 12 at the top, 3 of 3 in the partition bench, 12 of 12 with the window checks; every run now checks that no beat inside a batch leaves a lane empty while the batch's next record has waited 9 cycles | `signoff` bench, T22, fe3c041; `make check-windows`, 7908951 | 16 of 16 bench items (E4) | met |
+| Testbench runs | every run passes | 12 of 12 at the top, 3 of 3 in the partition bench, 12 of 12 with the window checks; every run now checks that no beat inside a batch leaves a lane empty while the batch's next record has waited 9 cycles | `signoff` bench, T23, fe3c041; `make check-windows`, 7908951 | 16 of 16 bench items (E4) | met |
 | RTL coverage | 90% lines and branches | top 100% and 100%, partition 100% and 100% | `signoff` coverage, 7908951, ab4626b | n/a | met |
-| Mutants caught | 26 of 30, 14 of 20 control | partition 26 of 30 with its own bench (24 of 30 at release); top 25 of 30, 19 of 20 control | `signoff` mutants, P16; T22 with the testbench of fe3c041 | same RTL and testbench as the base | partition met, top open |
-| Equivalence, RTL match | proved, matched | both levels pass | `signoff` equiv and rtl, P16, T22 | pass (`signoff` equiv, rtl, E4) | met |
+| Mutants caught | 26 of 30, 14 of 20 control | partition 26 of 30 with its own bench (24 of 30 at release); top 25 of 30, 19 of 20 control | `signoff` mutants, P16; T23 with the testbench of fe3c041 | same RTL and testbench as the base | partition met, top open |
+| Equivalence, RTL match | proved, matched | both levels pass | `signoff` equiv and rtl, P16, T23 | pass (`signoff` equiv, rtl, E4) | met |
 | Partition timing | no negative slack | setup SS +6.7 ps, TT +78.7, FF +118.5; hold SS +51.9, TT +33.6, FF +20.4 ps; shift setup +5.27 ns | `signoff` slack, P16, ab4626b | same partition | met |
 | Partition slew | at most 320 ps | worst 285.6 ps (P15: 334.2 ps on 5 pins) | `signoff` electrical, P16, ab4626b | same partition | met |
-| Top timing, partition views | no negative slack | func SS -3.3 ps on 1 of 4,955 endpoints (`u_part4/win_head_tag[14]` into `u_part4/pop_count[0]`; T20: -3.6 ps), TT +179.8, FF +244.2; hold SS +36.0, FF +10.8 ps; shift hold FF +6.8 ps | `signoff` slack, T22 | func SS -3.3 ps, T22's own miss on which E4 stands; TT +106.2, FF +155.6; hold FF +10.8 ps, shift hold FF +6.8 ps (E4) | open |
-| Replay link budgets | base 625 ps in and out; ECO 812 ps | met in the base | `signoff` slack, T22 | 812 ps: outputs at least +36.7 ps at SS (sign-off), `rp_ready` +10.9 ps at SS (flow timing), +106.2 ps at TT (sign-off) (E4) | met |
-| Core-link inputs | base 500 ps; ECO 560 ps | met in the base | `signoff` slack, T22 | 560 ps: met (+298.4 ps at SS in the flow's timing, E4) | met |
-| Flat timing across the hierarchy | no negative slack | func SS -8.9 ps (TNS -0.10 ns; crossings into `u_part7` -8.9 ps, `u_part4` -8.6, `u_part3` -5.4, `u_part5` -0.9, `u_part1` -0.4 ps, the other three pass; T20: -22.7 ps); func FF, shift SS and shift FF pass (hold +10.8, +36.0, +5.7 ps) | `scripts/check_flat.tcl`, T22 with P16 | func SS -9.2 ps (TNS -0.10 ns, only T22's window loop groups, no replay port); shift SS, func FF and shift FF pass (hold +36.0, +10.8, +5.7 ps) (E4, `make check-flat-eco`) | open |
-| Clock insertion | at most 595 ps | 479.4 ps flat (func SS) | `scripts/check_flat.tcl`, T22 with P16 | clock tree frozen | met |
-| Clock skew | at most 100 ps | 67.6 ps flat (func SS); partition alone 16.0 ps | `scripts/check_flat.tcl`, T22; `signoff` clocks, P16 | clock tree frozen | met |
-| SLVT share | at most 35% | 33.6% of 376,300 cells (partition 34.6%) | `scripts/check_slvt.tcl`, T22 with P16 | 33.7% of 376,453 cells (E4) | met |
-| Static IR drop | 1.5% a level (3% in all) | partition 0.388%; top by sign-off 1.365% with the strap band (3.67% without it); own check 1.457% on VSS | `signoff` ir, P16 and T22; `make check-ir`, T22 | 1.365% with the same band (E4) | met |
-| DRC, LVS, routing | clean | partition clean; base top DRC (220 windows, release run), LVS and routing clean | `signoff` drc, lvs, routing, P16 and T22 | DRC (220 windows, release run), LVS and routing clean (E4) | met |
-| Scan chains | 18 chains shift | 18 of 18 (26,805 scan flops) | `scripts/check_scan.sh`, T22 with P16 | 18 of 18 (E4) | met |
+| Top timing, partition views | no negative slack | func SS +13.1 ps (`u_part5/win_head_tag[1]` into `u_part4/pop_count[0]`; T22: -3.3 ps), TT +179.7, FF +244.3; hold SS +36.6, TT +21.6, FF +11.0 ps; shift hold FF +6.6 ps | `signoff` slack, T23 | func SS -3.3 ps, T22's own miss on which E4 stands; TT +106.2, FF +155.6; hold FF +10.8 ps, shift hold FF +6.8 ps (E4) | open |
+| Replay link budgets | base 625 ps in and out; ECO 812 ps | met in the base | `signoff` slack, T23 | 812 ps: outputs at least +36.7 ps at SS (sign-off), `rp_ready` +10.9 ps at SS (flow timing), +106.2 ps at TT (sign-off) (E4) | met |
+| Core-link inputs | base 500 ps; ECO 560 ps | met in the base | `signoff` slack, T23 | 560 ps: met (+298.4 ps at SS in the flow's timing, E4) | met |
+| Flat timing across the hierarchy | no negative slack | func SS +1.3 ps (every partition crossing met, worst `u_part5` into `u_part4`; T22: -8.9 ps); func FF, shift SS and shift FF pass (hold +10.9, +36.6, +5.8 ps) | `scripts/check_flat.tcl`, T23 with P16 | func SS -9.2 ps (TNS -0.10 ns, only T22's window loop groups, no replay port); shift SS, func FF and shift FF pass (hold +36.0, +10.8, +5.7 ps) (E4, `make check-flat-eco`) | open |
+| Clock insertion | at most 595 ps | 478.2 ps flat (func SS) | `scripts/check_flat.tcl`, T23 with P16 | clock tree frozen | met |
+| Clock skew | at most 100 ps | 66.5 ps flat (func SS); partition alone 16.0 ps | `scripts/check_flat.tcl`, T23; `signoff` clocks, P16 | clock tree frozen | met |
+| SLVT share | at most 35% | 33.6% of 376,201 cells (partition 34.6%) | `scripts/check_slvt.tcl`, T23 with P16 | 33.7% of 376,453 cells (E4) | met |
+| Static IR drop | 1.5% a level (3% in all) | partition 0.388%; top by sign-off 1.365% with the strap band (3.67% without it); own check 1.457% on VSS | `signoff` ir, P16 and T23; `make check-ir`, T23 | 1.365% with the same band (E4) | met |
+| DRC, LVS, routing | clean | partition clean; base top DRC (220 windows, release run of T22), LVS and routing clean (T23) | `signoff` drc, lvs, routing, P16, T22 and T23 | DRC (220 windows, release run), LVS and routing clean (E4) | met |
+| Scan chains | 18 chains shift | 18 of 18 (26,805 scan flops) | `scripts/check_scan.sh`, T23 with P16 | 18 of 18 (E4) | met |
 | Four-state reset | no unknown control output | pass | `make xcheck` | RTL unchanged | met |
 | Channels between partitions | at most 12 um | 8.0 um (die 431.9 x 241.4 um) | T12 floorplan | unchanged | met |
-| Die area (outline at freeze) | partition 9,600 um2, top 104,300 um2 | 9,592 um2 and 104,263 um2 | `signoff` goals, P16 and T22 | unchanged | met |
+| Die area (outline at freeze) | partition 9,600 um2, top 104,300 um2 | 9,592 um2 and 104,263 um2 | `signoff` goals, P16 and T23 | unchanged | met |
 | ECO limits | 3% of top cells, 1% of partition cells added or moved; clock cells frozen | n/a | n/a | top 153 added, 163 moved, 277 resized in place (limit 983); partition 0 (limit 429); 129 clock cells unchanged in master, place and orientation (E4) | met |
-| Power | none set | partition 43.1 mW (register files 33.7 mW by their Liberty), top 353.5 mW | `signoff` power, P16 and T22 | 353.6 mW (E4) | measured |
+| Power | none set | partition 43.1 mW (register files 33.7 mW by their Liberty), top 353.5 mW | `signoff` power, P16 and T23 | 353.6 mW (E4) | measured |
 
 ## What is closed and what is open
 
@@ -104,36 +106,17 @@ full-size RTL of both levels (frozen at 4d39593), the self-checking
 testbench and its reference model, the two Murphi models, the constraints
 of both levels in both modes, the flow scripts of both levels from
 synthesis to GDS and hand-off views, the partition's sign-off (P16), the
-base top's DRC, routing, LVS, IR drop, gate-level simulation, RTL match,
-equivalence, slew and clock checks (T22), the ECO revision's pins,
+base top's setup and hold against the partition views and flat timing
+across the hierarchy in both modes at SS and FF (T23, with the chain
+stage `flow/psrt_top/chain.tcl`), its routing, LVS, IR drop, gate-level
+simulation, RTL match, equivalence, slew and clock checks (T23) and DRC
+(release run of T22), the ECO revision's pins,
 clock tree, cell counts, replay link budgets, DRC, routing, LVS and own
 ECO checks (E4), and the hand-off folders of both revisions
 (`build/handoff/base` from T22, `build/handoff/eco` from E4).
 
 Open, each with its figure in `signoff/pending`:
 
-- **Top setup, -3.3 ps** (T22). The worst path is `u_part4`'s own window
-  loop: from its `win_` pins through six stacked buffers (165 ps) to the
-  pop slice in the middle of the spine, and back over the loop repair's
-  repeater and a buffer on M6 into `u_part4/pop_count[0]`. The window
-  loop repair (`flow/psrt_top/fix.tcl`, since 8fa28ae) took the top from
-  -12.8 to -3.6 ps, and the layer stage (`flow/psrt_top/lift.tcl`) to
-  -3.3 ps; none of that path's nets runs on M2 or M3 any more. A second
-  round of repair and full route (T21) read -18.4 ps, because each full
-  route moves the loop by 15 to 35 ps against the repair's estimate
-  (`runs/top_fix_t20.rst`). Pop slices for the end partitions placed
-  beside their `pop_` pins need a new top placement, which was not run.
-- **Flat timing, -8.9 ps at func SS** (T22; T20 -22.7 ps). The layer
-  stage moved the net into `u_part7/pop_count[0]` from 90 um of M2 to
-  M4, and 458 other near-critical nets off M2 and M3, which took the
-  crossings into `u_part7` from -22.7 to -8.9 ps (`runs/top_lift_t22.rst`).
-  The groups that still fail are `u_part4` into `u_part7` (-8.9 ps), the
-  window loop of `u_part4` (-8.6 ps) and `u_part1` into `u_part4`
-  (-3.5 ps). The partition views give each input check as one value
-  without OCV, so the top timed against them reads the loop 5 to 18 ps
-  better than flat timing. New window-loop budgets with that gap, or views
-  with OCV on their check arcs, need a new partition run, which was not
-  made.
 - **Top mutants, 25 of 30** (bar 26). Every run now checks that no beat
   before a bin's last ends with a lane empty inside a batch whose next
   record has waited 9 cycles with `rp_ready` high (design review R1), and
@@ -158,11 +141,12 @@ Open, each with its figure in `signoff/pending`:
 - **Reproducibility.** The top's route comes from T13, whose stages ran on
   4 to 8 threads while `TOP_THREADS` is 4, so a rebuild of the top from
   synthesis with `make` need not repeat it. The window loop repair is
-  pinned at 10 threads and the layer stage at 6. No top was rebuilt from
-  synthesis against P16's views. The layer stage of T22 ran outside
-  `make` on inputs equal by content to the chain's (the loop repair's
-  database and an extraction with the same MD5 as T20's), and its
-  database was taken into the chain's build folder.
+  pinned at 10 threads and the layer and chain stages at 6. No top was
+  rebuilt from synthesis against P16's views. The layer stage of T22 and
+  the chain stage of T23 ran outside `make` on inputs equal by content to
+  the chain's (the stage before's database and an extraction with the same
+  MD5 as the one that `make` writes), and their databases were taken into
+  the chain's build folder.
 - **Wall time of `make signoff`.** It was not measured from a clean
   checkout. From the stage times of P15, T12 to T15 and T20 it is about
   11 h 30 min on this machine: the partition to its views about 3 h (2 h
