@@ -107,7 +107,7 @@ revision, with each partition at the 43.06 mW of its own run.
 Revision     VDD          VSS          Run
 ============ ============ ============ ======================
 Base         1.319%       1.365%       T23
-ECO          1.319%       1.365%       E4
+ECO          1.319%       1.365%       E5
 Partition    0.388%       0.382%       P16
 ============ ============ ============ ======================
 

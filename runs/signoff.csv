@@ -33,16 +33,16 @@ psrt_top,wire_length_um,359925
 psrt_top_eco,bench_ids_per_cycle,3.99
 psrt_top_eco,bench_latency_cycles,8
 psrt_top_eco,bench_turn_ids_per_cycle,3.2
-psrt_top_eco,cell_area_um2,4176.44
+psrt_top_eco,cell_area_um2,4177.67
 psrt_top_eco,core_area_um2,103537
 psrt_top_eco,die_area_um2,104263
 psrt_top_eco,excepted_endpoints,8
 psrt_top_eco,exceptions,8
-psrt_top_eco,hold_slack_ns,0.006791
+psrt_top_eco,hold_slack_ns,0.006765
 psrt_top_eco,max_delays_ns,1.25
 psrt_top_eco,period_ns,1.25
-psrt_top_eco,power_mw,353.638
-psrt_top_eco,setup_slack_ns,-0.003283
+psrt_top_eco,power_mw,353.634
+psrt_top_eco,setup_slack_ns,-0.002264
 psrt_top_eco,synth_cells,26067
 psrt_top_eco,timed_endpoints,10182
-psrt_top_eco,wire_length_um,370710
+psrt_top_eco,wire_length_um,371069

@@ -192,5 +192,8 @@ The own checks on T23 with P16:
    block              376201   126474   33.6%    SLVT PASS
    TRACE scan flops 26805: top 2165, partition 3080 x 8   SCAN PASS
 
-DRC was not run in this sign-off run; the base's DRC figure is that of
-T22's release run.
+The release run on the same build (``runs/signoff_t23r.txt``, 5 jobs,
+started after the pending row of T22's setup miss was removed) passed 28
+checks, slack, DRC on 220 windows (110 minutes) and record among them, and
+failed only on mutants and levels, which reads the partition's release
+run (it fails on mutants, with the design's own bench alone).

@@ -255,3 +255,68 @@ of E4 (``make check-flat-eco``) misses at func SS by 9.2 ps (TNS
 -99.3 ps), only in T22's window loop groups and with no replay port among
 them; shift SS, func FF and shift FF pass (hold +36.0, +10.8 and
 +5.7 ps). The hand-off folders are written from T22 and E4.
+
+9. Run E5 on the Base of T23
+============================
+
+Run E5 is the ECO revision that ``make`` builds from the commit that adds
+the base's chain stage: the ECO chain of ``flow/psrt_top_eco`` from the
+final database of T23 (``runs/top_chain_t23.rst``), whose scripts now take
+their shared edit procedures from ``flow/psrt_top/edit.tcl``. Its first
+route was killed by the kernel for want of memory while the base's
+sign-off runs and flat runs shared the machine, and the chain was run
+again with ``make`` from the placed ECO database, which it had already
+written. Both routes then ended with no marker. The repair added 128
+cells and moved or resized 156. The table gives the flow's timing of E5's
+final database in mode ``func``.
+
+===================== ============ ============ ============ ============
+Ports                 Setup SS     Hold SS      Setup FF     Hold FF
+===================== ============ ============ ============ ============
+``rp_`` outputs       +56.9 ps     +216.4 ps    +210.0 ps    +111.3 ps
+``rp_ready``          +0.1 ps      +96.3 ps     +150.9 ps    +62.9 ps
+``core<k>_`` inputs   +298.1 ps    +101.8 ps    +482.2 ps    +27.5 ps
+All paths             +0.1 ps      +36.6 ps     +150.9 ps    +10.9 ps
+===================== ============ ============ ============ ============
+
+The repair's estimate for ``rp_ready`` was -11.0 ps (E4: +0.4 ps), on the
+path from ``rp_ready`` through the input buffer, the two wire buffers of
+the base and the cone's OR gates into ``u_replay_out.skid_beat[80]``, and
+the routed result +0.1 ps (E4: +10.9 ps). The base's window loop, which
+set E4's worst path, now has +13.1 ps. The own checks (``make check-eco``)
+pass on E5:
+
+.. code-block:: text
+
+   clock cells: 129 in the base, 129 in the ECO revision, 0 differ
+   top        32697 cells,  162 added,  152 moved,  259 resized in place, 0 removed, limit 980 (3%): pass
+   partition  42943 cells,    0 added,    0 moved,    0 resized in place, 0 removed, limit 429 (1%): pass
+   replay pins: 100, x 378.912 to 426.456 um on the south edge, east quarter from 323.959 um, 284 other pins on that edge
+   over u_part7: 100 nets, layers ['M6', 'M7']; 0 replay nets in the channel east of it
+   partitions: 8 placed alike in both DEFs, 11 views compared
+
+Sign-off of E5 (``runs/signoff_e5.txt``, every check but drc on 4 jobs
+with ``--record``) passed 27 checks, frozen and levels among them, failed
+on setup and left mutants open. The setup miss is -2.3 ps at SS on 4
+endpoints (TNS -7.6 ps), all from ``rp_ready`` into the skid registers of
+``u_replay_out``: sign-off counts the 812 ps input budget from a register
+whose clock arrives 2.5 ps later than the one that the flow's SDC chose,
+so the flow's +0.1 ps reads -2.3 ps there. At TT ``rp_ready`` meets its
+budget by 98.8 ps and at FF by 149.8 ps; every output meets its budget by
+at least 39.2 ps at SS and 159.6 ps at TT; hold is met by 6.8 ps (shift
+FF, ``dst_data[11]``). Sign-off's frozen check counts 162 cells added,
+152 moved, 311 resized and 949 nets routed again, and no change to the
+clock tree, the logic, the ports or the outline. IR drop is 1.319% on VDD
+and 1.365% on VSS. The miss stands in the pending row
+``psrt_top_eco:slack``; the confined repair was not run again with a
+margin for the 2.5 ps.
+
+Flat timing of E5 (``make check-flat-eco``) passes all four runs: func SS
+setup +0.1 ps on the same ``rp_ready`` path (the flat script reads the top's
+SDC as the flow resolved it, with the flow's reference register) and
+hold +36.6 ps, every partition crossing met (worst +1.3 ps, ``u_part5``
+into ``u_part4``, as in the base); shift SS, func FF and shift FF pass
+(hold +36.6, +10.9 and +5.8 ps). SLVT share 33.7% of 376,363 cells, scan
+18 of 18 chains. The hand-off folders are written from T23 and E5.
+
+

@@ -25,9 +25,8 @@ and the routed top of run T23 in `runs/psrt_top_routed.png`.*
 This is main after release 1.0 (section Release 1.0 names the release
 commit). **Neither revision is signed off.** The base top's figures
 below come from run T23 (the scripts of ab6d854 with the chain stage that
-the commit after it adds), the ECO revision's from run E4, which stands on
-T22 (ab6d854), and other figures from the commits that each item names.
-The ECO chain on T23 is run E5.
+e361977 adds), the ECO revision's from run E5, which e361977's `make`
+built on T23, and other figures from the commits that each item names.
 
 - The partition `psrt_part` is signed off: run P16 ends with SIGNOFF PASS
   (29 checks, `runs/signoff_p16.txt`). Both revisions use it unchanged.
@@ -39,31 +38,37 @@ The ECO chain on T23 is run E5.
   Setup against the views goes from -3.3 ps (T22) to +13.1 ps at SS, and
   flat timing from -8.9 to +1.3 ps at func SS, with every partition
   crossing met. Its sign-off (`runs/signoff_t23.txt`) passes every check
-  it ran but mutants: slack (setup +13.1 ps SS, +179.7 ps TT, +244.3 ps
-  FF; hold +36.6, +21.6 and +11.0 ps, shift +6.6 ps at FF), IR drop,
-  levels and the rest. The mutant score stays 25 of 30 against the bar
-  of 26. The latency bound of 9 cycles is missed behind 36 or more empty
+  it ran but mutants: slack (in a second run, once T22's pending row was
+  taken out; setup +13.1 ps SS, +179.7 ps TT, +244.3 ps FF; hold +36.6,
+  +21.6 and +11.0 ps, shift +6.6 ps at FF), IR drop, levels and the rest,
+  and its release run (`runs/signoff_t23r.txt`) passes 28 checks, slack
+  and DRC on 220 windows among them, and fails only on mutants and on
+  levels, which reads the partition's release run. The mutant score stays
+  25 of 30 against the bar of 26. The latency bound of 9 cycles is missed behind 36 or more empty
   batches.
-- The ECO revision is run E4 (`runs/top_eco_e2.rst`, section 8): the
-  whole ECO chain of `flow/psrt_top_eco` in one `make eco-top-rev` from
-  T22's final database. It moves the 100 replay pins to the east quarter
-  of the south edge in the committed order, puts a repeater on each long
-  replay net above its pin, repairs the `rp_ready` cone on extracted
-  wires and routes only the changed nets (0 markers). Its sign-off
-  (`runs/signoff_e4.txt`, every check but drc) passes 27 checks, frozen
-  and levels among them, and is open only on T22's own -3.3 ps and the
-  mutant score: every output meets its 812 ps budget by at least 36.7 ps
-  at SS, `rp_ready` meets its 812 ps by 106.2 ps at TT and 155.6 ps at FF
-  (+10.9 ps at SS in the flow's timing), the core-link inputs meet 560 ps
-  by 298.4 ps at SS, and hold by 6.8 ps. The own ECO checks pass: 129
-  clock cells unchanged in master, place and orientation; top 153 cells
-  added and 163 moved (limit 983), partition none; replay pins and route
-  as planned; partition views unchanged. Runs E2 (on T15) and E3 (on T20,
-  `runs/signoff_e3.txt`, DRC passed) came before it.
+- The ECO revision is run E5 (`runs/top_eco_e2.rst`, section 9): the
+  ECO chain of `flow/psrt_top_eco` from T23's final database. It moves
+  the 100 replay pins to the east quarter of the south edge in the
+  committed order, puts a repeater on each long replay net above its pin,
+  repairs the `rp_ready` cone on extracted wires and routes only the
+  changed nets (0 markers). Its sign-off (`runs/signoff_e5.txt`, every
+  check but drc) passes 27 checks, frozen and levels among them. It
+  misses setup by 2.3 ps at SS on 4 endpoints, all from `rp_ready` into
+  the skid registers, where the flow's own timing reads +0.1 ps: sign-off
+  counts the 812 ps input budget from a register whose clock arrives
+  2.5 ps later. Every output meets its 812 ps budget by at least 39.2 ps
+  at SS, `rp_ready` meets its budget by 98.8 ps at TT and 149.8 ps at FF,
+  the core-link inputs meet 560 ps by 298.1 ps at SS (flow's timing), and
+  hold is met by 6.8 ps. The own ECO checks pass: 129 clock cells
+  unchanged in master, place and orientation; top 162 cells added and
+  152 moved (limit 980), partition none; replay pins and route as
+  planned; partition views unchanged. E4 (on T22, `runs/signoff_e4.txt`)
+  met `rp_ready` by 10.9 ps in the flow's timing and was open on T22's
+  window loop miss.
 
-`signoff run --release` was run on the partition, on the base top (T22)
-and on the ECO revision (E4). All three end with SIGNOFF FAIL on their
-open items (section Release 1.0); DRC passes on both tops.
+`signoff run --release` was run on the partition, on the base top (T23)
+and on the ECO revision (E4, on T22). All three end with SIGNOFF FAIL on
+their open items (section Release 1.0); DRC passes on both tops.
 Every open item stands in `signoff/pending` with its figure.
 
 ## Targets and results
@@ -77,27 +82,27 @@ estimate. Runs are listed in `runs/runs.rst`.
 |---|---|---|---|---|---|
 | Replay throughput | at least 3.95 IDs a cycle | 3.99 | `signoff` bench, T15 with P16, 7908951 | 3.99 (RTL unchanged) | met |
 | Latency, current record | at most 9 cycles | 8 in the sign-off bench; 10 behind 36 empty batches and 64 behind 255 (`make check-skip-latency`) | `signoff` bench and `test=skip_latency`, 7908951 | unchanged RTL | open |
-| Testbench runs | every run passes | 12 of 12 at the top, 3 of 3 in the partition bench, 12 of 12 with the window checks; every run now checks that no beat inside a batch leaves a lane empty while the batch's next record has waited 9 cycles | `signoff` bench, T23, fe3c041; `make check-windows`, 7908951 | 16 of 16 bench items (E4) | met |
+| Testbench runs | every run passes | 12 of 12 at the top, 3 of 3 in the partition bench, 12 of 12 with the window checks; every run now checks that no beat inside a batch leaves a lane empty while the batch's next record has waited 9 cycles | `signoff` bench, T23, fe3c041; `make check-windows`, 7908951 | 16 of 16 bench items (E5) | met |
 | RTL coverage | 90% lines and branches | top 100% and 100%, partition 100% and 100% | `signoff` coverage, 7908951, ab4626b | n/a | met |
 | Mutants caught | 26 of 30, 14 of 20 control | partition 26 of 30 with its own bench (24 of 30 at release); top 25 of 30, 19 of 20 control | `signoff` mutants, P16; T23 with the testbench of fe3c041 | same RTL and testbench as the base | partition met, top open |
-| Equivalence, RTL match | proved, matched | both levels pass | `signoff` equiv and rtl, P16, T23 | pass (`signoff` equiv, rtl, E4) | met |
+| Equivalence, RTL match | proved, matched | both levels pass | `signoff` equiv and rtl, P16, T23 | pass (`signoff` equiv, rtl, E5) | met |
 | Partition timing | no negative slack | setup SS +6.7 ps, TT +78.7, FF +118.5; hold SS +51.9, TT +33.6, FF +20.4 ps; shift setup +5.27 ns | `signoff` slack, P16, ab4626b | same partition | met |
 | Partition slew | at most 320 ps | worst 285.6 ps (P15: 334.2 ps on 5 pins) | `signoff` electrical, P16, ab4626b | same partition | met |
-| Top timing, partition views | no negative slack | func SS +13.1 ps (`u_part5/win_head_tag[1]` into `u_part4/pop_count[0]`; T22: -3.3 ps), TT +179.7, FF +244.3; hold SS +36.6, TT +21.6, FF +11.0 ps; shift hold FF +6.6 ps | `signoff` slack, T23 | func SS -3.3 ps, T22's own miss on which E4 stands; TT +106.2, FF +155.6; hold FF +10.8 ps, shift hold FF +6.8 ps (E4) | open |
-| Replay link budgets | base 625 ps in and out; ECO 812 ps | met in the base | `signoff` slack, T23 | 812 ps: outputs at least +36.7 ps at SS (sign-off), `rp_ready` +10.9 ps at SS (flow timing), +106.2 ps at TT (sign-off) (E4) | met |
-| Core-link inputs | base 500 ps; ECO 560 ps | met in the base | `signoff` slack, T23 | 560 ps: met (+298.4 ps at SS in the flow's timing, E4) | met |
-| Flat timing across the hierarchy | no negative slack | func SS +1.3 ps (every partition crossing met, worst `u_part5` into `u_part4`; T22: -8.9 ps); func FF, shift SS and shift FF pass (hold +10.9, +36.6, +5.8 ps) | `scripts/check_flat.tcl`, T23 with P16 | func SS -9.2 ps (TNS -0.10 ns, only T22's window loop groups, no replay port); shift SS, func FF and shift FF pass (hold +36.0, +10.8, +5.7 ps) (E4, `make check-flat-eco`) | open |
+| Top timing, partition views | no negative slack | func SS +13.1 ps (`u_part5/win_head_tag[1]` into `u_part4/pop_count[0]`; T22: -3.3 ps), TT +179.7, FF +244.3; hold SS +36.6, TT +21.6, FF +11.0 ps; shift hold FF +6.6 ps | `signoff` slack, T23 | func SS -2.3 ps on 4 endpoints, `rp_ready` into the skid registers (flow's timing +0.1 ps); TT +98.8, FF +149.8; hold FF +11.0 ps, shift hold FF +6.8 ps (E5) | open |
+| Replay link budgets | base 625 ps in and out; ECO 812 ps | met in the base | `signoff` slack, T23 | 812 ps: outputs at least +39.2 ps at SS (sign-off); `rp_ready` -2.3 ps at SS (sign-off; +0.1 ps in the flow's timing), +98.8 ps at TT (sign-off) (E5) | open |
+| Core-link inputs | base 500 ps; ECO 560 ps | met in the base | `signoff` slack, T23 | 560 ps: met (+298.1 ps at SS in the flow's timing, E5) | met |
+| Flat timing across the hierarchy | no negative slack | func SS +1.3 ps (every partition crossing met, worst `u_part5` into `u_part4`; T22: -8.9 ps); func FF, shift SS and shift FF pass (hold +10.9, +36.6, +5.8 ps) | `scripts/check_flat.tcl`, T23 with P16 | func SS +0.1 ps (`rp_ready` into the skid registers, with the flow's SDC), every partition crossing met; shift SS, func FF and shift FF pass (hold +36.6, +10.9, +5.8 ps) (E5, `make check-flat-eco`) | met |
 | Clock insertion | at most 595 ps | 478.2 ps flat (func SS) | `scripts/check_flat.tcl`, T23 with P16 | clock tree frozen | met |
 | Clock skew | at most 100 ps | 66.5 ps flat (func SS); partition alone 16.0 ps | `scripts/check_flat.tcl`, T23; `signoff` clocks, P16 | clock tree frozen | met |
-| SLVT share | at most 35% | 33.6% of 376,201 cells (partition 34.6%) | `scripts/check_slvt.tcl`, T23 with P16 | 33.7% of 376,453 cells (E4) | met |
-| Static IR drop | 1.5% a level (3% in all) | partition 0.388%; top by sign-off 1.365% with the strap band (3.67% without it); own check 1.457% on VSS | `signoff` ir, P16 and T23; `make check-ir`, T23 | 1.365% with the same band (E4) | met |
-| DRC, LVS, routing | clean | partition clean; base top DRC (220 windows, release run of T22), LVS and routing clean (T23) | `signoff` drc, lvs, routing, P16, T22 and T23 | DRC (220 windows, release run), LVS and routing clean (E4) | met |
-| Scan chains | 18 chains shift | 18 of 18 (26,805 scan flops) | `scripts/check_scan.sh`, T23 with P16 | 18 of 18 (E4) | met |
+| SLVT share | at most 35% | 33.6% of 376,201 cells (partition 34.6%) | `scripts/check_slvt.tcl`, T23 with P16 | 33.7% of 376,363 cells (E5) | met |
+| Static IR drop | 1.5% a level (3% in all) | partition 0.388%; top by sign-off 1.365% with the strap band (3.67% without it); own check 1.457% on VSS | `signoff` ir, P16 and T23; `make check-ir`, T23 | 1.365% with the same band (E5) | met |
+| DRC, LVS, routing | clean | partition clean; base top DRC (220 windows, release run), LVS and routing clean | `signoff` drc, lvs, routing, P16 and T23 | LVS and routing clean (E5); DRC (220 windows) passed in E4's release run and was not yet run on E5 | open |
+| Scan chains | 18 chains shift | 18 of 18 (26,805 scan flops) | `scripts/check_scan.sh`, T23 with P16 | 18 of 18 (E5) | met |
 | Four-state reset | no unknown control output | pass | `make xcheck` | RTL unchanged | met |
 | Channels between partitions | at most 12 um | 8.0 um (die 431.9 x 241.4 um) | T12 floorplan | unchanged | met |
 | Die area (outline at freeze) | partition 9,600 um2, top 104,300 um2 | 9,592 um2 and 104,263 um2 | `signoff` goals, P16 and T23 | unchanged | met |
-| ECO limits | 3% of top cells, 1% of partition cells added or moved; clock cells frozen | n/a | n/a | top 153 added, 163 moved, 277 resized in place (limit 983); partition 0 (limit 429); 129 clock cells unchanged in master, place and orientation (E4) | met |
-| Power | none set | partition 43.1 mW (register files 33.7 mW by their Liberty), top 353.5 mW | `signoff` power, P16 and T23 | 353.6 mW (E4) | measured |
+| ECO limits | 3% of top cells, 1% of partition cells added or moved; clock cells frozen | n/a | n/a | top 162 added, 152 moved, 259 resized in place (limit 980); partition 0 (limit 429); 129 clock cells unchanged in master, place and orientation (E5) | met |
+| Power | none set | partition 43.1 mW (register files 33.7 mW by their Liberty), top 353.5 mW | `signoff` power, P16 and T23 | 353.6 mW (E5) | measured |
 
 ## What is closed and what is open
 
@@ -109,11 +114,11 @@ synthesis to GDS and hand-off views, the partition's sign-off (P16), the
 base top's setup and hold against the partition views and flat timing
 across the hierarchy in both modes at SS and FF (T23, with the chain
 stage `flow/psrt_top/chain.tcl`), its routing, LVS, IR drop, gate-level
-simulation, RTL match, equivalence, slew and clock checks (T23) and DRC
-(release run of T22), the ECO revision's pins,
-clock tree, cell counts, replay link budgets, DRC, routing, LVS and own
-ECO checks (E4), and the hand-off folders of both revisions
-(`build/handoff/base` from T22, `build/handoff/eco` from E4).
+simulation, RTL match, equivalence, slew, clock checks and DRC (T23,
+DRC in its release run), the ECO revision's pins,
+clock tree, cell counts, output and core-link budgets, routing, LVS and
+own ECO checks (E5), and the hand-off folders of both revisions
+(`build/handoff/base` from T23, `build/handoff/eco` from E5).
 
 Open, each with its figure in `signoff/pending`:
 
@@ -148,19 +153,26 @@ Open, each with its figure in `signoff/pending`:
   MD5 as the one that `make` writes), and their databases were taken into
   the chain's build folder.
 - **Wall time of `make signoff`.** It was not measured from a clean
-  checkout. From the stage times of P15, T12 to T15 and T20 it is about
-  11 h 30 min on this machine: the partition to its views about 3 h (2 h
-  15 min of it in detailed route), the top after them about 6 h
+  checkout. From the stage times of P15, T12 to T15, T20 and T23 it is about
+  12 h on this machine: the partition to its views about 3 h (2 h
+  15 min of it in detailed route), the top after them about 6 h 30 min
   (detailed route 1 h 30 min, repair with its new route 1 h 30 min, the
-  window loop repair with its new route 1 h, the layer stage 25 min), the
+  window loop repair with its new route 1 h, the layer stage 25 min, the
+  chain stage and its extraction 25 min), the
   top's DRC about 1 h 20 min on 7 jobs, and the ECO revision about 1 h
   30 min. That is over the 5 hours that a release run should take.
-- **ECO revision, run E4** (`runs/top_eco_e2.rst`, section 8). Its only
-  timing miss is the base's own of T22, on which it stands (-3.3 ps), and
-  its mutant score is the base's. Flat timing of E4 misses at func SS
-  by 9.2 ps (TNS -99.3 ps) only in T22's window loop groups, with no
-  replay port among the failures; shift SS, func FF and shift FF pass
-  (`make check-flat-eco`).
+- **ECO revision setup, -2.3 ps** (run E5, `runs/top_eco_e2.rst`,
+  section 9). Four paths from `rp_ready` into the skid registers of
+  `u_replay_out` miss at SS in sign-off (TNS -7.6 ps), where the flow's
+  own timing reads +0.1 ps: the flow's SDC counts the 812 ps input budget
+  from a register whose clock arrives at 449.4 ps, sign-off from one at
+  451.9 ps. The confined repair of the `rp_ready` cone estimated -11.0 ps
+  on placement wires (E4: +0.4 ps), and it was not run again with a
+  margin for that difference. Flat timing of E5 (`make
+  check-flat-eco`), which reads the top's SDC as the flow resolved it,
+  passes all four runs: func SS +0.1 ps on the same `rp_ready` path, every
+  partition crossing met (worst +1.3 ps), hold +36.6, +10.9, +36.6 and
+  +5.8 ps.
   `signoff run -v` does not say which `[[timing.port]]` entry binds a
   port, so that every `rp_` and `core` port is held to the ECO figure
   rests on the configuration's entries and the ECO SDC
@@ -176,7 +188,7 @@ configurations, and `make handoff` writes their views into
 and FF, netlist, SPEF at each corner (one set of extraction rules serves
 all three) and SDC of modes `func` and `shift`, for `psrt_top` and
 `psrt_part`. At the release both folders were written from T18 and E1
-with P16. On main they are written from T22 and E4 with P16. The top's
+with P16. On main they are written from T23 and E5 with P16. The top's
 SPEF in them is extracted before the strap band is added, and the band
 adds only supply metal.
 
@@ -184,14 +196,14 @@ adds only supply metal.
 release only the design's own bench counts for mutants, which then reads
 24 of 30 (two proved equivalent) against the bar of 26, while the
 partition's own bench brings it to 26 in the normal run. On the base top
-(T22, `runs/signoff_t22r.txt`) it ends with SIGNOFF FAIL after 27
-passed checks, DRC among them (220 windows): at a release the open setup
-and mutant items fail, and levels fails because it reads the partition's
-release run. T20's release run had ended the same way
-(`runs/signoff_t20r.txt`). On the ECO revision
-(E4, `runs/signoff_e4r.txt`) it ends with SIGNOFF FAIL after 28 passed
-checks, DRC (220 windows) and record among them, on the same three
-items: the base's setup miss, mutants and levels.
+(T23, `runs/signoff_t23r.txt`) it ends with SIGNOFF FAIL after 28
+passed checks, slack and DRC (220 windows) among them: at a release the
+open mutant item fails, and levels fails because it reads the partition's
+release run. T22's and T20's release runs had also failed on setup
+(`runs/signoff_t22r.txt`, `runs/signoff_t20r.txt`). The last release run
+of the ECO revision is E4's, on T22 (`runs/signoff_e4r.txt`): SIGNOFF
+FAIL after 28 passed checks, DRC (220 windows) among them, on T22's setup
+miss, mutants and levels.
 
 The table gives the verdict of the last sign-off run of each revision and
 level on main.
@@ -199,9 +211,9 @@ level on main.
 | Revision | Level | Verdict of the last full run | Run |
 |---|---|---|---|
 | Base | `psrt_part` | SIGNOFF PASS | P16, `runs/signoff_p16.txt` |
-| Base | `psrt_top` | not signed off: setup (-3.3 ps) and mutants (25 of 30) open; DRC passed in the release run | T22, `runs/signoff_t22.txt`, `runs/signoff_t22r.txt` |
+| Base | `psrt_top` | not signed off: mutants (25 of 30) open; every other check passes, DRC in the release run | T23, `runs/signoff_t23.txt`, `runs/signoff_t23r.txt` |
 | ECO | `psrt_part` | SIGNOFF PASS (the partition is unchanged) | P16 |
-| ECO | `psrt_top` | not signed off: the base's setup (-3.3 ps) and mutants (25 of 30) open; DRC passed in the release run | E4, `runs/signoff_e4.txt`, `runs/signoff_e4r.txt` |
+| ECO | `psrt_top` | not signed off: setup (-2.3 ps on `rp_ready`) and mutants (25 of 30) open; DRC not yet run on E5 (E4's release run passed it) | E5, `runs/signoff_e5.txt` |
 
 Release 1.0: commit 5d52dd8 on main (2026-12-27). A CI dry run (`.ci/run`) on a fresh clone of c792893, which adds only this line's first form to the release, passed all 7 steps in about 19 min with an empty HOME.
 
