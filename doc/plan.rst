@@ -624,10 +624,10 @@ average signal wire of 32 ohm and 0.17 fF a micron. A loop net that runs
 100 to 200 um along the spine so became a chain of single-load buffers
 20 to 38 um apart: in run T22 ``u_part4/win_head_tag[14]`` reached its pop
 slice through six buffers in 165 ps, a ``BUFx2`` among them. Once the
-layer stage has put such nets on M4 to M7, a
-segment of length L behind a buffer takes about d0 + Rb (c L + Cin) +
-r c L^2 / 2, for a buffer of intrinsic delay d0 and resistance Rb, a
-load pin Cin, and a wire of r and c a micron. The delay per micron is
+layer stage has put such nets on M4 to M7, a segment of length L behind
+a buffer takes about d0 + Rb (c L + Cin) + r c L^2 / 2, for a buffer of
+intrinsic delay d0 and resistance Rb, a load pin Cin, and a wire of r
+and c a micron. The delay per micron is
 least at L = sqrt(2 (d0 + Rb Cin) / (r c)): with a ``BUFx12f`` (d0 about
 15 ps, Rb about 0.25 kOhm, Cin about 1 fF) on M4 (20 ohm and 0.19 fF a
 micron) that is about 90 um, and on M6 (12 ohm, 0.18 fF) about 120 um.
@@ -640,7 +640,10 @@ segments of at most 80 um, which keeps a segment's load (about 15 fF of
 wire and a pin) inside the 23 fF limit. The first buffer becomes a
 ``BUFx12f`` if it is weaker. Only the new and resized cells are
 legalized and only the chains' nets routed again, on M4 to M7. The clock
-tree, scan, core link and replay chains are left out.
+tree, scan, core link and replay chains are left out. In run T23 the
+stage rebuilt 58 chains (156 buffers out, 57 in), and the worst loop path
+went from -3.3 to +13.1 ps against the views and from -8.9 to +1.3 ps in
+flat timing.
 
 10.3 Ports and clocks
 ---------------------

@@ -197,3 +197,13 @@ started after the pending row of T22's setup miss was removed) passed 28
 checks, slack, DRC on 220 windows (110 minutes) and record among them, and
 failed only on mutants and levels, which reads the partition's release
 run (it fails on mutants, with the design's own bench alone).
+
+6. Not run
+==========
+
+The stage ran outside ``make`` on inputs of the same content as the
+chain's; ``make`` has not run it. No setup or
+hold repair ran after it, and chains of two buffers (such as the one
+ahead of ``u_part5``'s pop slice on the worst path) were left as they
+are. The views still carry no OCV on their check arcs, so the 11.8 ps gap
+to flat timing stands; flat timing passes with 1.3 ps to spare.

@@ -317,6 +317,9 @@ SDC as the flow resolved it, with the flow's reference register) and
 hold +36.6 ps, every partition crossing met (worst +1.3 ps, ``u_part5``
 into ``u_part4``, as in the base); shift SS, func FF and shift FF pass
 (hold +36.6, +10.9 and +5.8 ps). SLVT share 33.7% of 376,363 cells, scan
-18 of 18 chains. The hand-off folders are written from T23 and E5.
+18 of 18 chains. The release run on the same build
+(``runs/signoff_e5r.txt``, 5 jobs) passed 28 checks, DRC on 220 windows
+and record among them, and ended with SIGNOFF FAIL on setup, mutants and
+levels. The hand-off folders are written from T23 and E5.
 
 

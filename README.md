@@ -52,7 +52,8 @@ built on T23, and other figures from the commits that each item names.
   committed order, puts a repeater on each long replay net above its pin,
   repairs the `rp_ready` cone on extracted wires and routes only the
   changed nets (0 markers). Its sign-off (`runs/signoff_e5.txt`, every
-  check but drc) passes 27 checks, frozen and levels among them. It
+  check but drc) passes 27 checks, frozen and levels among them, and its
+  release run (`runs/signoff_e5r.txt`) passes DRC on 220 windows. It
   misses setup by 2.3 ps at SS on 4 endpoints, all from `rp_ready` into
   the skid registers, where the flow's own timing reads +0.1 ps: sign-off
   counts the 812 ps input budget from a register whose clock arrives
@@ -67,8 +68,8 @@ built on T23, and other figures from the commits that each item names.
   window loop miss.
 
 `signoff run --release` was run on the partition, on the base top (T23)
-and on the ECO revision (E4, on T22). All three end with SIGNOFF FAIL on
-their open items (section Release 1.0); DRC passes on both tops.
+and on the ECO revision (E5). All three end with SIGNOFF FAIL on their
+open items (section Release 1.0); DRC passes on both tops.
 Every open item stands in `signoff/pending` with its figure.
 
 ## Targets and results
@@ -96,7 +97,7 @@ estimate. Runs are listed in `runs/runs.rst`.
 | Clock skew | at most 100 ps | 66.5 ps flat (func SS); partition alone 16.0 ps | `scripts/check_flat.tcl`, T23; `signoff` clocks, P16 | clock tree frozen | met |
 | SLVT share | at most 35% | 33.6% of 376,201 cells (partition 34.6%) | `scripts/check_slvt.tcl`, T23 with P16 | 33.7% of 376,363 cells (E5) | met |
 | Static IR drop | 1.5% a level (3% in all) | partition 0.388%; top by sign-off 1.365% with the strap band (3.67% without it); own check 1.457% on VSS | `signoff` ir, P16 and T23; `make check-ir`, T23 | 1.365% with the same band (E5) | met |
-| DRC, LVS, routing | clean | partition clean; base top DRC (220 windows, release run), LVS and routing clean | `signoff` drc, lvs, routing, P16 and T23 | LVS and routing clean (E5); DRC (220 windows) passed in E4's release run and was not yet run on E5 | open |
+| DRC, LVS, routing | clean | partition clean; base top DRC (220 windows, release run), LVS and routing clean | `signoff` drc, lvs, routing, P16 and T23 | DRC (220 windows, release run), LVS and routing clean (E5) | met |
 | Scan chains | 18 chains shift | 18 of 18 (26,805 scan flops) | `scripts/check_scan.sh`, T23 with P16 | 18 of 18 (E5) | met |
 | Four-state reset | no unknown control output | pass | `make xcheck` | RTL unchanged | met |
 | Channels between partitions | at most 12 um | 8.0 um (die 431.9 x 241.4 um) | T12 floorplan | unchanged | met |
@@ -116,8 +117,8 @@ across the hierarchy in both modes at SS and FF (T23, with the chain
 stage `flow/psrt_top/chain.tcl`), its routing, LVS, IR drop, gate-level
 simulation, RTL match, equivalence, slew, clock checks and DRC (T23,
 DRC in its release run), the ECO revision's pins,
-clock tree, cell counts, output and core-link budgets, routing, LVS and
-own ECO checks (E5), and the hand-off folders of both revisions
+clock tree, cell counts, output and core-link budgets, DRC, routing, LVS
+and own ECO checks (E5), and the hand-off folders of both revisions
 (`build/handoff/base` from T23, `build/handoff/eco` from E5).
 
 Open, each with its figure in `signoff/pending`:
@@ -200,10 +201,11 @@ partition's own bench brings it to 26 in the normal run. On the base top
 passed checks, slack and DRC (220 windows) among them: at a release the
 open mutant item fails, and levels fails because it reads the partition's
 release run. T22's and T20's release runs had also failed on setup
-(`runs/signoff_t22r.txt`, `runs/signoff_t20r.txt`). The last release run
-of the ECO revision is E4's, on T22 (`runs/signoff_e4r.txt`): SIGNOFF
-FAIL after 28 passed checks, DRC (220 windows) among them, on T22's setup
-miss, mutants and levels.
+(`runs/signoff_t22r.txt`, `runs/signoff_t20r.txt`). On the ECO revision
+(E5, `runs/signoff_e5r.txt`) it ends with SIGNOFF FAIL after 28 passed
+checks, DRC (220 windows) and record among them, on its own setup miss at
+`rp_ready` (-2.3 ps), mutants and levels. E4's release run on T22 had
+failed on T22's setup miss, mutants and levels (`runs/signoff_e4r.txt`).
 
 The table gives the verdict of the last sign-off run of each revision and
 level on main.
@@ -213,7 +215,7 @@ level on main.
 | Base | `psrt_part` | SIGNOFF PASS | P16, `runs/signoff_p16.txt` |
 | Base | `psrt_top` | not signed off: mutants (25 of 30) open; every other check passes, DRC in the release run | T23, `runs/signoff_t23.txt`, `runs/signoff_t23r.txt` |
 | ECO | `psrt_part` | SIGNOFF PASS (the partition is unchanged) | P16 |
-| ECO | `psrt_top` | not signed off: setup (-2.3 ps on `rp_ready`) and mutants (25 of 30) open; DRC not yet run on E5 (E4's release run passed it) | E5, `runs/signoff_e5.txt` |
+| ECO | `psrt_top` | not signed off: setup (-2.3 ps on `rp_ready`) and mutants (25 of 30) open; DRC passed in the release run | E5, `runs/signoff_e5.txt`, `runs/signoff_e5r.txt` |
 
 Release 1.0: commit 5d52dd8 on main (2026-12-27). A CI dry run (`.ci/run`) on a fresh clone of c792893, which adds only this line's first form to the release, passed all 7 steps in about 19 min with an empty HOME.
 
