@@ -130,6 +130,16 @@ Open, each with its figure in `signoff/pending`:
   they catch survivor 18 (fe3c041). Survivor 21 changes `win_head_len`
   only while `win_count` is 0, which no top use can see. The reasons for
   0, 9, 22, 26 and control 99 are in the pending row.
+- **Partition mutants at a release, 24 of 30.** A release run counts only
+  the design's own bench, the top testbench, in which six survive: 22
+  and 25 need pops that the top never sends, and the partition's own
+  bench catches them in the normal run (26 of 30); 5, 14, 17 and 19
+  survive both benches. So the partition's release run fails, and with it
+  the `levels` check of both tops' release runs.
+- **Views without OCV on their check arcs.** The top against the views
+  reads the window loop 11.8 ps better than flat timing (T23: +13.1
+  against +1.3 ps), so flat timing, which passes with 1.3 ps to spare, is
+  the judge of the loop (`make check-flat`).
 - **Latency behind empty batches.** A record that is current on arrival
   by the interface definition, section 5.4, waits floor(E/4) + 1 cycles
   behind E empty batches while a live core has not yet sent the bin, 64
