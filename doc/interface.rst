@@ -116,9 +116,10 @@ While ``ready[s]`` stays high the core may send one beat for slot s in
 every cycle. The grant of one slot never depends on the other slot, so a
 full queue of one slot never blocks the other.
 
-A grant is withdrawn only when the partition cannot take two more beats of
-that slot. Space for the beat in flight is reserved, so a granted beat is
-never dropped.
+``ready[s]`` is high in cycle n+1 when the queue of slot s, as it stands
+after cycle n, has room for one beat more than the grants of slot s in
+cycles n-1 and n, at two records and three run-list entries a beat. Space
+for the beat in flight is reserved, so a granted beat is never dropped.
 
 3.3 Reset
 ---------
@@ -184,7 +185,12 @@ so that no owner-table entry outlives its tag.
 -----------
 
 CORE_EN(mask, s, b) sets the core mask of slot s from its bin number b
-onwards. The slot latches the mask when bin b starts. Each slot holds one
+onwards. The slot latches the mask when bin b starts. Bin b starts after
+the final ``last`` beat of bin b-1 reaches the block and no later than the
+cycle in which the ``rp_last`` beat of bin b-1 transfers. A CORE_EN for
+that slot that transfers in that cycle or later finds bin b started, and
+one that transfers between the two may or may not be seen by the start of
+bin b. Each slot holds one
 pending CORE_EN, and a later one for the same slot replaces it. A pending
 CORE_EN whose bin has already started waits until that bin number comes
 round again, 32 bins later.
@@ -196,7 +202,9 @@ has ended on every live core. A core that is disabled from bin b sends nothing f
 bin b and later bins, and a core that is enabled from bin b sends every
 bin from b onwards.
 
-The core mask of both slots is ``8'hFF`` after reset.
+The core mask of both slots is ``8'hFF`` after reset. Bin 0 of each slot
+starts when the reset ends, with the mask ``8'hFF``, so a CORE_EN for bin 0
+takes effect when bin number 0 comes round again.
 
 5. Replay Link
 ==============
@@ -248,7 +256,12 @@ every cycle. A slot that has nothing to send gives way to the other.
 
 With both slots loaded, ``rp_ready`` high and every non-empty batch holding
 at least four records of the bin, the link carries four IDs in every cycle
-apart from partial beats at the end of a bin. In the three cycles after
+apart from the end of a bin, where the beat with the bin's last records may
+be partial and may be followed by an empty ``rp_last`` beat. Both slots are
+loaded when every live core ended its list of each slot's current bin, and
+every tag of that bin was announced, at least 10 cycles earlier. The rule
+holds from the seventh cycle in a row in which both slots are loaded and
+``rp_ready`` is high. In the three cycles after
 either slot sends the last beat of a bin, that slot starts its next bin
 and the other slot may take the link alone. A cycle may then carry no
 beat, or a partial beat between two consecutive batches of one core.
