@@ -56,7 +56,7 @@
       "+test=backpressure",
       "+test=full",
       "+test=empty",
-      "+test=retire",
+      "+test=retire +then=retire_flow",
       "+test=wrap",
       "+test=reset +scan_mode=1",
       "+test=mixed",

@@ -158,7 +158,10 @@ Clock and reset      Clock multiplexer and reset synchronizer, each behind
 
 RETIRE moves any token or registered next batch that is older than the new
 oldest tag up to that tag, in an open bin and in a bin that has just
-started. A BATCH whose relative tag is 256 or more is accepted and
+started. It acts in the same cycle as the splice and the skip, on the
+values that they leave, so RETIRE traffic costs no replay cycle. The skip
+compares each of its candidates with the new oldest tag beside the search,
+which keeps the compare off the end of the skip path. A BATCH whose relative tag is 256 or more is accepted and
 discarded, because the RETIRE that would make room travels behind it on
 the same link. CORE_EN names a slot and a bin number, and the slot latches
 the mask when that bin starts (interface definition, sections 4.3 to 4.5).

@@ -21,6 +21,10 @@ package psrt_ref_pkg;
   localparam int BIN_END_GAP = 3;
   localparam int RETIRE_GAP = 8;
   localparam int LATENCY_BOUND = 9;
+  // Four-ID rule of section 5.4: both slots loaded for RATE_LOAD_LAG cycles,
+  // checked from the RATE_RUN-th cycle in a row with both loaded and rp_ready high
+  localparam int RATE_LOAD_LAG = 10;
+  localparam int RATE_RUN = 7;
 
   // ==========================================================================
   // Plan types
@@ -169,6 +173,15 @@ package psrt_ref_pkg;
     int          last_retire;
     int          fill_misses;
 
+    // Four-ID rule: one entry per checked cycle
+    bit          check_rate;
+    int          rate_run;
+    int          rate_excused;
+    int          rate_misses;
+    int          rate_cycle_log [$];
+    int          rate_ids_log [$];
+    bit          rate_miss_log [$];
+
     function new();
       errors = 0;
       cycle = 0;
@@ -215,6 +228,13 @@ package psrt_ref_pkg;
       last_bin_end = cycle;
       last_retire = cycle;
       fill_misses = 0;
+      check_rate = 0;
+      rate_run = 0;
+      rate_excused = 0;
+      rate_misses = 0;
+      rate_cycle_log.delete();
+      rate_ids_log.delete();
+      rate_miss_log.delete();
       oldest = 0;
       for (int t = 0; t < 1024; t++) begin
         announce[t] = -1;
@@ -740,6 +760,72 @@ package psrt_ref_pkg;
             fail($sformatf("slot %0d bin %0d: beat of keep %04b with both slots loaded and %0d records left",
                            slot, bin.seq, keep, left));
         end
+      end
+    endfunction
+
+    // ------------------------------------------------------------------------
+    // Four IDs in every cycle (section 5.4)
+    // ------------------------------------------------------------------------
+    // A slot is loaded when every live core ended its list of the slot's
+    // current bin, and every tag that holds a record of that bin was
+    // announced, at least RATE_LOAD_LAG cycles earlier.
+    function bit rate_loaded(int slot);
+      psrt_bin bin;
+      if (replay[slot] >= bin_list[slot].size())
+        return 0;
+      bin = bin_list[slot][replay[slot]];
+      if (!bin.complete || bin.loaded_cycle > cycle - RATE_LOAD_LAG || bin.short_batch)
+        return 0;
+      for (int k = 0; k < 8; k++)
+        foreach (bin.got[k][i]) begin
+          int tag = tag_of(bin.got[k][i]);
+          if (relative(tag) >= 256 || announce[tag] < 0 || announce[tag] > cycle - RATE_LOAD_LAG)
+            return 0;
+        end
+      return 1;
+    endfunction
+
+    // From the RATE_RUN-th cycle in a row in which both slots are loaded, with
+    // no batch under four records, and rp_ready is high, every cycle carries a
+    // beat of four IDs. Left out are the beat that holds the last records of
+    // a bin, which may be partial, an empty rp_last beat, and the three cycles
+    // after either slot sends the last beat of a bin. RETIRE packets leave no
+    // cycle out. Called before the beat of the cycle is taken.
+    function void rate_cycle(bit ready, bit valid, bit slot, bit last, bit [3:0] keep);
+      psrt_bin bin;
+      int lanes;
+      int left;
+      if (!check_rate)
+        return;
+      if (!ready || !rate_loaded(0) || !rate_loaded(1)) begin
+        rate_run = 0;
+        return;
+      end
+      rate_run++;
+      if (rate_run < RATE_RUN)
+        return;
+      if (cycle > last_bin_end && cycle - last_bin_end <= BIN_END_GAP) begin
+        rate_excused++;
+        return;
+      end
+      lanes = valid ? $countones(keep) : 0;
+      bin = bin_list[slot][replay[slot]];
+      left = bin.planned_records() - bin.emitted.size();
+      // The bin's last records, or the empty rp_last beat after them
+      if (valid && lanes != 4 && lanes == left && (last || left > 0)) begin
+        rate_excused++;
+        return;
+      end
+      rate_cycle_log.push_back(cycle);
+      rate_ids_log.push_back(lanes);
+      rate_miss_log.push_back(lanes != 4);
+      if (lanes != 4) begin
+        rate_misses++;
+        if (rate_misses == 1)
+          fail($sformatf("four-ID rule (section 5.4): %s, %0d cycles in a row with both slots loaded and rp_ready high, last RETIRE at cycle %0d",
+                         valid ? $sformatf("slot %0d bin %0d beat of %0d IDs with %0d records of its bin left", slot, bin.seq, lanes, left)
+                               : "no beat",
+                         rate_run, last_retire));
       end
     endfunction
 

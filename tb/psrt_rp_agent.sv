@@ -47,6 +47,7 @@ module psrt_rp_agent (
         model.last_rp_low = model.cycle;
       if (ready_now)
         model.flow_cycle(rp_valid, rp_slot, rp_last, rp_keep);
+      model.rate_cycle(ready_now, rp_valid, rp_slot, rp_last, rp_keep);
       if (rp_valid && ready_now)
         model.replay_beat(rp_slot, rp_last, rp_keep, rp_first, rp_id);
 

@@ -11,6 +11,27 @@ package psrt_stim_pkg;
   localparam int SKIP_EMPTY [SKIP_CASES] = '{8, 35, 36, 255};
   localparam int FOLLOW_CASES = 16;
 
+  // test=retire_flow: tag map (tags from 0, all announced at the start),
+  // sub-phases of RETIRE traffic and probe records
+  localparam int FLOW_RISE = 260;          // epoch cycle in which rp_ready rises
+  localparam int FLOW_LONG = 80;           // tags 80..107: long bins of both slots
+  localparam int FLOW_LONG_TAGS = 28;
+  localparam int FLOW_LONG_RECORDS = 24;
+  localparam int FLOW_PROBE_TAG [2] = '{142, 172};   // probe tags of core 6, two batches just before each
+  localparam int FLOW_STREAM = 173;        // tags 173..200: streaming bins
+  localparam int FLOW_STREAM_RECORDS = 24;
+  localparam int FLOW_TAGS = 201;
+  localparam int FLOW_PROBE_CORE = 6;
+  localparam int FLOW_PHASES = 8;          // four every cycle, four every second cycle
+  localparam int FLOW_PHASE_PACKETS = 24;
+  localparam int FLOW_ROUND_LEAD = 40;     // cycles from the bin ends to the probe round
+  localparam int FLOW_JUMP [2] = '{100, 143};        // oldest tag at the start of each probe round
+  localparam int FLOW_ROUND_CYCLES = 96;   // RETIRE traffic of a probe round
+  localparam int FLOW_PROBES = 3;          // probe bins of a round
+  localparam int FLOW_PROBE_AT [FLOW_PROBES] = '{6, 41, 76};
+  localparam int FLOW_DISCARDS = 8;
+  localparam int FLOW_AHEAD [FLOW_DISCARDS] = '{256, 300, 1023, 257, 511, 768, 512, 1000};
+
   class psrt_stim;
     int unsigned state;
     int          next_id;
@@ -95,6 +116,13 @@ package psrt_stim_pkg;
     int          tail_bin [TAIL_CASES];
     int          follow_bin [FOLLOW_CASES];
     int          skip_bin [SKIP_CASES];
+    int          flow_first [FLOW_PHASES];
+    int          flow_last [FLOW_PHASES];
+    int          round_first [2];
+    int          round_last [2];
+    int          round_bin [2][FLOW_PROBES];
+    int          discard_count;
+    int          rp_rise;
 
     function new(int seed);
       state = 32'h9e37_79b9 ^ (seed * 32'h85eb_ca6b);
@@ -169,6 +197,11 @@ package psrt_stim_pkg;
         follow_bin[b] = -1;
       foreach (skip_bin[b])
         skip_bin[b] = -1;
+      foreach (flow_first[p])
+        flow_first[p] = -1;
+      round_bin = '{'{-1, -1, -1}, '{-1, -1, -1}};
+      discard_count = 0;
+      rp_rise = 0;
     endfunction
 
     // ------------------------------------------------------------------------
@@ -205,6 +238,7 @@ package psrt_stim_pkg;
       case (rp_mode)
         0: return 1;
         1: return chance(p_rp_ready);
+        3: return model.epoch_cycle() >= rp_rise;
         default: begin
           if (rp_run == 0) begin
             rp_state = !rp_state;
@@ -598,6 +632,7 @@ package psrt_stim_pkg;
         "reset":       build_reset(epoch);
         "mixed":       build_mixed();
         "beats":       build_beats();
+        "retire_flow": build_retire_flow();
         default:       $fatal(1, "bench: unknown test %s", test);
       endcase
     endfunction
@@ -1495,6 +1530,209 @@ package psrt_stim_pkg;
       void'(directed_bin(0, 8'hff, base, counts, first, last, 8'h00));
     endfunction
 
+    // ------------------------------------------------------------------------
+    // RETIRE traffic on a busy replay link (sections 4.4 and 5.4)
+    // ------------------------------------------------------------------------
+    // One RETIRE of a kind: 0 moves the oldest tag one tag on, 1 names the
+    // oldest tag and moves nothing, 2 lies 256 to 1023 tags ahead and is
+    // discarded. Moves only pass tags that no bin holds a record of.
+    function int retire_kind(int kind, gate_t gate);
+      case (kind)
+        0: return retire(oldest_abs + 1, gate);
+        1: return retire(oldest_abs, gate);
+        default: begin
+          int ahead = FLOW_AHEAD[discard_count % FLOW_DISCARDS];
+          discard_count++;
+          return push_packet(0, {2'b01, 4'd0, 10'(oldest_abs + ahead)}, gate);
+        end
+      endcase
+    endfunction
+
+    // count RETIREs of one kind, or of the three kinds in turn (kind < 0), the
+    // first at its gate and each next one spacing cycles after the one before,
+    // but for packet shift, which comes one cycle later
+    function void retire_stream(int kind, int count, int spacing, int shift, gate_t gate,
+                                output int first, output int last);
+      int id = -1;
+      first = -1;
+      for (int i = 0; i < count; i++) begin
+        id = retire_kind(kind >= 0 ? kind : i % 3, i == 0 ? gate : after_packet(id, spacing + (i == shift ? 1 : 0)));
+        if (i == 0)
+          first = id;
+      end
+      last = id;
+    endfunction
+
+    // Both slots hold one long bin (tags 80 to 107, 24 records a batch, no
+    // two consecutive batches of one core), loaded while rp_ready is low. From
+    // the cycle in which rp_ready rises the distributor sends RETIREs: 24 that
+    // move the oldest tag over tags 0 to 79, which no bin holds, 24 that name
+    // the oldest tag, 24 discarded ones (256 to 1023 tags ahead) and 24 of the
+    // three kinds in turn, in every cycle, then the same four sub-phases in
+    // every second cycle, with one gap of three cycles halfway through each
+    // sub-phase to change sides. The long bins outlast them, so no bin end
+    // falls among the cycles under the four-ID rule (model.rate_cycle).
+    // Two probe rounds follow, each once both slots have ended their bins
+    // before it. One slot holds three probe bins, each of two batches of
+    // eight records and then batch P of one record of core 6, which owns no
+    // other tag, and the other slot a streaming bin of 672 records. A RETIRE
+    // first takes the oldest tag close to the probe bins (round 1: past the
+    // probe tag of round 0), and once the batches ahead of P have left,
+    // RETIREs of the three kinds in turn run for 96 cycles, in every cycle
+    // (round 0, probe bins in slot 0) or in every second cycle (round 1, slot
+    // 1). Core 6 sends the record of P of each probe bin 6, 41 and 76 cycles
+    // after the first RETIRE of the round, by when the bin before it and the
+    // batches ahead of P have left, so each record is current on arrival and
+    // must leave within LATENCY_BOUND cycles.
+    function void build_retire_flow();
+      int counts [$];
+      int base;
+      int pool [7] = '{0, 1, 2, 3, 4, 5, 7};
+      int previous = -1;
+      gate_t first [8];
+      gate_t last [8];
+      p_single = 0;
+      rp_mode = 3;
+      rp_rise = FLOW_RISE;
+      model.check_rate = 1;
+      model.measure_latency = 1;
+
+      // Owners: core 6 owns only the probe tags, and no two consecutive tags
+      // share a core. Each other core owns four tags of the long bins and
+      // four of the streaming bins, whose first tag is core 7's.
+      base = new_pass(FLOW_TAGS, 0);
+      for (int i = 0; i < FLOW_TAGS; i++) begin
+        int pick;
+        if (i == FLOW_PROBE_TAG[0] || i == FLOW_PROBE_TAG[1]) begin
+          owner_abs[(base + i) % 4096] = FLOW_PROBE_CORE;
+          continue;
+        end
+        pick = range(0, previous < 0 ? 6 : 5);
+        if (previous >= 0 && pick >= previous)
+          pick++;
+        owner_abs[(base + i) % 4096] = pool[pick];
+        previous = pick;
+      end
+      balanced_owners(base + FLOW_LONG, FLOW_LONG_TAGS, pool, -1);
+      balanced_owners(base + FLOW_STREAM, FLOW_LONG_TAGS, pool, 7);
+      for (int i = 1; i < FLOW_LONG_TAGS; i++)
+        if (owner_abs[(base + FLOW_LONG + i) % 4096] == owner_abs[(base + FLOW_LONG + i - 1) % 4096]
+            || owner_abs[(base + FLOW_STREAM + i) % 4096] == owner_abs[(base + FLOW_STREAM + i - 1) % 4096])
+          $fatal(1, "bench: two consecutive tags of one core at offset %0d", i);
+      if (owner_abs[(base + FLOW_STREAM) % 4096] != 7)
+        $fatal(1, "bench: first streaming tag not owned by core 7");
+      announce(base, FLOW_TAGS, open_gate());
+
+      // Long bins, sent ahead of every later list
+      open_gates(first);
+      open_gates(last);
+      fill_counts(counts, FLOW_LONG + FLOW_LONG_TAGS, 0);
+      for (int i = FLOW_LONG; i < FLOW_LONG + FLOW_LONG_TAGS; i++)
+        counts[i] = FLOW_LONG_RECORDS;
+      for (int s = 0; s < 2; s++)
+        void'(directed_bin(s, 8'hff, base, counts, first, last, 8'hff));
+
+      // RETIRE sub-phases from the rise of rp_ready. In every second cycle,
+      // one gap of three cycles halfway through each sub-phase moves the
+      // RETIREs to the other cycle of the alternation of the two slots.
+      for (int p = 0; p < FLOW_PHASES; p++) begin
+        int spacing = p < FLOW_PHASES / 2 ? 1 : 2;
+        retire_stream(p % 4 < 3 ? p % 4 : -1, FLOW_PHASE_PACKETS, spacing, spacing == 2 ? FLOW_PHASE_PACKETS / 2 : -1,
+                      p == 0 ? at_cycle(FLOW_RISE) : after_packet(flow_last[p - 1], spacing),
+                      flow_first[p], flow_last[p]);
+      end
+      if (oldest_abs >= base + FLOW_LONG)
+        $fatal(1, "bench: RETIRE %0d planned over the tags of the long bins", oldest_abs);
+
+      // Probe rounds: round 0 in every cycle, round 1 in every second cycle.
+      // Once both slots have ended the bins before the round, a RETIRE takes
+      // the oldest tag close to the probe bins, so that the batches ahead of
+      // P leave well before the round starts (round 1 passes the probe tag
+      // of round 0, which core 6 owns).
+      for (int r = 0; r < 2; r++) begin
+        int done [2];
+        done[0] = r == 0 ? 1 : 1 + FLOW_PROBES;
+        done[1] = r == 0 ? 1 : 2;
+        void'(retire(base + FLOW_JUMP[r], after_bins(done[0], done[1], 1)));
+        retire_stream(-1, FLOW_ROUND_CYCLES / (r + 1), r + 1, -1, after_bins(done[0], done[1], FLOW_ROUND_LEAD),
+                      round_first[r], round_last[r]);
+        if (oldest_abs >= base + FLOW_PROBE_TAG[r] - 2)
+          $fatal(1, "bench: RETIRE %0d planned over the tags of probe round %0d", oldest_abs, r);
+      end
+
+      // Slot 0: three probe bins (round 0), then a streaming bin that waits on
+      // core 7 until slot 1 has ended its own. Slot 1: a streaming bin
+      // (round 0), then three probe bins (round 1).
+      for (int b = 0; b < FLOW_PROBES; b++)
+        add_probe_bin(0, 0, b, base);
+      for (int s = 1; s >= 0; s--) begin
+        open_gates(first);
+        open_gates(last);
+        if (s == 0)
+          first[7] = after_bins(0, 2, 1);
+        fill_counts(counts, FLOW_STREAM + FLOW_LONG_TAGS, 0);
+        for (int i = FLOW_STREAM; i < FLOW_STREAM + FLOW_LONG_TAGS; i++)
+          counts[i] = FLOW_STREAM_RECORDS;
+        void'(directed_bin(s, 8'hff, base, counts, first, last, 8'h00));
+      end
+      for (int b = 0; b < FLOW_PROBES; b++)
+        add_probe_bin(1, 1, b, base);
+    endfunction
+
+    // Owners of count tags from tag on, in shuffled rounds of the pool: each
+    // core owns the same number, no two consecutive tags share a core, and
+    // the first tag is first_owner's when that is 0 or more
+    function void balanced_owners(int tag, int count, int pool [7], int first_owner);
+      int previous = -1;
+      for (int block = 0; block < count; block += 7) begin
+        int order [7] = pool;
+        for (int i = 6; i > 0; i--) begin
+          int j = range(0, i);
+          int swap = order[i];
+          order[i] = order[j];
+          order[j] = swap;
+        end
+        for (int i = 1; i < 7; i++)
+          if (block == 0 && order[i] == first_owner) begin
+            order[i] = order[0];
+            order[0] = first_owner;
+          end
+        if (order[0] == previous) begin
+          order[0] = order[1];
+          order[1] = previous;
+        end
+        for (int i = 0; i < 7 && block + i < count; i++)
+          owner_abs[(tag + block + i) % 4096] = order[i];
+        previous = order[6];
+      end
+    endfunction
+
+    // Probe bin: two batches of eight records of other cores, sent at once,
+    // then batch P of one record, which core 6 sends with the end of its
+    // list a fixed time after the first RETIRE of the round
+    function void add_probe_bin(int slot, int round, int index, int base);
+      int tag = FLOW_PROBE_TAG[round];
+      int counts [$];
+      psrt_bin bin;
+      beat_t beat;
+      fill_counts(counts, tag + 1, 0);
+      counts[tag - 2] = 8;
+      counts[tag - 1] = 8;
+      counts[tag] = 1;
+      bin = add_bin(slot, 8'hff, base, counts, 8'h00);
+      round_bin[round][index] = bin.seq;
+      for (int k = 0; k < 8; k++)
+        if (k != FLOW_PROBE_CORE)
+          directed_list(k, slot, bin.plan[k], open_gate(), open_gate(), 0);
+      beat.keep = 2'b01;
+      beat.last = 1;
+      beat.urgent = 0;
+      beat.gap = 0;
+      beat.data = {next(), bin.plan[FLOW_PROBE_CORE][0]};
+      beat.gate = after_packet(round_first[round], FLOW_PROBE_AT[index]);
+      model.beats[FLOW_PROBE_CORE][slot].push_back(beat);
+    endfunction
+
     // Tags past 1023, with BATCH and RETIRE packets 256 or more tags ahead.
     function void build_wrap();
       int counts [$];
@@ -1650,6 +1888,7 @@ package psrt_stim_pkg;
           check_skip_cases();
         end
         "retire":      check_token_cases();
+        "retire_flow": check_retire_flow();
         "empty":       check_ended_case();
         "wrap": begin
           check_stray_case();
@@ -1744,6 +1983,140 @@ package psrt_stim_pkg;
         if (bin.end_cycle[k] >= edge_cycle)
           model.fail($sformatf("C4: core %0d ended bin %0d at %0d, not before core 1", k, edge_bin, bin.end_cycle[k]));
       $display("C4: CORE_EN and the final end of slot 0 bin %0d both at cycle %0d", edge_bin, edge_cycle);
+    endfunction
+
+    // RETIRE flow: IDs per cycle in each RETIRE sub-phase, and the latency of
+    // each probe record
+    function void check_retire_flow();
+      string kinds [4] = '{"moving the oldest tag", "naming the oldest tag", "discarded",
+                           "of the three kinds in turn"};
+      string every [2] = '{"every", "every second"};
+      int checked [2] = '{0, 0};
+      int missed [2] = '{0, 0};
+      int empty [2] = '{0, 0};
+      int ids [2] = '{0, 0};
+      int outside = 0;
+      for (int s = 0; s < 2; s++) begin
+        psrt_bin bin;
+        if (!case_left(s, 0, "long bin"))
+          return;
+        bin = model.bin_list[s][0];
+        if (bin.loaded_cycle > model.epoch_start + FLOW_RISE - RATE_LOAD_LAG)
+          model.fail($sformatf("bench: slot %0d long bin loaded at cycle %0d, rp_ready rose at %0d",
+                               s, bin.loaded_cycle, model.epoch_start + FLOW_RISE));
+        if (model.done_time[s][0] <= model.packet_time[flow_last[FLOW_PHASES - 1]] + BIN_END_GAP)
+          model.fail($sformatf("bench: slot %0d long bin ended at cycle %0d, inside the RETIRE sub-phases (last RETIRE at %0d)",
+                               s, model.done_time[s][0], model.packet_time[flow_last[FLOW_PHASES - 1]]));
+      end
+
+      $display("long bins loaded at cycles %0d and %0d, rp_ready rose at %0d, bins ended at %0d and %0d",
+               model.bin_list[0][0].loaded_cycle, model.bin_list[1][0].loaded_cycle, model.epoch_start + FLOW_RISE,
+               model.done_time[0][0], model.done_time[1][0]);
+
+      // Sub-phases
+      foreach (model.rate_cycle_log[i])
+        if (model.rate_miss_log[i])
+          outside++;
+      for (int p = 0; p < FLOW_PHASES; p++) begin
+        int speed = p / 4;
+        int start = model.packet_time[flow_first[p]];
+        int stop = p + 1 < FLOW_PHASES ? model.packet_time[flow_first[p + 1]] - 1
+                                       : model.packet_time[flow_last[p]] + BIN_END_GAP;
+        int phase_checked = 0;
+        int phase_missed = 0;
+        int phase_empty = 0;
+        int phase_ids = 0;
+        foreach (model.rate_cycle_log[i])
+          if (model.rate_cycle_log[i] >= start && model.rate_cycle_log[i] <= stop) begin
+            phase_checked++;
+            phase_ids += model.rate_ids_log[i];
+            if (model.rate_miss_log[i]) begin
+              phase_missed++;
+              outside--;
+            end
+            if (model.rate_ids_log[i] == 0)
+              phase_empty++;
+          end
+        $display("RETIRE %s, %s cycle, cycles %0d to %0d: %0d cycles checked, %0d without four IDs, %0d without a beat, %0.2f IDs per cycle",
+                 kinds[p % 4], every[speed], start, stop, phase_checked, phase_missed, phase_empty,
+                 phase_checked == 0 ? 0.0 : real'(phase_ids) / real'(phase_checked));
+        if (phase_checked < stop - start + 1 - (p == 0 ? RATE_RUN - 1 : 0))
+          model.fail($sformatf("bench: RETIRE %s, %s cycle: only %0d of cycles %0d to %0d under the four-ID rule",
+                               kinds[p % 4], every[speed], phase_checked, start, stop));
+        checked[speed] += phase_checked;
+        missed[speed] += phase_missed;
+        empty[speed] += phase_empty;
+        ids[speed] += phase_ids;
+      end
+      for (int speed = 0; speed < 2; speed++)
+        if (missed[speed] != 0)
+          model.fail($sformatf("RETIRE in %s cycle, both slots loaded: %0d of %0d cycles without four IDs, %0d without a beat, %0.2f IDs per cycle",
+                               every[speed], missed[speed], checked[speed], empty[speed],
+                               real'(ids[speed]) / real'(checked[speed])));
+      if (outside != 0)
+        model.fail($sformatf("four-ID rule: %0d cycles outside the RETIRE sub-phases without four IDs", outside));
+
+      // Probe rounds. A probe behind an earlier probe of its round that left
+      // late is not current on arrival, and is only shown.
+      for (int r = 0; r < 2; r++) begin
+        int slot = r;
+        int other = 1 - r;
+        int stream_seq = other == 1 ? 1 : 1 + FLOW_PROBES;
+        int start;
+        int stop;
+        int worst = -1;
+        int late = 0;
+        int not_current = 0;
+        string text = "";
+        psrt_bin stream;
+        if (!case_left(slot, round_bin[r][FLOW_PROBES - 1], "probe round") || !case_left(other, stream_seq, "streaming bin"))
+          return;
+        stream = model.bin_list[other][stream_seq];
+        start = model.packet_time[round_first[r]];
+        stop = model.packet_time[round_last[r]];
+        for (int b = 0; b < FLOW_PROBES; b++) begin
+          psrt_bin bin = model.bin_list[slot][round_bin[r][b]];
+          int position = bin.expected.size() - 1;
+          int arrival = bin.arrival[FLOW_PROBE_CORE][0];
+          int latency;
+          bit current;
+          if (bin.expected_core[position] != FLOW_PROBE_CORE || position >= bin.leave.size()) begin
+            model.fail($sformatf("bench: probe round %0d: probe record of slot %0d bin %0d not found", r, slot, bin.seq));
+            return;
+          end
+          latency = bin.leave[position] - arrival;
+          // Current on arrival: the conditions known at arrival, every record
+          // ahead of it already out, and rp_ready high until it left
+          current = bin.pre_ok[FLOW_PROBE_CORE][0] && bin.leave[position - 1] < arrival
+                    && bin.low_at_leave[position] < arrival;
+          text = {text, $sformatf(" %0d (bin %0d, arrived at %0d = first RETIRE + %0d, ahead out at %0d, left at %0d",
+                                  latency, bin.seq, arrival, arrival - start, bin.leave[position - 1], bin.leave[position])};
+          if (!current)
+            text = {text, ", not current on arrival"};
+          text = {text, ")"};
+          if (current) begin
+            if (latency > worst)
+              worst = latency;
+          end else if (late == 0) begin
+            not_current++;
+          end
+          if (latency > LATENCY_BOUND)
+            late++;
+          if (arrival + LATENCY_BOUND > stop)
+            model.fail($sformatf("bench: probe round %0d: RETIREs end at cycle %0d, before the probe of bin %0d (arrived at %0d) is due",
+                                 r, stop, bin.seq, arrival));
+          if (stream.leave.size() == 0 || stream.leave[0] > arrival || model.done_time[other][stream_seq] <= bin.leave[position])
+            model.fail($sformatf("bench: probe round %0d: slot %0d was not streaming while the probe of bin %0d was in the block",
+                                 r, other, bin.seq));
+        end
+        $display("probe round %0d, slot %0d, RETIRE of the three kinds in %s cycle from %0d to %0d, slot %0d streaming: probe latencies%s",
+                 r, slot, every[r], start, stop, other, text);
+        if (worst > LATENCY_BOUND)
+          model.fail($sformatf("probe round %0d, RETIRE in %s cycle: a record current on arrival left after %0d cycles, over the bound of %0d",
+                               r, every[r], worst, LATENCY_BOUND));
+        else if (not_current != 0)
+          model.fail($sformatf("bench: probe round %0d: %0d probe records not current on arrival", r, not_current));
+      end
     endfunction
 
     // Pause cases: the beat that ends L carries exactly three records of X,

@@ -46,6 +46,7 @@ module psrt_tb;
   logic [17:0] scan_out;
 
   string       test;
+  string       then_test;
   int          seed;
   int          scan_epoch;
   int          failures_at_start;
@@ -317,6 +318,17 @@ module psrt_tb;
       if (model.flow_idle * 20 > model.flow_cycles)
         model.fail($sformatf("link idle in %0d of %0d cycles with a loaded slot", model.flow_idle, model.flow_cycles));
     end
+    if (model.check_rate) begin
+      int ids = 0;
+      foreach (model.rate_ids_log[i])
+        ids += model.rate_ids_log[i];
+      $display("four-ID rule: %0d cycles checked, %0d without four IDs, %0d left out at bin ends",
+               model.rate_cycle_log.size(), model.rate_misses, model.rate_excused);
+      if (model.rate_cycle_log.size() != 0)
+        $display("FIGURE rule_ids_per_cycle %0.2f", real'(ids) / real'(model.rate_cycle_log.size()));
+      if (model.rate_cycle_log.size() < 200)
+        model.fail($sformatf("only %0d cycles under the four-ID rule", model.rate_cycle_log.size()));
+    end
     if (stim.need_grant_low) begin
       int low = 0;
       for (int k = 0; k < 8; k++)
@@ -347,6 +359,8 @@ module psrt_tb;
       seed = 1;
     if (!$value$plusargs("scan_mode=%d", scan_epoch))
       scan_epoch = 0;
+    if (!$value$plusargs("then=%s", then_test))
+      then_test = "";
     $display("psrt_tb: test %s seed %0d", test, seed);
 
     epochs = test == "reset" ? 6 : 1;
@@ -384,6 +398,22 @@ module psrt_tb;
         next_cycle();
 
     report();
+
+    // The bench may hold twelve runs only, so a run can name a second test
+    // (+then=NAME), which starts after a reset
+    if (then_test != "" && done && model.errors == 0) begin
+      $display("reset at cycle %0d, test %s follows", model.cycle, then_test);
+      assert_reset(16, 0);
+      test = then_test;
+      begin_epoch(epochs + 1);
+      release_reset();
+      run_epoch(-1, done);
+      if (done)
+        repeat (60)
+          next_cycle();
+      report();
+    end
+
     if (model.errors == 0 && done)
       $display("BENCH PASS");
     else

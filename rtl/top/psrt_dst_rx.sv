@@ -16,7 +16,6 @@ module psrt_dst_rx (
   output logic [9:0]  batch_tag,
   output logic [2:0]  batch_owner,
 
-  output logic        retire_hold,
   output logic        retire_apply,
   output logic [9:0]  retire_tag,
 
@@ -33,6 +32,7 @@ module psrt_dst_rx (
   logic [15:0] packet;
   logic [9:0]  relative;
   logic        in_window;
+  logic        retire_packet;
 
   // Input registers
   always_ff @(posedge clk) begin
@@ -57,9 +57,9 @@ module psrt_dst_rx (
   assign batch_tag   = packet[9:0];
   assign batch_owner = packet[12:10];
 
-  assign retire_hold  = packet_valid & (packet[15:14] == TYPE_RETIRE);
-  assign retire_apply = retire_hold & in_window;
-  assign retire_tag   = packet[9:0];
+  assign retire_packet = packet_valid & (packet[15:14] == TYPE_RETIRE);
+  assign retire_apply  = retire_packet & in_window;
+  assign retire_tag    = packet[9:0];
 
   assign enable_write[0] = packet_valid & (packet[15:14] == TYPE_ENABLE) & ~packet[8];
   assign enable_write[1] = packet_valid & (packet[15:14] == TYPE_ENABLE) & packet[8];

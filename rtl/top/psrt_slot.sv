@@ -7,7 +7,6 @@ module psrt_slot (
   input  logic        rst_n,
 
   input  logic [9:0]  oldest,
-  input  logic        retire_hold,
   input  logic        retire_apply,
   input  logic [9:0]  retire_tag,
   input  logic        enable_write,
@@ -215,12 +214,62 @@ module psrt_slot (
 
   // The search runs on while the following batch is known, so that the batch
   // after it is ready when the splice takes the following batch as the token.
-  assign skip_run    = ~ahead_valid & ~retire_hold;
+  assign skip_run    = ~ahead_valid;
   assign found       = skip_run & (jump_take | step_take);
   assign found_tag   = jump_take ? jump_tag : step_tag;
   assign found_plus  = jump_take ? jump_plus : step_plus;
   assign found_owner = jump_take ? earliest : step_owner_pick;
   assign cursor_step = skip_run ? step_cursor : cursor;
+
+  // --------------------------------------------------------------------------
+  // Retire compares of the skip result
+  // --------------------------------------------------------------------------
+
+  // A RETIRE in the same cycle moves up whatever the skip picks below its
+  // tag. The compares are formed on every candidate beside the search and
+  // selected with it, to keep them off the end of the skip path.
+  logic [9:0] relative_retire;
+  logic [7:0] first_old;
+  logic [7:0] first_plus_old;
+  logic [4:0] cursor_plus_old;
+  logic       found_old;
+  logic       found_plus_old;
+  logic       cursor_step_old;
+
+  logic [9:0] retire_less;
+  logic       retire_none;
+
+  assign relative_retire = retire_tag - oldest;
+  assign retire_less     = relative_retire - 10'd1;
+  assign retire_none     = relative_retire == 10'd0;
+
+  // Head and next runs are compared before the head-behind select
+  for (genvar core = 0; core < 8; core++) begin : gen_first_old
+    logic [9:0] head_age;
+    logic [9:0] next_age;
+    logic       head_old;
+    logic       next_old;
+    logic       head_plus_old;
+    logic       next_plus_old;
+
+    assign head_age      = head_tag[10*core +: 10] - oldest;
+    assign next_age      = next_tag[10*core +: 10] - oldest;
+    assign head_old      = head_age < relative_retire;
+    assign next_old      = next_age < relative_retire;
+    assign head_plus_old = ~retire_none & ((&head_age) | (head_age < retire_less));
+    assign next_plus_old = ~retire_none & ((&next_age) | (next_age < retire_less));
+
+    assign first_old[core]      = gen_first[core].head_behind ? next_old : head_old;
+    assign first_plus_old[core] = gen_first[core].head_behind ? next_plus_old : head_plus_old;
+  end
+
+  for (genvar step = 0; step < 5; step++) begin : gen_cursor_old
+    assign cursor_plus_old[step] = 10'(cursor_plus[step] - oldest) < relative_retire;
+  end
+
+  assign found_old       = jump_take ? |(earliest & first_old) : |(step_pick & cursor_plus_old[3:0]);
+  assign found_plus_old  = jump_take ? |(earliest & first_plus_old) : |(step_pick & cursor_plus_old[4:1]);
+  assign cursor_step_old = skip_run ? |(step_lead & cursor_plus_old) : cursor_plus_old[0];
 
   // --------------------------------------------------------------------------
   // Bin end retire per core
@@ -264,51 +313,46 @@ module psrt_slot (
   logic [7:0] ahead_owner_d;
   logic [9:0] cursor_d;
   logic       splice_ends;
-  logic [9:0] relative_retire;
-  logic [9:0] relative_token;
-  logic [9:0] relative_follow;
-  logic [9:0] relative_ahead;
-  logic [9:0] relative_cursor;
+  logic       retire_token;
+  logic       retire_follow;
+  logic       retire_ahead;
+  logic       retire_found;
+  logic       hold_follow_valid;
+  logic       hold_ahead_valid;
+  logic [9:0] cursor_step_retired;
+  logic [9:0] found_plus_retired;
+  logic [9:0] oldest_retired;
 
   assign splice_ends = splice_active & splice_end;
 
-  assign relative_retire = retire_tag - oldest;
-  assign relative_token  = token - oldest;
-  assign relative_follow = follow_tag - oldest;
-  assign relative_ahead  = ahead_tag - oldest;
-  assign relative_cursor = cursor - oldest;
+  // A RETIRE acts on the values that the splice and the skip leave, so each
+  // candidate carries its own compare with the new oldest tag
+  assign retire_token  = retire_apply & (10'(token - oldest) < relative_retire);
+  assign retire_follow = retire_apply & (10'(follow_tag - oldest) < relative_retire);
+  assign retire_ahead  = retire_apply & (10'(ahead_tag - oldest) < relative_retire);
+  assign retire_found  = retire_apply & found_old;
+
+  assign hold_follow_valid = retire_follow ? ahead_valid & ~retire_ahead : follow_valid;
+  assign hold_ahead_valid  = ahead_valid & ~retire_follow & ~retire_ahead;
+
+  assign cursor_step_retired = (retire_apply & cursor_step_old) ? retire_tag : cursor_step;
+  assign found_plus_retired  = (retire_apply & found_plus_old) ? retire_tag : found_plus;
+  assign oldest_retired      = (retire_apply & ~retire_none) ? retire_tag : oldest;
 
   always_comb begin
     token_d        = token;
     token_owner_d  = token_owner;
-    token_done_d   = token_done;
+    token_done_d   = token_done | retire_token;
     token_first_d  = token_first;
-    follow_valid_d = follow_valid;
-    follow_tag_d   = follow_tag;
-    follow_owner_d = follow_owner;
-    ahead_valid_d  = ahead_valid;
+    follow_valid_d = hold_follow_valid;
+    follow_tag_d   = retire_follow ? ahead_tag : follow_tag;
+    follow_owner_d = retire_follow ? ahead_owner : follow_owner;
+    ahead_valid_d  = hold_ahead_valid;
     ahead_tag_d    = ahead_tag;
     ahead_owner_d  = ahead_owner;
-    cursor_d       = cursor_step;
+    cursor_d       = cursor_step_retired;
 
-    if (retire_hold) begin
-      // RETIRE moves whatever is older than the new oldest tag up to it
-      if (retire_apply && (relative_token < relative_retire)) begin
-        token_done_d = 1'b1;
-      end
-      if (retire_apply && (relative_ahead < relative_retire)) begin
-        ahead_valid_d = 1'b0;
-      end
-      if (retire_apply && (relative_follow < relative_retire)) begin
-        follow_valid_d = ahead_valid & ~(relative_ahead < relative_retire);
-        follow_tag_d   = ahead_tag;
-        follow_owner_d = ahead_owner;
-        ahead_valid_d  = 1'b0;
-      end
-      if (retire_apply && (relative_cursor < relative_retire)) begin
-        cursor_d = retire_tag;
-      end
-    end else if (splice_active && splice_bin_last) begin
+    if (splice_active && splice_bin_last) begin
       // New bin
       token_d        = oldest;
       token_owner_d  = 8'd0;
@@ -316,27 +360,27 @@ module psrt_slot (
       token_first_d  = 1'b0;
       follow_valid_d = 1'b0;
       ahead_valid_d  = 1'b0;
-      cursor_d       = oldest;
+      cursor_d       = oldest_retired;
     end else if (splice_ends && follow_valid) begin
       // Batch change in the splice, the batch after moves up
       token_d        = follow_tag;
       token_owner_d  = follow_owner;
-      token_done_d   = 1'b0;
+      token_done_d   = retire_follow;
       token_first_d  = splice_follow_first;
-      follow_valid_d = ahead_valid | found;
-      follow_tag_d   = ahead_valid ? ahead_tag : found_tag;
-      follow_owner_d = ahead_valid ? ahead_owner : found_owner;
+      follow_valid_d = ahead_valid ? ~retire_ahead : found & ~retire_found;
+      follow_tag_d   = (ahead_valid || retire_found) ? ahead_tag : found_tag;
+      follow_owner_d = (ahead_valid || retire_found) ? ahead_owner : found_owner;
       ahead_valid_d  = 1'b0;
       if (found) begin
-        cursor_d = found_plus;
+        cursor_d = found_plus_retired;
       end
     end else if ((splice_ends || token_done) && !follow_valid && found) begin
       // Skip result taken straight as the token
       token_d       = found_tag;
       token_owner_d = found_owner;
-      token_done_d  = 1'b0;
+      token_done_d  = retire_found;
       token_first_d = 1'b0;
-      cursor_d      = found_plus;
+      cursor_d      = found_plus_retired;
     end else begin
       if (splice_ends) begin
         token_done_d = 1'b1;
@@ -345,16 +389,20 @@ module psrt_slot (
         token_first_d = 1'b1;
       end
       if (found && !follow_valid) begin
-        follow_valid_d = 1'b1;
-        follow_tag_d   = found_tag;
-        follow_owner_d = found_owner;
-        cursor_d       = found_plus;
+        follow_valid_d = retire_found ? ahead_valid & ~retire_ahead : 1'b1;
+        follow_tag_d   = retire_found ? ahead_tag : found_tag;
+        follow_owner_d = retire_found ? ahead_owner : found_owner;
+        ahead_valid_d  = ahead_valid & ~retire_found & ~retire_ahead;
+        cursor_d       = found_plus_retired;
       end
       if (found && follow_valid) begin
-        ahead_valid_d = 1'b1;
-        ahead_tag_d   = found_tag;
-        ahead_owner_d = found_owner;
-        cursor_d      = found_plus;
+        follow_valid_d = ~(retire_follow & retire_found);
+        follow_tag_d   = retire_follow ? found_tag : follow_tag;
+        follow_owner_d = retire_follow ? found_owner : follow_owner;
+        ahead_valid_d  = ~retire_follow & ~retire_found;
+        ahead_tag_d    = found_tag;
+        ahead_owner_d  = found_owner;
+        cursor_d       = found_plus_retired;
       end
     end
   end

@@ -336,7 +336,6 @@ module psrt_top (
   logic        batch_write;
   logic [9:0]  batch_tag;
   logic [2:0]  batch_owner;
-  logic        retire_hold;
   logic        retire_apply;
   logic [9:0]  retire_tag;
   logic [1:0]  enable_write;
@@ -356,7 +355,6 @@ module psrt_top (
     .batch_write  (batch_write),
     .batch_tag    (batch_tag),
     .batch_owner  (batch_owner),
-    .retire_hold  (retire_hold),
     .retire_apply (retire_apply),
     .retire_tag   (retire_tag),
     .enable_write (enable_write),
@@ -400,8 +398,7 @@ module psrt_top (
   logic [7:0]  bin_end_pop    [2];
   logic [1:0]  can_emit;
 
-  // RETIRE holds both slots for one cycle while it moves their tokens
-  assign splice_run       = ~retire_hold & beat_space;
+  assign splice_run       = beat_space;
   assign splice_active[0] = splice_run & ~splice_slot;
   assign splice_active[1] = splice_run & splice_slot;
 
@@ -426,7 +423,6 @@ module psrt_top (
       .clk                 (clk),
       .rst_n               (top_rst_n),
       .oldest              (oldest),
-      .retire_hold         (retire_hold),
       .retire_apply        (retire_apply),
       .retire_tag          (retire_tag),
       .enable_write        (enable_write[slot]),
