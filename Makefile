@@ -514,7 +514,7 @@ ci-steps:
 	@echo $(CI_STEPS)
 
 ci-function:
-	signoff run signoff/psrt_part.toml --only lock,design,bench,coverage --out $(CI_OUT)/ci_part_function
+	signoff run signoff/psrt_part.toml --only lock,design,bench,coverage,mutants -j 8 --out $(CI_OUT)/ci_part_function
 	signoff run signoff/psrt_top.toml --only lock,design,bench,coverage,mutants -j 8 --out $(CI_OUT)/ci_top_function
 
 ci-place-part: place-part
