@@ -279,8 +279,10 @@ The block implementation specification estimates 22,000 cells per
 partition and 16,000 in the top, 192,000 in all. Synthesis of the frozen
 RTL with ``HEAD_WINDOW`` at 8 words, the smallest value that keeps four
 IDs a cycle (section 6.2), gives 38,074 cells per partition and 26,067 in
-the top, so the planned size is corrected to those counts, 330,659 cells
-in all. Neither function is padded nor cut to reach the estimate. The
+the top. The RETIRE repair of the top (section 4) compares every candidate
+of the skip with the new oldest tag, and brings the top to 29,786 cells,
+so the planned size is corrected to those counts, 334,378 cells in all.
+Neither function is padded nor cut to reach the estimate. The
 partition's cells are distributed over its units as follows (synthesis
 statistics of the hierarchical netlist).
 

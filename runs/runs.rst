@@ -103,7 +103,13 @@ T22     ``psrt_top``  lift      -3.3     -3.3      +6.8     n/a         0      8
 E4      ``psrt_top``  eco rev   -3.3     -3.3      +6.8     n/a         0      81,176 um2   ab6d854
 T23     ``psrt_top``  chain     +13.1    0         +6.6     n/a         0      81,151 um2   ab6d854+
 E5      ``psrt_top``  eco rev   -2.3     -7.6      +6.8     n/a         0      81,177 um2   e361977
+T24a    ``psrt_top``  place     +0.7     0         not read not run     n/a    80,953 um2   fcd0b1a
+T24b    ``psrt_top``  place     +1.6     0         not read not run     n/a    81,687 um2   f6bfaf9
 ======= ============= ========= ======== ========= ======== =========== ====== ============ ===========
+
+T24a and T24b placed the top of the RTL before and after the RETIRE repair
+against the placed partition's views, the views that CI uses (record
+``top_retire_t24.rst``).
 
 P11, P12 and P12E are described in record ``part_route_p11.rst``. P12E is
 P12's routed database taken through the ECO of 25ee638, which applies the

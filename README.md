@@ -23,10 +23,22 @@ and the routed top of run T23 in `runs/psrt_top_routed.png`.*
 ## Status
 
 This is main after release 1.0 (section Release 1.0 names the release
-commit). **Neither revision is signed off.** The base top's figures
-below come from run T23 (the scripts of ab6d854 with the chain stage that
-e361977 adds), the ECO revision's from run E5, which e361977's `make`
-built on T23, and other figures from the commits that each item names.
+commit). **Neither revision is signed off.** The top's RTL changed at
+f6bfaf9, after the layouts below were built: a RETIRE packet no longer
+holds the splice and the skip for a cycle, so RETIRE traffic costs no
+replay cycle (`runs/top_retire_t24.rst`). The function checks of both
+levels pass on the new RTL (f6bfaf9), the top's mutants now at 26 of 30.
+The base top's layout figures below come from run T23 (the scripts of
+ab6d854 with the chain stage that e361977 adds), the ECO revision's from
+run E5, which e361977's `make` built on T23, both of the RTL before
+f6bfaf9, and other figures from the commits that each item names.
+
+- **The layouts are of the earlier RTL.** Neither top was built from
+  the repaired RTL. Against the placed partition's views its placement
+  repairs to +1.6 ps, where the earlier RTL gives +0.7 ps (runs T24b
+  and T24a), with 29,786 cells at synthesis against 26,075. A new base
+  top from synthesis, its sign-off at every level and mode, and the ECO
+  revision made again on it are open (pending row `retire_layout`).
 
 - The partition `psrt_part` is signed off: run P16 ends with SIGNOFF PASS
   (29 checks, `runs/signoff_p16.txt`). Both revisions use it unchanged.
@@ -83,9 +95,9 @@ estimate. Runs are listed in `runs/runs.rst`.
 |---|---|---|---|---|---|
 | Replay throughput | at least 3.95 IDs a cycle | 3.99 | `signoff` bench, T15 with P16, 7908951 | 3.99 (RTL unchanged) | met |
 | Latency, current record | at most 9 cycles | 8 in the sign-off bench; 10 behind 36 empty batches and 64 behind 255 (`make check-skip-latency`) | `signoff` bench and `test=skip_latency`, 7908951 | unchanged RTL | open |
-| Testbench runs | every run passes | 12 of 12 at the top, 3 of 3 in the partition bench, 12 of 12 with the window checks; every run now checks that no beat inside a batch leaves a lane empty while the batch's next record has waited 9 cycles | `signoff` bench, T23, fe3c041; `make check-windows`, 7908951 | 16 of 16 bench items (E5) | met |
+| Testbench runs | every run passes | 12 of 12 at the top, 3 of 3 in the partition bench; the run of `test=retire` goes on with `test=retire_flow`, which checks four IDs a cycle and the latency under RETIRE traffic (4.00 IDs a cycle, 6 cycles; the RTL before f6bfaf9 fails it with 0.00 IDs a cycle and 95 cycles); every run checks that no beat inside a batch leaves a lane empty while the batch's next record has waited 9 cycles | `signoff` bench, f6bfaf9 (`make ci-function`); T23 and `make check-windows` (7908951) were of the earlier RTL and testbench | 16 of 16 bench items (E5, earlier RTL) | met |
 | RTL coverage | 90% lines and branches | top 100% and 100%, partition 100% and 100% | `signoff` coverage, 7908951, ab4626b | n/a | met |
-| Mutants caught | 26 of 30, 14 of 20 control | partition 26 of 30 with its own bench (24 of 30 at release); top 25 of 30, 19 of 20 control | `signoff` mutants, P16; T23 with the testbench of fe3c041 | same RTL and testbench as the base | partition met, top open |
+| Mutants caught | 26 of 30, 14 of 20 control | partition 26 of 30 with its own bench (24 of 30 at release), 19 of 20 control; top 26 of 30 (one proved equivalent), 19 of 20 control | `signoff` mutants, f6bfaf9 (`make ci-function`) | same RTL and testbench as the base | met (partition at release open) |
 | Equivalence, RTL match | proved, matched | both levels pass | `signoff` equiv and rtl, P16, T23 | pass (`signoff` equiv, rtl, E5) | met |
 | Partition timing | no negative slack | setup SS +6.7 ps, TT +78.7, FF +118.5; hold SS +51.9, TT +33.6, FF +20.4 ps; shift setup +5.27 ns | `signoff` slack, P16, ab4626b | same partition | met |
 | Partition slew | at most 320 ps | worst 285.6 ps (P15: 334.2 ps on 5 pins) | `signoff` electrical, P16, ab4626b | same partition | met |
@@ -108,7 +120,8 @@ estimate. Runs are listed in `runs/runs.rst`.
 ## What is closed and what is open
 
 Closed: the interface definition, the plan and its two review tables, the
-full-size RTL of both levels (frozen at 4d39593), the self-checking
+full-size RTL of both levels (frozen at 4d39593, the top changed at
+f6bfaf9 by the RETIRE repair), the self-checking
 testbench and its reference model, the two Murphi models, the constraints
 of both levels in both modes, the flow scripts of both levels from
 synthesis to GDS and hand-off views, the partition's sign-off (P16), the
@@ -123,13 +136,13 @@ and own ECO checks (E5), and the hand-off folders of both revisions
 
 Open, each with its figure in `signoff/pending`:
 
-- **Top mutants, 25 of 30** (bar 26). Every run now checks that no beat
-  before a bin's last ends with a lane empty inside a batch whose next
-  record has waited 9 cycles with `rp_ready` high (design review R1), and
-  `test=consecutive` has follow cases on every core and slot; together
-  they catch survivor 18 (fe3c041). Survivor 21 changes `win_head_len`
-  only while `win_count` is 0, which no top use can see. The reasons for
-  0, 9, 22, 26 and control 99 are in the pending row.
+- **Layout of the repaired RTL** (pending row `retire_layout`). The base
+  top must be built again from synthesis with `make`, against the
+  partition's views, and signed off at every level and mode, and the ECO
+  revision made again on it. The partition's RTL is unchanged. The
+  top's mutant score on the repaired RTL is 26 of 30; its survivors 0,
+  9, 21 and 22 and control 99 are those of the earlier draw, whose
+  reasons `runs/signoff_e5.txt` gives.
 - **Partition mutants at a release, 24 of 30.** A release run counts only
   the design's own bench, the top testbench, in which six survive: 22
   and 25 need pops that the top never sends, and the partition's own
@@ -238,7 +251,7 @@ Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout, and Rumur
 
 | Command | Result |
 |---|---|
-| `.ci/run` | The test command: sign-off of function, partition flow to global placement, floorplan check, early sign-off of both levels |
+| `.ci/run` | The test command: sign-off of function with mutants at both levels, partition flow to global placement, floorplan check, early sign-off of both levels |
 | `make signoff` | Both levels of both revisions from synthesis to GDS, the `signoff` command on each, and the project's own checks |
 | `make handoff` | GDS, LEF, Liberty by corner, netlist, SPEF by corner and SDC by mode of both levels, one folder per revision |
 | `make model` | Both Murphi models (about 3.5 minutes) |
