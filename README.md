@@ -23,12 +23,11 @@ and the routed top of run T23 in `runs/psrt_top_routed.png`.*
 ## Status
 
 This is main after release 1.0 (section Release 1.0 names the release
-commit). **Neither revision is signed off.** The top's RTL changed at
-f6bfaf9, after the layouts below were built: a RETIRE packet no longer
-holds the splice and the skip for a cycle, so RETIRE traffic costs no
-replay cycle (`runs/top_retire_t24.rst`). The function checks of both
-levels pass on the new RTL (f6bfaf9), the top's mutants now at 26 of 30.
-The base top's layout figures below come from run T23 (the scripts of
+commit). **Neither revision is signed off.** In the top's RTL of
+f6bfaf9 a RETIRE acts in the same cycle as the splice and the skip, so
+RETIRE traffic costs no replay cycle (`runs/top_retire_t24.rst`). The
+function checks of both levels pass on it, with the top's mutants at 26
+of 30. The base top's layout figures below come from run T23 (the scripts of
 ab6d854 with the chain stage that e361977 adds), the ECO revision's from
 run E5, which e361977's `make` built on T23, both of the RTL before
 f6bfaf9, and other figures from the commits that each item names.
@@ -39,7 +38,6 @@ f6bfaf9, and other figures from the commits that each item names.
   and T24a), with 29,786 cells at synthesis against 26,075. A new base
   top from synthesis, its sign-off at every level and mode, and the ECO
   revision made again on it are open (pending row `retire_layout`).
-
 - The partition `psrt_part` is signed off: run P16 ends with SIGNOFF PASS
   (29 checks, `runs/signoff_p16.txt`). Both revisions use it unchanged.
 - The base top is run T23: T22's layer stage database through the new
