@@ -1,6 +1,7 @@
 name,figure,value
 psrt_part,bench_ids_per_cycle,3.99
 psrt_part,bench_latency_cycles,8
+psrt_part,bench_rule_ids_per_cycle,4
 psrt_part,bench_turn_ids_per_cycle,3.2
 psrt_part,cell_area_um2,5155.47
 psrt_part,core_area_um2,9381.59

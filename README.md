@@ -40,6 +40,9 @@ f6bfaf9, and other figures from the commits that each item names.
   revision made again on it are open (pending row `retire_layout`).
 - The partition `psrt_part` is signed off: run P16 ends with SIGNOFF PASS
   (29 checks, `runs/signoff_p16.txt`). Both revisions use it unchanged.
+  Run P17, `make handoff-part` from an empty build folder on a new
+  machine, repeats its figures and ends with SIGNOFF PASS (28 checks,
+  with the bench of f6bfaf9, `runs/signoff_p17.txt`).
 - The base top is run T23: T22's layer stage database through the new
   chain stage (`flow/psrt_top/chain.tcl`), which rebuilds the window
   loop's buffer chains for the upper layers that the layer stage gave
