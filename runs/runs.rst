@@ -106,6 +106,9 @@ E5      ``psrt_top``  eco rev   -2.3     -7.6      +6.8     n/a         0      8
 T24a    ``psrt_top``  place     +0.7     0         not read not run     n/a    80,953 um2   fcd0b1a
 T24b    ``psrt_top``  place     +1.6     0         not read not run     n/a    81,687 um2   f6bfaf9
 P17     ``psrt_part`` final     +6.7     0         +20.4    0           0      6,315 um2    253d739
+T25     ``psrt_top``  place     +2.7     0         not read not run     n/a    81,645 um2   af747b4
+T25     ``psrt_top``  cts       -26.6    n/a       +10.0    not run     n/a    n/a          af747b4
+T25     ``psrt_top``  groute    -33.6    -677.6    +10.0    0           n/a    81,738 um2   af747b4
 ======= ============= ========= ======== ========= ======== =========== ====== ============ ===========
 
 P17 is ``make handoff-part`` from an empty build folder on a new machine, with
@@ -113,6 +116,11 @@ the partition scripts and RTL of P16 (253d739, the same as f6bfaf9 for the
 partition). Its detailed route ended with the same two router markers,
 and its sign-off (excerpt ``signoff_p17.txt``) repeats P16's figures:
 setup +6.7 ps, hold +20.4 ps, 43.064 mW, 38,074 cells at synthesis.
+
+T25 is the top of the repaired RTL built by ``make groute-top`` from an
+empty build folder against P17's views; its detailed route did not end in
+the session (record ``top_route_t25.rst``, which also gives a trial on the
+slot paths that stands on branch ``retire-timing``).
 
 T24a and T24b placed the top of the RTL before and after the RETIRE repair
 against the placed partition's views, the views that CI uses (record

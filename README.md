@@ -32,12 +32,17 @@ ab6d854 with the chain stage that e361977 adds), the ECO revision's from
 run E5, which e361977's `make` built on T23, both of the RTL before
 f6bfaf9, and other figures from the commits that each item names.
 
-- **The layouts are of the earlier RTL.** Neither top was built from
-  the repaired RTL. Against the placed partition's views its placement
-  repairs to +1.6 ps, where the earlier RTL gives +0.7 ps (runs T24b
-  and T24a), with 29,786 cells at synthesis against 26,075. A new base
-  top from synthesis, its sign-off at every level and mode, and the ECO
-  revision made again on it are open (pending row `retire_layout`).
+- **The layouts are of the earlier RTL.** No top of the repaired RTL
+  has been routed. Run T25, `make groute-top` from an empty build folder
+  against the rebuilt partition P17, places to +2.7 ps and reads
+  -33.6 ps at global route with no overflow (`runs/top_route_t25.rst`),
+  on slot paths into the following batch's owner, tag and the cursor,
+  which the RETIRE repair lengthened by one select; the window loop is not
+  among them. Its detailed route did not end in this session. A trial
+  that moved that select ahead of the search was worse (-50.9 ps at the
+  clock tree, branch `retire-timing`). The base top's later stages and
+  sign-off at every level and mode, and the ECO revision made again on
+  it, are open (pending row `retire_layout`).
 - The partition `psrt_part` is signed off: run P16 ends with SIGNOFF PASS
   (29 checks, `runs/signoff_p16.txt`). Both revisions use it unchanged.
   Run P17, `make handoff-part` from an empty build folder on a new
@@ -96,7 +101,7 @@ estimate. Runs are listed in `runs/runs.rst`.
 |---|---|---|---|---|---|
 | Replay throughput | at least 3.95 IDs a cycle | 3.99 | `signoff` bench, T15 with P16, 7908951 | 3.99 (RTL unchanged) | met |
 | Latency, current record | at most 9 cycles | 8 in the sign-off bench; 10 behind 36 empty batches and 64 behind 255 (`make check-skip-latency`) | `signoff` bench and `test=skip_latency`, 7908951 | unchanged RTL | open |
-| Testbench runs | every run passes | 12 of 12 at the top, 3 of 3 in the partition bench; the run of `test=retire` goes on with `test=retire_flow`, which checks four IDs a cycle and the latency under RETIRE traffic (4.00 IDs a cycle, 6 cycles; the RTL before f6bfaf9 fails it with 0.00 IDs a cycle and 95 cycles); every run checks that no beat inside a batch leaves a lane empty while the batch's next record has waited 9 cycles | `signoff` bench, f6bfaf9 (`make ci-function`); T23 and `make check-windows` (7908951) were of the earlier RTL and testbench | 16 of 16 bench items (E5, earlier RTL) | met |
+| Testbench runs | every run passes | 12 of 12 at the top, 3 of 3 in the partition bench; the run of `test=retire` goes on with `test=retire_flow`, which checks four IDs a cycle and the latency under RETIRE traffic (4.00 IDs a cycle, 6 cycles; the RTL before f6bfaf9 fails it with 0.00 IDs a cycle and 95 cycles); every run checks that no beat inside a batch leaves a lane empty while the batch's next record has waited 9 cycles | `signoff` bench, f6bfaf9 (`make ci-function`); `make check-windows`, 12 of 12 with the window checks bound, e81d56c | 16 of 16 bench items (E5, earlier RTL) | met |
 | RTL coverage | 90% lines and branches | top 100% and 100%, partition 100% and 100% | `signoff` coverage, 7908951, ab4626b | n/a | met |
 | Mutants caught | 26 of 30, 14 of 20 control | partition 26 of 30 with its own bench (24 of 30 at release), 19 of 20 control; top 26 of 30 (one proved equivalent), 19 of 20 control | `signoff` mutants, f6bfaf9 (`make ci-function`) | same RTL and testbench as the base | met (partition at release open) |
 | Equivalence, RTL match | proved, matched | both levels pass | `signoff` equiv and rtl, P16, T23 | pass (`signoff` equiv, rtl, E5) | met |
@@ -137,10 +142,11 @@ and own ECO checks (E5), and the hand-off folders of both revisions
 
 Open, each with its figure in `signoff/pending`:
 
-- **Layout of the repaired RTL** (pending row `retire_layout`). The base
-  top must be built again from synthesis with `make`, against the
-  partition's views, and signed off at every level and mode, and the ECO
-  revision made again on it. The partition's RTL is unchanged. The
+- **Layout of the repaired RTL** (pending row `retire_layout`). T25
+  reached global route at -33.6 ps on the slot paths. The base top must
+  be finished with `make`, against the partition's views, and signed off
+  at every level and mode, and the ECO revision made again on it. The
+  partition's RTL is unchanged. The
   top's mutant score on the repaired RTL is 26 of 30; its survivors 0,
   9, 21 and 22 and control 99 are those of the earlier draw, whose
   reasons `runs/signoff_e5.txt` gives.
