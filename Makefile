@@ -438,9 +438,14 @@ OWN_TOP_SDC_DIR  ?= $(TOP_BUILD)/reports
 FLAT_OUT  := build/checks/flat
 FLAT_RUNS := func-SS shift-SS func-FF shift-FF
 
-.PHONY: check-own check-scan check-flat check-slvt check-ir check-windows check-skip-latency $(addprefix check-flat-,$(FLAT_RUNS))
+.PHONY: check-own check-formal check-scan check-flat check-slvt check-ir check-windows check-skip-latency $(addprefix check-flat-,$(FLAT_RUNS))
 
-check-own: check-scan check-flat check-slvt check-ir xcheck check-windows check-skip-latency
+check-own: check-formal check-scan check-flat check-slvt check-ir xcheck check-windows check-skip-latency
+
+# The slot's RETIRE timing form against that of f6bfaf9, and the top's
+# independence of select_b while the splice slot has no following batch
+check-formal:
+	tests/formal/run.sh -o build/checks/formal
 
 # Every top testbench run with the window checks bound to the eight partitions
 check-windows:
@@ -499,7 +504,7 @@ CI_OUT := build/signoff
 
 # The function checks run beside the flow steps, so .ci/run starts them first
 CI_PARALLEL := ci-function
-CI_STEPS    := xcheck ci-place-part ci-check-part ci-early-part ci-synth-top ci-early-top
+CI_STEPS    := xcheck check-formal ci-place-part ci-check-part ci-early-part ci-synth-top ci-early-top
 
 .PHONY: xcheck ci-steps ci-parallel ci-function ci-place-part ci-check-part ci-early-part ci-synth-top ci-early-top
 

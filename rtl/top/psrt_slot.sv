@@ -148,7 +148,6 @@ module psrt_slot (
   logic [7:0] earliest;
   logic       jump_take;
   logic [9:0] jump_tag;
-  logic [9:0] jump_plus;
 
   for (genvar core = 0; core < 8; core++) begin : gen_earliest
     logic [7:0] beats;
@@ -169,11 +168,9 @@ module psrt_slot (
   assign jump_take = (&(first_none | first_known)) & (|first_known);
 
   always_comb begin
-    jump_tag  = 10'd0;
-    jump_plus = 10'd0;
+    jump_tag = 10'd0;
     for (int core = 0; core < 8; core++) begin
-      jump_tag  = jump_tag | ({10{earliest[core]}} & first_tag[core]);
-      jump_plus = jump_plus | ({10{earliest[core]}} & first_plus[core]);
+      jump_tag = jump_tag | ({10{earliest[core]}} & first_tag[core]);
     end
   end
 
@@ -208,7 +205,6 @@ module psrt_slot (
   logic       skip_run;
   logic       found;
   logic [9:0] found_tag;
-  logic [9:0] found_plus;
   logic [7:0] found_owner;
   logic [9:0] cursor_step;
 
@@ -217,7 +213,6 @@ module psrt_slot (
   assign skip_run    = ~ahead_valid;
   assign found       = skip_run & (jump_take | step_take);
   assign found_tag   = jump_take ? jump_tag : step_tag;
-  assign found_plus  = jump_take ? jump_plus : step_plus;
   assign found_owner = jump_take ? earliest : step_owner_pick;
   assign cursor_step = skip_run ? step_cursor : cursor;
 
@@ -233,7 +228,7 @@ module psrt_slot (
   logic [7:0] first_plus_old;
   logic [4:0] cursor_plus_old;
   logic       found_old;
-  logic       found_plus_old;
+  logic       step_plus_old;
   logic       cursor_step_old;
 
   logic [9:0] retire_less;
@@ -268,8 +263,20 @@ module psrt_slot (
   end
 
   assign found_old       = jump_take ? |(earliest & first_old) : |(step_pick & cursor_plus_old[3:0]);
-  assign found_plus_old  = jump_take ? |(earliest & first_plus_old) : |(step_pick & cursor_plus_old[4:1]);
+  assign step_plus_old   = |(step_pick & cursor_plus_old[4:1]);
   assign cursor_step_old = skip_run ? |(step_lead & cursor_plus_old) : cursor_plus_old[0];
+
+  // The jump's cursor is moved up on each core before the earliest one is
+  // selected, because that select ends the longest path of the slot
+  logic [9:0] jump_plus_retired;
+
+  always_comb begin
+    jump_plus_retired = 10'd0;
+    for (int core = 0; core < 8; core++) begin
+      jump_plus_retired = jump_plus_retired
+                        | ({10{earliest[core]}} & ((retire_apply & first_plus_old[core]) ? retire_tag : first_plus[core]));
+    end
+  end
 
   // --------------------------------------------------------------------------
   // Bin end retire per core
@@ -336,7 +343,9 @@ module psrt_slot (
   assign hold_ahead_valid  = ahead_valid & ~retire_follow & ~retire_ahead;
 
   assign cursor_step_retired = (retire_apply & cursor_step_old) ? retire_tag : cursor_step;
-  assign found_plus_retired  = (retire_apply & found_plus_old) ? retire_tag : found_plus;
+  assign found_plus_retired  = jump_take ? jump_plus_retired
+                             : (retire_apply & step_plus_old) ? retire_tag
+                             : step_plus;
   assign oldest_retired      = (retire_apply & ~retire_none) ? retire_tag : oldest;
 
   always_comb begin
@@ -368,8 +377,10 @@ module psrt_slot (
       token_done_d   = retire_follow;
       token_first_d  = splice_follow_first;
       follow_valid_d = ahead_valid ? ~retire_ahead : found & ~retire_found;
-      follow_tag_d   = (ahead_valid || retire_found) ? ahead_tag : found_tag;
-      follow_owner_d = (ahead_valid || retire_found) ? ahead_owner : found_owner;
+      // A following batch that the RETIRE drops keeps the search's tag and
+      // owner, since nothing reads them while it is not valid
+      follow_tag_d   = ahead_valid ? ahead_tag : found_tag;
+      follow_owner_d = ahead_valid ? ahead_owner : found_owner;
       ahead_valid_d  = 1'b0;
       if (found) begin
         cursor_d = found_plus_retired;
@@ -390,8 +401,8 @@ module psrt_slot (
       end
       if (found && !follow_valid) begin
         follow_valid_d = retire_found ? ahead_valid & ~retire_ahead : 1'b1;
-        follow_tag_d   = retire_found ? ahead_tag : found_tag;
-        follow_owner_d = retire_found ? ahead_owner : found_owner;
+        follow_tag_d   = found_tag;
+        follow_owner_d = found_owner;
         ahead_valid_d  = ahead_valid & ~retire_found & ~retire_ahead;
         cursor_d       = found_plus_retired;
       end
