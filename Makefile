@@ -302,6 +302,9 @@ $(TOP_BUILD)/7_cts.odb: $(TOP_BUILD)/6_place.odb $(TOP_SCRIPTS)/cts.tcl $(TOP_RO
 $(TOP_BUILD)/8_groute.odb: $(TOP_BUILD)/7_cts.odb $(TOP_SCRIPTS)/groute.tcl $(TOP_ROUTE_LOAD) $(TOP_PART_LEF)
 	$(call TOP_ROUTE_STAGE,groute)
 
+# The first detailed route took over three hours on 4 threads (run T25)
+TOP_DROUTE_THREADS := 8
+$(TOP_BUILD)/9_droute.odb: private TOP_THREADS = $(TOP_DROUTE_THREADS)
 $(TOP_BUILD)/9_droute.odb: $(TOP_BUILD)/8_groute.odb $(TOP_SCRIPTS)/droute.tcl $(TOP_ROUTE_LOAD)
 	$(call TOP_ROUTE_STAGE,droute)
 

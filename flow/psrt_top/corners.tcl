@@ -248,6 +248,43 @@ proc partition_arrivals {estimate} {
   return $arrivals
 }
 
+# The tree builder sets the register tree's delay chain from an estimate,
+# and the top's registers came out 40 ps earlier against the partitions on
+# one netlist than on another (runs T25 and T26), which the partition-to-
+# slot paths lose. Delay buffers ahead of the register tree bring the mean
+# register arrival to within half a buffer of the mean partition flop,
+# read at SS. Returns the number of buffers added.
+proc balance_register_tree {prefix} {
+  set roots [get_cells -quiet clkbuf_regs_0_*]
+  if {[llength $roots] != 1} {
+    error "balance: [llength $roots] register tree roots (clkbuf_regs_0_*)"
+  }
+  set root_input [get_pins -of_objects $roots -filter "direction == input"]
+  estimate_parasitics -placement
+  find_timing_paths -path_delay max
+  set partition {}
+  set register  {}
+  foreach pin [all_registers -clock_pins] {
+    set arrival [dict get [clock_arrival $pin max] SS]
+    if {[get_property [get_cells -of_objects $pin] ref_name] eq "psrt_part"} {
+      lappend partition [expr {$arrival + [view_latency SS]}]
+    } else {
+      lappend register $arrival
+    }
+  }
+  set partition_mean [expr {[tcl::mathfunc::double [::tcl::mathop::+ {*}$partition]] / [llength $partition]}]
+  set register_mean  [expr {[tcl::mathfunc::double [::tcl::mathop::+ {*}$register]] / [llength $register]}]
+  set step    17.7
+  set buffers [expr {max(0, int(round(($partition_mean - $register_mean) / $step)))}]
+  puts [format "balance: mean partition flop %.1f ps, mean register %.1f ps, %d delay buffers" \
+    $partition_mean $register_mean $buffers]
+  for {set index 0} {$index < $buffers} {incr index} {
+    insert_buffer -buffer_cell BUFx16f_ASAP7_75t_L -load_pins $root_input \
+      -buffer_name ${prefix}_$index -net_name ${prefix}_net_$index
+  }
+  return $buffers
+}
+
 proc balance_partition_clocks {prefix estimate} {
   set block    [ord::get_db_block]
   set micron   [$block getDbUnitsPerMicron]

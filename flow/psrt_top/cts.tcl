@@ -40,6 +40,10 @@ set_propagated_clock [all_clocks]
 set balance [balance_partition_clocks clk_balance -placement]
 puts "cts: $balance balance buffers at the partition pins"
 
+# Register tree against the partitions
+set delay [balance_register_tree clk_regs_delay]
+puts "cts: $delay delay buffers ahead of the register tree"
+
 estimate_parasitics -placement
 detailed_placement
 estimate_parasitics -placement
