@@ -161,7 +161,11 @@ oldest tag up to that tag, in an open bin and in a bin that has just
 started. It acts in the same cycle as the splice and the skip, on the
 values that they leave, so RETIRE traffic costs no replay cycle. The skip
 compares each of its candidates with the new oldest tag beside the search,
-which keeps the compare off the end of the skip path. A BATCH whose relative tag is 256 or more is accepted and
+which keeps the compare off the end of the skip path. The jump's next cursor is
+moved up to the new oldest tag on each core before the earliest core is
+selected. A following batch that the RETIRE drops keeps the tag and owner
+that the search found, because only its valid bit is read while it is not
+valid. A BATCH whose relative tag is 256 or more is accepted and
 discarded, because the RETIRE that would make room travels behind it on
 the same link. CORE_EN names a slot and a bin number, and the slot latches
 the mask when that bin starts (interface definition, sections 4.3 to 4.5).
@@ -280,8 +284,8 @@ partition and 16,000 in the top, 192,000 in all. Synthesis of the frozen
 RTL with ``HEAD_WINDOW`` at 8 words, the smallest value that keeps four
 IDs a cycle (section 6.2), gives 38,074 cells per partition and 26,067 in
 the top. The RETIRE repair of the top (section 4) compares every candidate
-of the skip with the new oldest tag, and brings the top to 29,786 cells,
-so the planned size is corrected to those counts, 334,378 cells in all.
+of the skip with the new oldest tag, and brings the top to 30,604 cells,
+so the planned size is corrected to those counts, 335,196 cells in all.
 Neither function is padded nor cut to reach the estimate. The
 partition's cells are distributed over its units as follows (synthesis
 statistics of the hierarchical netlist).
@@ -506,6 +510,15 @@ both are 1. At the partition level both clocks are defined on the port
 do so through a data enable, because the specification sets no power
 target and a gated branch would have to be balanced against the free tree
 at every level.
+
+At the top the tree builder balances its registers against the
+partitions' own clock latency from an estimate, which left the mean
+register arrival 24 ps before the mean partition flop in run T26.
+After the tree, delay buffers ahead of the register tree bring the mean
+register arrival at SS to within half a buffer (about 9 ps) of the mean
+partition flop. The paths from the slot arbiter's select registers into
+the partitions' pop counts had 92 ps of setup slack in run T26, so they
+can take the delay.
 
 9. Reset
 ========

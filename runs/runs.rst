@@ -109,6 +109,11 @@ P17     ``psrt_part`` final     +6.7     0         +20.4    0           0      6
 T25     ``psrt_top``  place     +2.7     0         not read not run     n/a    81,645 um2   af747b4
 T25     ``psrt_top``  cts       -26.6    n/a       +10.0    not run     n/a    n/a          af747b4
 T25     ``psrt_top``  groute    -33.6    -677.6    +10.0    0           n/a    81,738 um2   af747b4
+T26     ``psrt_top``  place     +0.5     0         not read not run     n/a    81,621 um2   eb0b3f5
+T26     ``psrt_top``  cts       -58.5    n/a       +10.0    not run     n/a    n/a          eb0b3f5
+T26     ``psrt_top``  groute    -42.0    -2,590.6  +10.0    0           n/a    81,723 um2   eb0b3f5
+T27     ``psrt_top``  cts       -45.7    n/a       +10.0    not run     n/a    n/a          35a60e2
+T27     ``psrt_top``  groute    -24.5    -323.7    +10.1    0           n/a    81,722 um2   35a60e2
 ======= ============= ========= ======== ========= ======== =========== ====== ============ ===========
 
 P17 is ``make handoff-part`` from an empty build folder on a new machine, with
@@ -118,9 +123,11 @@ and its sign-off (excerpt ``signoff_p17.txt``) repeats P16's figures:
 setup +6.7 ps, hold +20.4 ps, 43.064 mW, 38,074 cells at synthesis.
 
 T25 is the top of the repaired RTL built by ``make groute-top`` from an
-empty build folder against P17's views; its detailed route did not end in
-the session (record ``top_route_t25.rst``, which also gives a trial on the
-slot paths that stands on branch ``retire-timing``).
+empty build folder against P17's views (record ``top_route_t25.rst``,
+which also gives the trials on the slot paths). T26 is the slot form of
+eb0b3f5 built the same way, and T27 takes T26's placement through the
+clock tree stage of 35a60e2, which balances the register tree against the
+partitions.
 
 T24a and T24b placed the top of the RTL before and after the RETIRE repair
 against the placed partition's views, the views that CI uses (record

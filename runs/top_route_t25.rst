@@ -84,7 +84,94 @@ The copies of each candidate load the search's outputs and add 2,030
 cells, close to the limit of 32,000, so the trial makes the slot paths
 longer, not shorter.
 
-4. Open
+4. Trials T26 and T27 on the Slot Paths
+=======================================
+
+T26 takes the RETIRE's select off the ends of the worst paths instead:
+
+- A following batch that a RETIRE drops keeps the tag and owner that the
+  search picked. Only its valid bit changes, and nothing reads the tag or
+  owner of a following batch that is not valid.
+- The jump's cursor is moved up to the RETIRE's tag on each core before
+  the earliest core is selected, so that the cursor's last select no
+  longer waits for the compare of the picked candidate.
+
+The form was committed as eb0b3f5 with ``make check-formal`` (``tests/formal/run.sh``), which proves two things with
+Yosys ``sat`` in 15 s:
+
+- ``slot_step``: both forms of the slot, with their registers cut into
+  ports, take the same state wherever it is defined (a following batch's,
+  a registered next batch's and a pending enable's fields only while
+  valid). Every output and every next state then agrees, the owner of the
+  following batch wherever it is valid, and a reset leaves nothing valid.
+  The relation is therefore kept from reset on.
+- ``follow_pair``: the top, cut at its registers, partitions and reset
+  synchronizer, is taken twice with every input shared but ``select_b``
+  and ``select_b_slot``. While the splice slot has no valid following
+  batch, every next state, partition input and output agrees, apart from
+  the ID lanes of the splice beat outside ``beat_keep``, which the
+  interface definition leaves undefined. That those lanes only move
+  through the skid and output registers was read in
+  ``psrt_replay_out.sv``, not proved.
+
+The check failed, as it must, on three wrong inputs: a slot that takes
+the search's owner for a valid following batch (``slot_step``), a jump
+cursor moved up without a RETIRE (``slot_step``) and a splice that
+finishes a core on ``select_b`` without a following batch
+(``follow_pair``). The twelve bench runs passed at seeds 1 to 3 (36
+runs). No sign-off function run was made on the branch.
+
+T26 was built like T25 with ``make groute-top`` against P17's views,
+with the scripts of eb0b3f5. T27 is T26's placement taken through the
+clock tree and global route again with the scripts of 35a60e2, whose
+clock tree stage puts delay buffers ahead of the register tree (plan,
+section 8):
+
+=================================== ============== ============== ==============
+Figure                              T25            T26            T27
+=================================== ============== ============== ==============
+Cells at synthesis                  29,786         30,604         30,604
+Placement, setup after repair       +2.7 ps        +0.5 ps        (T26's)
+Clock tree, delay buffers added     none           none           1
+Clock tree, setup                   -26.6 ps       -58.5 ps       -45.7 ps
+Clock tree, register skew SS        49.2 ps        73.3 ps        73.2 ps
+Global route, overflow              0              0              0
+Global route, setup after repair    -33.6 ps       -42.0 ps       -24.5 ps
+Global route, TNS                   -677.6 ps      -2,590.6 ps    -323.7 ps
+Global route, failing endpoints     66             151            42
+Global route, hold SS and FF        +30.4, +10.0   +32.7, +10.0   +33.1, +10.1
+=================================== ============== ============== ==============
+
+No worst path of T26 ends in a RETIRE select any more, but the slot's
+registers lost about 40 ps of clock. Its worst endpoints include the
+token and ``select_a`` registers, whose logic the change does not touch:
+the path into ``gen_slot[1].u_slot.token[2]`` arrives at 1,572.9 ps in
+T26 and 1,577.0 ps in T25, but the register's clock arrives at 330.4 ps
+in T26 against 373.1 ps in T25 (six delay buffers ahead of the register
+tree instead of seven, and a different leaf). The tree builder sets that
+chain from an estimate, and on T26's netlist the mean register arrival at
+SS came out at 438.7 ps against 462.9 ps at the mean partition flop.
+
+The paths out of the slot arbiter's select registers into the partitions'
+``pop_count`` had at least 92.0 ps of setup slack in T26, so the clock
+stage of 35a60e2 adds delay buffers (``BUFx16f``, about 17.7 ps each)
+ahead of the register tree until the two means are within half a buffer.
+On T26's placement it added one. T27's worst endpoints are again the
+slot's, spread over token, following batch, cursor and the arbiter's
+selects, none worse than -16.8 ps but one:
+
+.. code-block:: text
+
+   u_part1 -> gen_slot[1].u_slot.follow_tag[6]      -24.5 ps
+   u_part0 -> gen_slot[1].u_slot.token[8]           -16.8 ps
+   u_part1 -> gen_slot[1].u_slot.token[5]           -14.3 ps
+   u_part0 -> gen_slot[1].u_slot.follow_tag[3]      -14.3 ps
+   u_part4 -> u_slot_arbiter.select_b[5]            -13.8 ps
+
+T27 was taken on into the detailed route (``TOP_DROUTE_THREADS`` at 8).
+No window loop endpoint fails in T27.
+
+5. Open
 =======
 
 The detailed route and the later stages of T25 (repair on extracted wires,

@@ -25,24 +25,30 @@ and the routed top of run T23 in `runs/psrt_top_routed.png`.*
 This is main after release 1.0 (section Release 1.0 names the release
 commit). **Neither revision is signed off.** In the top's RTL of
 f6bfaf9 a RETIRE acts in the same cycle as the splice and the skip, so
-RETIRE traffic costs no replay cycle (`runs/top_retire_t24.rst`). The
-function checks of both levels pass on it, with the top's mutants at 26
-of 30. The base top's layout figures below come from run T23 (the scripts of
+RETIRE traffic costs no replay cycle (`runs/top_retire_t24.rst`).
+eb0b3f5 takes the RETIRE's selects off the ends of the slot paths, and
+`make check-formal` proves that form against f6bfaf9's. The function
+checks of the top pass on it (35a60e2), with mutants at 26 of 30. The
+base top's layout figures below come from run T23 (the scripts of
 ab6d854 with the chain stage that e361977 adds), the ECO revision's from
 run E5, which e361977's `make` built on T23, both of the RTL before
 f6bfaf9, and other figures from the commits that each item names.
 
-- **The layouts are of the earlier RTL.** No top of the repaired RTL
-  has been routed. Run T25, `make groute-top` from an empty build folder
-  against the rebuilt partition P17, places to +2.7 ps and reads
-  -33.6 ps at global route with no overflow (`runs/top_route_t25.rst`),
-  on slot paths into the following batch's owner, tag and the cursor,
-  which the RETIRE repair lengthened by one select; the window loop is not
-  among them. Its detailed route did not end in this session. A trial
-  that moved that select ahead of the search was worse (-50.9 ps at the
-  clock tree, branch `retire-timing`). The base top's later stages and
-  sign-off at every level and mode, and the ECO revision made again on
-  it, are open (pending row `retire_layout`).
+- **The layouts are of the earlier RTL.** No top of the present RTL has
+  been routed. The slot paths that the RETIRE repair lengthened set the
+  top's timing (`runs/top_route_t25.rst`):
+  - T25, `make groute-top` on f6bfaf9's RTL against the rebuilt
+    partition P17, reads -33.6 ps at global route with no overflow.
+  - T26, the slot form of eb0b3f5, reads -42.0 ps, because the tree
+    builder clocked the top's registers 24 ps before the partitions' flops.
+  - T27 takes T26's placement through the clock tree stage of 35a60e2,
+    which balances the register tree against the partitions, and reads
+    -24.5 ps on 42 endpoints (TNS -323.7 ps) with no overflow. Its
+    detailed route was running at the end of this session.
+
+  The base top's later stages and sign-off at every level and mode, and
+  the ECO revision made again on it, are open (pending row
+  `retire_layout`).
 - The partition `psrt_part` is signed off: run P16 ends with SIGNOFF PASS
   (29 checks, `runs/signoff_p16.txt`). Both revisions use it unchanged.
   Run P17, `make handoff-part` from an empty build folder on a new
@@ -101,9 +107,9 @@ estimate. Runs are listed in `runs/runs.rst`.
 |---|---|---|---|---|---|
 | Replay throughput | at least 3.95 IDs a cycle | 3.99 | `signoff` bench, T15 with P16, 7908951 | 3.99 (RTL unchanged) | met |
 | Latency, current record | at most 9 cycles | 8 in the sign-off bench; 10 behind 36 empty batches and 64 behind 255 (`make check-skip-latency`) | `signoff` bench and `test=skip_latency`, 7908951 | unchanged RTL | open |
-| Testbench runs | every run passes | 12 of 12 at the top, 3 of 3 in the partition bench; the run of `test=retire` goes on with `test=retire_flow`, which checks four IDs a cycle and the latency under RETIRE traffic (4.00 IDs a cycle, 6 cycles; the RTL before f6bfaf9 fails it with 0.00 IDs a cycle and 95 cycles); every run checks that no beat inside a batch leaves a lane empty while the batch's next record has waited 9 cycles | `signoff` bench, f6bfaf9 (`make ci-function`); `make check-windows`, 12 of 12 with the window checks bound, e81d56c | 16 of 16 bench items (E5, earlier RTL) | met |
+| Testbench runs | every run passes | 12 of 12 at the top, 3 of 3 in the partition bench; the run of `test=retire` goes on with `test=retire_flow`, which checks four IDs a cycle and the latency under RETIRE traffic (4.00 IDs a cycle, 6 cycles; the RTL before f6bfaf9 fails it with 0.00 IDs a cycle and 95 cycles); every run checks that no beat inside a batch leaves a lane empty while the batch's next record has waited 9 cycles | `signoff` bench, f6bfaf9 (`make ci-function`) and 35a60e2 (top, 16 of 16 items); `make check-windows`, 12 of 12 with the window checks bound, e81d56c | 16 of 16 bench items (E5, earlier RTL) | met |
 | RTL coverage | 90% lines and branches | top 100% and 100%, partition 100% and 100% | `signoff` coverage, 7908951, ab4626b | n/a | met |
-| Mutants caught | 26 of 30, 14 of 20 control | partition 26 of 30 with its own bench (24 of 30 at release), 19 of 20 control; top 26 of 30 (one proved equivalent), 19 of 20 control | `signoff` mutants, f6bfaf9 (`make ci-function`) | same RTL and testbench as the base | met (partition at release open) |
+| Mutants caught | 26 of 30, 14 of 20 control | partition 26 of 30 with its own bench (24 of 30 at release), 19 of 20 control; top 26 of 30 (one proved equivalent), 19 of 20 control | `signoff` mutants, f6bfaf9 (`make ci-function`); top again at 35a60e2 with the same survivors | same RTL and testbench as the base | met (partition at release open) |
 | Equivalence, RTL match | proved, matched | both levels pass | `signoff` equiv and rtl, P16, T23 | pass (`signoff` equiv, rtl, E5) | met |
 | Partition timing | no negative slack | setup SS +6.7 ps, TT +78.7, FF +118.5; hold SS +51.9, TT +33.6, FF +20.4 ps; shift setup +5.27 ns | `signoff` slack, P16, ab4626b | same partition | met |
 | Partition slew | at most 320 ps | worst 285.6 ps (P15: 334.2 ps on 5 pins) | `signoff` electrical, P16, ab4626b | same partition | met |
@@ -142,14 +148,14 @@ and own ECO checks (E5), and the hand-off folders of both revisions
 
 Open, each with its figure in `signoff/pending`:
 
-- **Layout of the repaired RTL** (pending row `retire_layout`). T25
-  reached global route at -33.6 ps on the slot paths. The base top must
-  be finished with `make`, against the partition's views, and signed off
-  at every level and mode, and the ECO revision made again on it. The
-  partition's RTL is unchanged. The
-  top's mutant score on the repaired RTL is 26 of 30; its survivors 0,
-  9, 21 and 22 and control 99 are those of the earlier draw, whose
-  reasons `runs/signoff_e5.txt` gives.
+- **Layout of the repaired RTL** (pending row `retire_layout`). T27, the
+  best of three tops built to global route, reads -24.5 ps there on slot
+  paths (`runs/top_route_t25.rst`). The base top must be finished with
+  `make`, against the partition's views, and signed off at every level
+  and mode, and the ECO revision made again on it. The partition's RTL is
+  unchanged. The top's mutant score on the present RTL is 26 of 30; its
+  survivors 0, 9, 21 and 22 and control 99 are those of the earlier draw,
+  whose reasons `runs/signoff_e5.txt` gives.
 - **Partition mutants at a release, 24 of 30.** A release run counts only
   the design's own bench, the top testbench, in which six survive: 22
   and 25 need pops that the top never sends, and the partition's own
@@ -177,8 +183,11 @@ Open, each with its figure in `signoff/pending`:
 - **Reproducibility.** The top's route comes from T13, whose stages ran on
   4 to 8 threads while `TOP_THREADS` is 4, so a rebuild of the top from
   synthesis with `make` need not repeat it. The window loop repair is
-  pinned at 10 threads and the layer and chain stages at 6. No top was
-  rebuilt from synthesis against P16's views. The layer stage of T22 and
+  pinned at 10 threads, the layer and chain stages at 6 and, from
+  35a60e2, the first detailed route at 8. T25 and T26 are `make` runs
+  from an empty build folder to global route against P17's views, and
+  T27 is `make` from T26's placement with the scripts of 35a60e2, whose
+  earlier stages are those of T26. The layer stage of T22 and
   the chain stage of T23 ran outside `make` on inputs equal by content to
   the chain's (the stage before's database and an extraction with the same
   MD5 as the one that `make` writes), and their databases were taken into
@@ -267,7 +276,7 @@ Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout, and Rumur
 | `make fix-top` | Window loop repair of the routed top (repeaters, repair, full new route), part of the chain to `final-top` |
 | `make lift-top` | Layer stage: near-critical top nets on M2 and M3 routed again on M4 to M7, no cell changed, part of the chain to `final-top` |
 | `make eco-top-rev signoff-eco check-eco` | ECO revision of the top from the base's final database (`flow/psrt_top_eco`), its sign-off and its own checks (clock cells, cell counts, replay pins, partition pins and views) |
-| `make check-own` | Scan shift simulation, flat timing, SLVT share, top IR drop with the partitions' feed points, four-state reset simulation, window checks, the skip latency run |
+| `make check-own` | Proofs of the slot's RETIRE form (`make check-formal`, also in CI), scan shift simulation, flat timing, SLVT share, top IR drop with the partitions' feed points, four-state reset simulation, window checks, the skip latency run |
 | `make check-part` | Floorplan, pin, macro, layer and chain targets of the placed partition |
 | `scripts/bench_sweep.sh -o build/bench_sweep -j 3` | Every top testbench run over seeds 1 to 30, with the window checks bound to each partition |
 
