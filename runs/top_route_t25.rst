@@ -168,21 +168,40 @@ selects, none worse than -16.8 ps but one:
    u_part0 -> gen_slot[1].u_slot.follow_tag[3]      -14.3 ps
    u_part4 -> u_slot_arbiter.select_b[5]            -13.8 ps
 
-T27 was taken on into the detailed route (``TOP_DROUTE_THREADS`` at 8).
 No window loop endpoint fails in T27.
 
-5. Open
+5. Detailed Routes
+==================
+
+T25's detailed route (4 threads) was stopped in its 11th iteration after
+4 h 51 min, still at 1,766 markers. T27's (``TOP_DROUTE_THREADS`` at 8)
+converged far faster on the same floorplan: the markers after each
+iteration read as follows.
+
+=========== ========= =========
+Iteration   T25       T27
+=========== ========= =========
+0           30,518    26,633
+2           17,137    9,609
+4           5,262     974
+6           3,403     491
+8           2,616     329
+9           2,229     253
+10          1,766     stopped
+=========== ========= =========
+
+T27's first route was stopped in its 10th iteration by mistake, together
+with T25's, after 1 h 31 min. It was started again from T27's global
+route database as the first stage of ``make handoff-top``, which was
+still running when this record was written.
+
+6. Open
 =======
 
-The detailed route and the later stages of T25 (repair on extracted wires,
-flavor swaps, window loop repair, layer and chain stages) did not run to
-their end in this session, so whether the repair stages close the 33.6 ps
-on the slot paths is not known. Other remedies not tried: a register
-stage on the following batch's owner ahead of the slot arbiter, which
-would cost a cycle at every batch change, or leaving the tag and owner of
-a following batch that the RETIRE drops as the search picked them. The
-second changes the registered owner of a following batch that is not
-valid. The lanes, pop counts and rooms that read ``select_b`` are gated by
-``follow_valid``, but the ID lanes and the finish terms of the splice read
-it directly, so it needs a proof over the top's states before it can be
-used.
+The detailed route and the later stages of T27 (repair on extracted
+wires, flavor swaps, window loop repair, layer and chain stages, final,
+grid, GDS and views) did not end in this session, so whether they close
+its 24.5 ps on the slot paths is not known. T25 and T26 are not taken
+further. The remedy left is a register stage on the following batch's
+owner ahead of the slot arbiter, which would cost a cycle at every batch
+change.

@@ -44,7 +44,10 @@ f6bfaf9, and other figures from the commits that each item names.
   - T27 takes T26's placement through the clock tree stage of 35a60e2,
     which balances the register tree against the partitions, and reads
     -24.5 ps on 42 endpoints (TNS -323.7 ps) with no overflow. Its
-    detailed route was running at the end of this session.
+    detailed route reached 253 markers in 1 h 31 min on 8 threads (T25's
+    still had 1,766 after 4 h 51 min on 4), was stopped by mistake, and
+    runs again as the first stage of `make handoff-top`, which had not
+    ended when this commit was made.
 
   The base top's later stages and sign-off at every level and mode, and
   the ECO revision made again on it, are open (pending row
