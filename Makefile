@@ -311,7 +311,10 @@ $(TOP_BUILD)/9_droute.odb: $(TOP_BUILD)/8_groute.odb $(TOP_SCRIPTS)/droute.tcl $
 $(TOP_BUILD)/9_droute.spef: $(TOP_BUILD)/9_droute.odb $(TOP_SCRIPTS)/extract.tcl $(TOP_ROUTE_LOAD)
 	TOP_EXTRACT=9_droute $(call TOP_ROUTE_STAGE,extract,extract_9_droute)
 
-# Setup and hold repair on extracted wires, then a new detailed route
+# Setup and hold repair on extracted wires, then a new detailed route of
+# the whole top, on the first route's thread count
+TOP_REPAIR_THREADS := 8
+$(TOP_BUILD)/9_1_repair.odb: private TOP_THREADS = $(TOP_REPAIR_THREADS)
 $(TOP_BUILD)/9_1_repair.odb: $(TOP_BUILD)/9_droute.odb $(TOP_BUILD)/9_droute.spef $(TOP_SCRIPTS)/repair.tcl $(TOP_ROUTE_LOAD) $(TOP_PART_LEF)
 	$(call TOP_ROUTE_STAGE,repair)
 
