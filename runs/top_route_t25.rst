@@ -67,7 +67,7 @@ value that it would have after the RETIRE, so the search only selects.
 The form was proved equivalent to that of f6bfaf9 (Yosys ``equiv_make``,
 ``equiv_simple``, ``equiv_induct``: 1,186 cells, 0 unproven) and passed
 the twelve bench runs at seed 1. Built the same way as T25, it gave the
-figures below, and it stands on branch ``retire-timing`` (3df9bbc), not
+figures below. It is commit 3df9bbc, which was not merged and is not
 on main. Its global route was stopped after the clock tree stage.
 
 =================================== ============== ==============

@@ -174,12 +174,12 @@ Open, each with its figure in `signoff/pending`:
   behind E empty batches while a live core has not yet sent the bin, 64
   cycles behind 255 (plan section 5.1). `make check-skip-latency` fails on
   it. A faster skip, which passes whole rows of the owner table in one
-  cycle and gives 6 cycles in every case of the run, stands on branch
-  `skip` (RTL fbe83b2). It passes the bench at 30 seeds, coverage, xcheck
-  and the Murphi models, but adds 5,347 cells (31,422 against the limit of
+  cycle and gives 6 cycles in every case of the run, was built on the RTL
+  before f6bfaf9 as commit fbe83b2, on a branch that this repository no
+  longer holds. It passed the bench at 30 seeds, coverage, xcheck and the
+  Murphi models, but added 5,347 cells (31,422 against the limit of
   32,000) and, in synthesis without wires, 60 ps to the path from the
-  slot arbiter into `pop_count`. It lands only with a new top build, which
-  was not run.
+  slot arbiter into `pop_count`. No top was built with it.
 - **Two router markers of P15/P16** in queue 0 (an M3 spacing to VSS and
   a V4 cut spacing). Sign-off counts no router violation and its DRC
   finds none; moving the cells apart needs a new partition route.
