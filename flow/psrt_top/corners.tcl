@@ -285,6 +285,45 @@ proc balance_register_tree {prefix} {
   return $buffers
 }
 
+# The partition-to-slot paths start about 410 ps into the cycle, behind the
+# partition's own tree and output logic, while the paths that the top's
+# registers launch into the partitions and the replay outputs kept 89 ps
+# or more at global route, and the paths from the partitions into the
+# registers 124 ps of hold at FF (run T27). One delay buffer more ahead of
+# the register tree goes in for each 17.7 ps that the worst path from a
+# partition into a register misses by, at most max_buffers. Read at SS on
+# the parasitics already loaded. Returns the number added.
+proc skew_register_tree {prefix max_buffers} {
+  set roots [get_cells -quiet clkbuf_regs_0_*]
+  if {[llength $roots] != 1} {
+    error "skew: [llength $roots] register tree roots (clkbuf_regs_0_*)"
+  }
+  set root_input [get_pins -of_objects $roots -filter "direction == input"]
+  set data_pins {}
+  foreach pin [all_registers -data_pins] {
+    if {[get_property [get_cells -of_objects $pin] ref_name] ne "psrt_part"} {
+      lappend data_pins $pin
+    }
+  }
+  set entries [find_timing_paths -path_delay max -scenes SS -from [get_cells u_part*] \
+    -to $data_pins -group_path_count 1]
+  if {![llength $entries]} {
+    error "skew: no path from a partition into a register"
+  }
+  set entry [lindex $entries 0]
+  set slack [get_property $entry slack]
+  set step  17.7
+  set buffers [expr {$slack >= 0 ? 0 : min($max_buffers, int(ceil(-$slack / $step)))}]
+  puts [format "skew: worst register entry %.1f ps (%s from %s), %d delay buffers" \
+    $slack [get_full_name [get_property $entry endpoint]] \
+    [get_full_name [get_property $entry startpoint]] $buffers]
+  for {set index 0} {$index < $buffers} {incr index} {
+    insert_buffer -buffer_cell BUFx16f_ASAP7_75t_L -load_pins $root_input \
+      -buffer_name ${prefix}_$index -net_name ${prefix}_net_$index
+  }
+  return $buffers
+}
+
 proc balance_partition_clocks {prefix estimate} {
   set block    [ord::get_db_block]
   set micron   [$block getDbUnitsPerMicron]

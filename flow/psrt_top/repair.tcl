@@ -59,6 +59,15 @@ foreach port {scan_mode scan_en} {
   }
 }
 
+# Register tree skew
+# insert_buffer needs the detailed placer to have run in the session. Three
+# buffers at most keep the replay outputs, 89 ps at T27's global route,
+# above 35 ps.
+detailed_placement
+set skew [skew_register_tree clk_regs_skew 3]
+puts "repair: $skew delay buffers ahead of the register tree"
+report_tree repair-skew {SS FF}
+
 repair_timing -setup -setup_margin 30 -repair_tns 100 -max_passes 200 \
   -sequence "sizeup,swap,vt_swap" -skip_gate_cloning -verbose
 repair_timing -hold -hold_margin 15 -verbose
