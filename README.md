@@ -163,8 +163,14 @@ Open, each with its figure in `signoff/pending`:
   the design's own bench, the top testbench, in which six survive: 22
   and 25 need pops that the top never sends, and the partition's own
   bench catches them in the normal run (26 of 30); 5, 14, 17 and 19
-  survive both benches. So the partition's release run fails, and with it
-  the `levels` check of both tops' release runs.
+  survive both benches. None of these four changes an output of
+  `psrt_part` under legal inputs (`runs/part_mutants_survivors.rst`):
+  5 inverts a write mask bit of a tag field that is never read back, and
+  14, 17 and 19 need a `pop_count` of 5 to 7, which the interface
+  definition, section 8, rules out. No test can catch them, and the
+  sign-off proof, which leaves `pop_count` free, does not replace them.
+  So the partition's release run fails, and with it the `levels` check of
+  both tops' release runs.
 - **Views without OCV on their check arcs.** The top against the views
   reads the window loop 11.8 ps better than flat timing (T23: +13.1
   against +1.3 ps), so flat timing, which passes with 1.3 ps to spare, is
