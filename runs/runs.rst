@@ -114,6 +114,10 @@ T26     ``psrt_top``  cts       -58.5    n/a       +10.0    not run     n/a    n
 T26     ``psrt_top``  groute    -42.0    -2,590.6  +10.0    0           n/a    81,723 um2   eb0b3f5
 T27     ``psrt_top``  cts       -45.7    n/a       +10.0    not run     n/a    n/a          35a60e2
 T27     ``psrt_top``  groute    -24.5    -323.7    +10.1    0           n/a    81,722 um2   35a60e2
+T27     ``psrt_top``  droute    -100.2   -13,236   +7.0     0           0      81,722 um2   124a8e9
+T28     ``psrt_top``  place     -9.5     -18.4     not read not run     n/a    82,046 um2   1a993db+
+T28     ``psrt_top``  cts       -40.1    -2,753    +8.3     not run     n/a    82,138 um2   1a993db+
+T28     ``psrt_top``  groute    -35.8    -1,088    +10.1    0           n/a    82,144 um2   1a993db+
 ======= ============= ========= ======== ========= ======== =========== ====== ============ ===========
 
 P17 is ``make handoff-part`` from an empty build folder on a new machine, with
@@ -121,6 +125,12 @@ the partition scripts and RTL of P16 (253d739, the same as f6bfaf9 for the
 partition). Its detailed route ended with the same two router markers,
 and its sign-off (excerpt ``signoff_p17.txt``) repeats P16's figures:
 setup +6.7 ps, hold +20.4 ps, 43.064 mW, 38,074 cells at synthesis.
+
+T27's droute row is its detailed route extracted (``9_droute.spef``), with
+no repair after the route. T28 is T27's netlist (``5_scan.odb`` of T26)
+placed again by ``make groute-top`` with the kit's wire capacitance scaled
+to T27's extraction, a variant of 1a993db's scripts; its figures rest on
+the scaled estimates (record ``top_route_t25.rst``, section 8).
 
 T25 is the top of the repaired RTL built by ``make groute-top`` from an
 empty build folder against P17's views (record ``top_route_t25.rst``,

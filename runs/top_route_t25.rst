@@ -192,16 +192,112 @@ Iteration   T25       T27
 
 T27's first route was stopped in its 10th iteration by mistake, together
 with T25's, after 1 h 31 min. It was started again from T27's global
-route database as the first stage of ``make handoff-top``, which was
-still running when this record was written.
+route database by ``make droute-top`` (scripts of 124a8e9), repeated the
+same markers through iteration 9 and ended with none after 44 iterations
+in 2 h 28 min on 8 threads (102 markers after iteration 10, 8 after 16,
+1 from 21 to 42).
 
-6. Open
+6. Routed Timing of T27
+=======================
+
+Extracted (``make`` stage ``9_droute.spef``), T27 reads far worse than its
+global route. The slowest paths are now inside the top, from the skip's
+cursor into the slot arbiter's selects and the slot registers, not from
+the partitions.
+
+=================================== ============== ==============
+Figure, SS                          Global route   Routed, extracted
+=================================== ============== ==============
+Setup, worst                        -24.5 ps       -100.2 ps
+Setup, TNS                          -323.7 ps      -13,235.5 ps
+Partition to register, worst        -24.5 ps       -63.7 ps
+Hold, SS and FF                     +33.1, +10.1   +31.6, +7.0 ps
+=================================== ============== ==============
+
+.. code-block:: text
+
+   gen_slot[0].u_slot.cursor[3] -> u_slot_arbiter.select_a[6]      -100.2 ps
+   gen_slot[0].u_slot.cursor[3] -> u_slot_arbiter.select_b[5]       -97.4 ps
+   gen_slot[0].u_slot.cursor[3] -> gen_slot[0].u_slot.follow_tag[9] -81.2 ps
+   gen_slot[1].u_slot.cursor[2] -> gen_slot[1].u_slot.token[8]      -74.7 ps
+
+The cursor leaves its register through four buffers into two nets of 41
+and 33 loads (47.1 and 33.5 fF, 80 ps of slew), the owner table reads at
+the cursor's steps. At placement the owner table (1,536 cells) sits
+about 120 um west of the slots (mean x 137 um against 258 um), so the
+cursor crosses that distance and the picked owners cross it back.
+
+The estimates that placement, the clock tree and the global route repair
+against are low. On the 255 nets of the 40 worst paths, the same
+netlist's wires give the following capacitance.
+
+=================================== ==============
+Source                              Wire capacitance, sum
+=================================== ==============
+Extraction of the detailed route    651.3 fF
+Global route estimate               525.2 fF (extraction 1.24 times as much)
+Placement estimate                  461.1 fF (1.41 times)
+=================================== ==============
+
+With the placement estimate in place of the extraction, the routed
+database reads -58.1 ps. Resistance was not compared.
+
+7. Register Tree Skew in the Repair Stage
+=========================================
+
+The paths from the partitions into the top's registers start about 410 ps
+into the cycle, behind the partition's own tree and output logic, while the
+paths that the registers launch into the partitions kept at least 154 ps
+at T27's global route and the partition-to-register paths 124.6 ps of hold
+at FF. From 1a993db the repair stage puts a delay buffer ahead of the
+register tree for each 17.7 ps that the worst partition-to-register path
+misses by, at most three. The port budgets, which sign-off and the SDC
+count from the registers' mean clock arrival, move with them. Tried on
+T27's global route, two buffers took the partition-to-slot paths from
+-24.5 ps to better than -0.3 ps and partition-to-register hold at FF to
+100.4 ps, and the replay outputs kept 89.2 ps. On the extracted route the
+stage added three (worst entry -63.7 ps), moving the registers from
+415.9 to 489.1 ps (clock tree stage) to 453.8 to 521.1 ps at SS, with a
+block skew of 75.7 ps. The reg-to-reg cursor paths gain nothing from it.
+
+8. Trial T28: Estimates Scaled to the Extraction
+================================================
+
+T28 places T27's netlist again (``5_scan.odb`` of T26) with the scripts of
+1a993db and one change: a file ``rc.tcl``, read by the top's loaders in
+place of the kit's ``setRC.tcl``, applies the kit's layer values with each
+signal layer's capacitance times 1.24 and the placement estimate's wire
+capacitance times 1.41 (section 6), resistance unchanged. The change is
+not on main. ``make groute-top`` took 53 minutes on 4 threads.
+
+=================================== ============== ==============
+Figure, SS                          T27            T28
+=================================== ============== ==============
+Placement, setup after repair       +0.5 ps        -9.5 ps
+Clock tree, setup                   -45.7 ps       -40.1 ps
+Clock tree, delay buffers ahead of  1              0
+the register tree
+Global route, setup after repair    -24.5 ps       -35.8 ps
+Global route, TNS                   -323.7 ps      -1,088.0 ps
+Global route, hold FF               +10.1 ps       +10.1 ps
+Global route, overflow              0              0
+Design area after global route      81,722 um2     82,144 um2
+Extracted after detailed route      -100.2 ps      not yet routed
+=================================== ============== ==============
+
+T28's figures are read on the scaled estimates, so they compare with
+T27's extracted -100.2 ps rather than its -24.5 ps. The owner table stays
+where it was (mean x 137.2 um against the slots' 258.0 um). T28's
+detailed route was started at the end of this session and did not end.
+
+9. Open
 =======
 
-The detailed route and the later stages of T27 (repair on extracted
-wires, flavor swaps, window loop repair, layer and chain stages, final,
-grid, GDS and views) did not end in this session, so whether they close
-its 24.5 ps on the slot paths is not known. T25 and T26 are not taken
-further. The remedy left is a register stage on the following batch's
-owner ahead of the slot arbiter, which would cost a cycle at every batch
-change.
+T27's repair stage (register tree skew, sizing on extracted wires, a new
+detailed route) had not ended when this record was written; its own
+estimate after sizing read +28.9 ps against its 30 ps margin. Whether T27
+or T28 is carried to sign-off depends on their extracted figures after
+the repair stage. The causes found here point to three further remedies,
+none tried: the correlation of ``rc.tcl`` on main for every top stage, a
+placement that keeps the owner table beside the slots, and a register
+stage on the owner table's lookups, which costs a cycle of skip latency.

@@ -44,10 +44,22 @@ f6bfaf9, and other figures from the commits that each item names.
   - T27 takes T26's placement through the clock tree stage of 35a60e2,
     which balances the register tree against the partitions, and reads
     -24.5 ps on 42 endpoints (TNS -323.7 ps) with no overflow. Its
-    detailed route reached 253 markers in 1 h 31 min on 8 threads (T25's
-    still had 1,766 after 4 h 51 min on 4), was stopped by mistake, and
-    runs again as the first stage of `make handoff-top`, which had not
-    ended when this commit was made.
+    detailed route (`make droute-top`, 8 threads) ended with no marker
+    after 2 h 28 min, but extracted it reads -100.2 ps (TNS -13,236 ps),
+    from the skip's cursor into the slot arbiter and the slot registers.
+    The extraction gives 1.24 times the wire capacitance of the global
+    route estimate on the worst paths' nets (1.41 times that of the
+    placement estimate), and the owner table that the cursor reads sits
+    about 120 um from the slots.
+  - From 1a993db the repair stage delays the register tree by up to three
+    buffers against the partitions, which the partition-to-register paths
+    need and the paths that the registers launch can spare. T27's repair
+    stage added three and estimated +28.9 ps after sizing; its new
+    detailed route had not ended when this commit was made.
+  - T28, a trial off main, places T27's netlist again with the kit's wire
+    capacitance scaled to that extraction and reads -35.8 ps at global
+    route on the scaled estimates. Its detailed route had not ended
+    either.
 
   The base top's later stages and sign-off at every level and mode, and
   the ECO revision made again on it, are open (pending row
@@ -151,9 +163,9 @@ and own ECO checks (E5), and the hand-off folders of both revisions
 
 Open, each with its figure in `signoff/pending`:
 
-- **Layout of the repaired RTL** (pending row `retire_layout`). T27, the
-  best of three tops built to global route, reads -24.5 ps there on slot
-  paths (`runs/top_route_t25.rst`). The base top must be finished with
+- **Layout of the repaired RTL** (pending row `retire_layout`). T27,
+  routed, reads -100.2 ps extracted on slot paths before its repair stage
+  (`runs/top_route_t25.rst`, sections 6 to 9). The base top must be finished with
   `make`, against the partition's views, and signed off at every level
   and mode, and the ECO revision made again on it. The partition's RTL is
   unchanged. The top's mutant score on the present RTL is 26 of 30; its
@@ -193,7 +205,8 @@ Open, each with its figure in `signoff/pending`:
   4 to 8 threads while `TOP_THREADS` is 4, so a rebuild of the top from
   synthesis with `make` need not repeat it. The window loop repair is
   pinned at 10 threads, the layer and chain stages at 6 and, from
-  35a60e2, the first detailed route at 8. T25 and T26 are `make` runs
+  35a60e2, the first detailed route at 8 (from 7449cbc the repair
+  stage's route too). T25 and T26 are `make` runs
   from an empty build folder to global route against P17's views, and
   T27 is `make` from T26's placement with the scripts of 35a60e2, whose
   earlier stages are those of T26. The layer stage of T22 and
