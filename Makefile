@@ -261,7 +261,7 @@ $(TOP_BUILD)/4_pdn.odb: $(TOP_BUILD)/3_pins.odb $(TOP_SCRIPTS)/pdn.tcl
 $(TOP_BUILD)/5_scan.odb: $(TOP_BUILD)/4_pdn.odb $(TOP_SCRIPTS)/scan.tcl
 	$(call TOP_STAGE,scan)
 
-$(TOP_BUILD)/6_place.odb: $(TOP_BUILD)/5_scan.odb $(TOP_SCRIPTS)/place.tcl
+$(TOP_BUILD)/6_place.odb: $(TOP_BUILD)/5_scan.odb $(TOP_SCRIPTS)/place.tcl $(TOP_SCRIPTS)/rc.tcl
 	$(call TOP_STAGE,place)
 
 floorplan-top: $(TOP_BUILD)/2_floorplan.odb
@@ -294,7 +294,7 @@ TOP_ROUTE_STAGE = TOP_BUILD=$(TOP_BUILD) TOP_THREADS=$(TOP_THREADS) TOP_PART_LEF
 .PHONY: cts-top groute-top droute-top repair-top eco-top fix-top lift-top chain-top final-top grid-top gds-top views-top image-routed-top handoff-top
 
 # Every later stage loads the corners and constraints through corners.tcl
-TOP_ROUTE_LOAD := $(TOP_SCRIPTS)/corners.tcl $(TOP_SDC) $(TOP_PART_LIBS)
+TOP_ROUTE_LOAD := $(TOP_SCRIPTS)/corners.tcl $(TOP_SCRIPTS)/rc.tcl $(TOP_SDC) $(TOP_PART_LIBS)
 
 $(TOP_BUILD)/7_cts.odb: $(TOP_BUILD)/6_place.odb $(TOP_SCRIPTS)/cts.tcl $(TOP_ROUTE_LOAD) $(TOP_PART_LEF)
 	$(call TOP_ROUTE_STAGE,cts)

@@ -108,7 +108,7 @@ proc open_stage {name corners {partition_view 0}} {
     load_partition_view
   }
   read_sdc $sdc
-  source $platform/setRC.tcl
+  source [file dirname [info script]]/rc.tcl
   set_wire_rc -clock -layer M5
   set_routing_layers -signal M2-M7 -clock M4-M7
   set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}

@@ -17,7 +17,7 @@ read_liberty $::env(TOP_PART_LIB_SLOW)
 
 read_db $build/$input.odb
 read_sdc $::env(TOP_SDC)
-source $platform/setRC.tcl
+source [file dirname [info script]]/rc.tcl
 
 set block [ord::get_db_block]
 
