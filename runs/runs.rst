@@ -115,9 +115,13 @@ T26     ``psrt_top``  groute    -42.0    -2,590.6  +10.0    0           n/a    8
 T27     ``psrt_top``  cts       -45.7    n/a       +10.0    not run     n/a    n/a          35a60e2
 T27     ``psrt_top``  groute    -24.5    -323.7    +10.1    0           n/a    81,722 um2   35a60e2
 T27     ``psrt_top``  droute    -100.2   -13,236   +7.0     0           0      81,722 um2   124a8e9
-T28     ``psrt_top``  place     -9.5     -18.4     not read not run     n/a    82,046 um2   1a993db+
-T28     ``psrt_top``  cts       -40.1    -2,753    +8.3     not run     n/a    82,138 um2   1a993db+
-T28     ``psrt_top``  groute    -35.8    -1,088    +10.1    0           n/a    82,144 um2   1a993db+
+T28     ``psrt_top``  place     -9.5     -18.4     not read not run     n/a    82,046 um2   b32b5e2
+T28     ``psrt_top``  cts       -40.1    -2,753    +8.3     not run     n/a    82,138 um2   b32b5e2
+T28     ``psrt_top``  groute    -35.8    -1,088    +10.1    0           n/a    82,144 um2   b32b5e2
+T27     ``psrt_top``  repair    -54.3    -2,814    +11.8    0           0      81,789 um2   1a993db
+T28     ``psrt_top``  droute    -34.8    -782      +1.7     0           0      82,144 um2   b32b5e2
+T28     ``psrt_top``  repair    -23.8    n/a       +12.9    0           0      82,187 um2   b32b5e2
+T28     ``psrt_top``  eco       +12.4    0         +12.9    n/a         0      n/a          b32b5e2
 ======= ============= ========= ======== ========= ======== =========== ====== ============ ===========
 
 P17 is ``make handoff-part`` from an empty build folder on a new machine, with
@@ -127,10 +131,14 @@ and its sign-off (excerpt ``signoff_p17.txt``) repeats P16's figures:
 setup +6.7 ps, hold +20.4 ps, 43.064 mW, 38,074 cells at synthesis.
 
 T27's droute row is its detailed route extracted (``9_droute.spef``), with
-no repair after the route. T28 is T27's netlist (``5_scan.odb`` of T26)
-placed again by ``make groute-top`` with the kit's wire capacitance scaled
-to T27's extraction, a variant of 1a993db's scripts; its figures rest on
-the scaled estimates (record ``top_route_t25.rst``, section 8).
+no repair after the route, and its repair row the repair stage's new route
+extracted (``9_1_repair.spef``, record ``top_route_t25.rst``, section 9).
+T28 is T27's netlist (``5_scan.odb`` of T26) placed again by ``make
+groute-top`` with the kit's wire capacitance scaled to T27's extraction
+(run with 1a993db's scripts and the change that b32b5e2 lands, whose flow
+files are the same); its place, cts and groute figures rest on the scaled
+estimates, its droute row on the extraction (record ``top_route_t25.rst``,
+sections 8 and 10).
 
 T25 is the top of the repaired RTL built by ``make groute-top`` from an
 empty build folder against P17's views (record ``top_route_t25.rst``,

@@ -267,8 +267,9 @@ T28 places T27's netlist again (``5_scan.odb`` of T26) with the scripts of
 1a993db and one change: a file ``rc.tcl``, read by the top's loaders in
 place of the kit's ``setRC.tcl``, applies the kit's layer values with each
 signal layer's capacitance times 1.24 and the placement estimate's wire
-capacitance times 1.41 (section 6), resistance unchanged. The change is
-not on main. ``make groute-top`` took 53 minutes on 4 threads.
+capacitance times 1.41 (section 6), resistance unchanged. b32b5e2 lands
+the change on main; the flow files of T28 are those of b32b5e2. ``make
+groute-top`` took 53 minutes on 4 threads.
 
 =================================== ============== ==============
 Figure, SS                          T27            T28
@@ -282,22 +283,92 @@ Global route, TNS                   -323.7 ps      -1,088.0 ps
 Global route, hold FF               +10.1 ps       +10.1 ps
 Global route, overflow              0              0
 Design area after global route      81,722 um2     82,144 um2
-Extracted after detailed route      -100.2 ps      not yet routed
+Extracted after detailed route      -100.2 ps      -34.8 ps
 =================================== ============== ==============
 
 T28's figures are read on the scaled estimates, so they compare with
 T27's extracted -100.2 ps rather than its -24.5 ps. The owner table stays
-where it was (mean x 137.2 um against the slots' 258.0 um). T28's
-detailed route was started at the end of this session and did not end.
+where it was (mean x 137.2 um against the slots' 258.0 um). Section 10
+gives T28's detailed route.
 
-9. Open
-=======
+9. Repair Stage of T27
+======================
 
-T27's repair stage (register tree skew, sizing on extracted wires, a new
-detailed route) had not ended when this record was written; its own
-estimate after sizing read +28.9 ps against its 30 ps margin. Whether T27
-or T28 is carried to sign-off depends on their extracted figures after
-the repair stage. The causes found here point to three further remedies,
-none tried: the correlation of ``rc.tcl`` on main for every top stage, a
-placement that keeps the owner table beside the slots, and a register
-stage on the owner table's lookups, which costs a cycle of skip latency.
+T27's repair stage (scripts of 1a993db, ``make repair-top``, 8 threads)
+put three delay buffers ahead of the register tree, resized 1,121 cells,
+swapped pins on 306 and added 358 hold buffers, and estimated +28.9 ps
+after sizing against its 30 ps margin. Its new detailed route ended with
+no marker. Extracted (``9_1_repair.spef``), it reads as follows.
+
+=================================== ==============
+Figure                              T27, repaired
+=================================== ==============
+Setup SS, worst                     -54.3 ps
+Setup SS, TNS                       -2,813.5 ps
+Hold SS, FF                         +37.6, +11.8 ps
+Router markers                      0
+Design area                         81,789 um2
+=================================== ==============
+
+The worst paths are again the cursor's, now of slot 1
+(``gen_slot[1].u_slot.cursor[3]`` into ``follow_tag``, ``token`` and the
+slot arbiter's selects). The 83 ps between the estimate and the extraction
+has a cause in the stage: the repair reads the extraction without an
+estimate source, and every net of a resized or new cell then lost its
+extracted values and was timed with no wire at all (``EST-0027`` in
+``logs/repair.log``). Making the global route estimate the source and
+reading the extraction again over it would time only the changed nets on
+an estimate: on T27's repaired database the global route estimate with
+``rc.tcl`` reads -45.2 ps against the extraction's -54.3 ps. The change
+is not on main, because T28's chain (section 10) runs with the stages as
+they are; it stays a listed weakness of the repair and repeater stages. A
+swap of flavor in place keeps its nets' extracted values: T28's flavor
+ECO read +12.4 ps after its swaps, and the repeater stage, reading the
+same extraction on the swapped database, read the same.
+
+10. Detailed Route and Repair Stage of T28
+==========================================
+
+T28's detailed route (``droute.tcl`` of b32b5e2, 8 threads) ended with no
+marker after 27 iterations in 1 h 51 min (26,405 markers after iteration
+0, 67 after 10, 28 after 15, 1 from 21 to 26). Extracted, it reads
+-34.8 ps at SS (TNS -781.8 ps), against -35.8 ps at its global route, and
+hold +22.7 ps at SS and +1.7 ps at FF. The worst paths are the cursor's
+into the slot arbiter (-34.8 ps) and the partitions' window outputs into
+the slots (``u_part3/win_head_tag[7]`` into ``follow_tag[9]``, -28.4 ps).
+
+Its repair stage (scripts of b32b5e2) put two delay buffers ahead of the
+register tree, resized 254 cells, swapped pins on 135, added 462 hold
+buffers and estimated +30.0 ps after sizing. Its new detailed route ended
+with no marker after 31 iterations in 2 h 5 min. The chain then went on
+under ``make handoff-top``:
+
+=================================== ============== ==============
+Stage of T28 (b32b5e2)              Setup SS       Hold FF
+=================================== ============== ==============
+Detailed route, extracted           -34.8 ps       +1.7 ps
+Repair, new route extracted         -23.8 ps       +12.9 ps
+Flavor ECO (34 cells), extracted    +12.4 ps       +12.9 ps
+Repeater stage, estimate            +45.0 ps       +12.9 ps
+=================================== ============== ==============
+
+The repeater stage put in 5 repeaters and resized 174 cells; its figure
+is its own estimate before its route, with the changed nets timed with no
+wire.
+
+The flavor ECO's figure is read from the repair's extraction on the
+swapped database, whose wires the swaps do not change (the repeater
+stage's first report). T28's repeater stage was routing the whole top
+again when this record was written.
+
+11. Open
+========
+
+The base top is T28, carried by ``make handoff-top`` with b32b5e2's
+scripts: the repeater stage's new route and extraction, the layer and
+chain stages, the final stage and sign-off at every level and mode, then
+the ECO revision on it. The repair and repeater stages still time the
+nets that they change with no wire (section 9). Two remedies stay
+untried: a placement that keeps the owner table beside the slots, and a
+register stage on the owner table's lookups, which costs a cycle of skip
+latency.

@@ -54,12 +54,20 @@ f6bfaf9, and other figures from the commits that each item names.
   - From 1a993db the repair stage delays the register tree by up to three
     buffers against the partitions, which the partition-to-register paths
     need and the paths that the registers launch can spare. T27's repair
-    stage added three and estimated +28.9 ps after sizing; its new
-    detailed route had not ended when this commit was made.
-  - T28, a trial off main, places T27's netlist again with the kit's wire
-    capacitance scaled to that extraction and reads -35.8 ps at global
-    route on the scaled estimates. Its detailed route had not ended
-    either.
+    stage added three and estimated +28.9 ps after sizing, but its new
+    route, extracted, reads -54.3 ps (TNS -2,814 ps, hold +11.8 ps at
+    FF, no marker): the stage had timed every net that it changed with no
+    wire (`EST-0027`), a weakness that the repair and repeater stages
+    keep on main.
+  - b32b5e2 scales the kit's wire capacitance to T27's extraction
+    (`flow/psrt_top/rc.tcl`). T28, T27's netlist placed again with it,
+    reads -35.8 ps at global route and, routed with no marker in 1 h
+    51 min, -34.8 ps extracted (TNS -782 ps, hold +1.7 ps at FF). With
+    b32b5e2's scripts its repair stage's new route reads -23.8 ps
+    extracted (hold +12.9 ps at FF) and its flavor ECO +12.4 ps at SS on
+    the same wires. Its repeater stage was routing the whole top again
+    when this commit was made; the stages after it and sign-off are
+    open.
 
   The base top's later stages and sign-off at every level and mode, and
   the ECO revision made again on it, are open (pending row
@@ -163,9 +171,11 @@ and own ECO checks (E5), and the hand-off folders of both revisions
 
 Open, each with its figure in `signoff/pending`:
 
-- **Layout of the repaired RTL** (pending row `retire_layout`). T27,
-  routed, reads -100.2 ps extracted on slot paths before its repair stage
-  (`runs/top_route_t25.rst`, sections 6 to 9). The base top must be finished with
+- **Layout of the repaired RTL** (pending row `retire_layout`). T28,
+  routed with the scaled wire capacitance of b32b5e2, reads -34.8 ps
+  extracted after its detailed route and +12.4 ps after its repair and
+  flavor ECO stages; T27, repaired, reads -54.3 ps
+  (`runs/top_route_t25.rst`, sections 6 to 11). The base top must be finished with
   `make`, against the partition's views, and signed off at every level
   and mode, and the ECO revision made again on it. The partition's RTL is
   unchanged. The top's mutant score on the present RTL is 26 of 30; its
